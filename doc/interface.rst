@@ -499,7 +499,7 @@ snp_valid         out  1      snoop
 snp_core          out  6      core to be snooped
 snp_line          out  8      line inside the bank
 snp_entry         out  5      pending entry
-snp_credit        in   1      one snoop slot freed in the top (2 slots)
+snp_credit        in   1      one snoop slot freed in the top (4 slots)
 ================  ===  =====  =================================================
 
 Return handshake: the bank raises ``ret_valid`` for one cycle for each
@@ -514,7 +514,7 @@ at its end. The return buffer has three entries, and a read is served in
 B1 only when an entry is sure to be free by the time its data arrives.
 
 Credits: the top starts with 8 request and 8 acknowledge credits for
-each bank, the bank starts with 2 snoop credits, and the post engine
+each bank, the bank starts with 4 snoop credits, and the post engine
 starts with ``PENDING_ENTRIES`` pending credits for each bank. A
 ``*_credit`` pulse returns one credit.
 

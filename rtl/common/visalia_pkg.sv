@@ -15,7 +15,7 @@ package visalia_pkg;
     // credits
     localparam int REQ_SLOTS = 8;
     localparam int ACK_SLOTS = 8;
-    localparam int SNP_SLOTS = 2;
+    localparam int SNP_SLOTS = 4;
     localparam int LINK_CREDITS_MAX = 15;
 
     // CHI request opcodes

@@ -1,0 +1,179 @@
+Visalia-CQ design review
+========================
+
+The plan was checked against the specification's targets before design
+work, by working concrete cases through it and recomputing its budgets.
+Each fault below is shown by a failing case, and each fix is part of
+*Visalia-CQ specification*. The message and pipeline models are
+described in *Protocol and pipeline models* and run by ``make model``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A read of line L waits in B0 while the last SnpResp of L's entry is
+       in B1. The entry is released in B2 while the read's check in B1
+       still sees it, so the read parks on a freed entry, is never
+       replayed, and the core hangs.
+     - high
+     - The check in B1 treats the entry that B2 releases as absent, so
+       the read is served with the new data.
+     - ``+test=review`` (final acknowledge and read of one line in adjacent
+       cycles, both orders), pipeline model
+   * - 2
+     - The line SRAMs are never cleared. A queue is enabled and the host
+       polls slot 0 before the first post, and finds power-up data or an
+       old entry with phase 1 that reads as valid.
+     - high
+     - Enabling a queue sends one line clear per line, which snoops like
+       a write, and posts wait until the clears are done.
+     - ``+test=review`` (queue re-created over lines last written with phase 1,
+       polled before the first post)
+   * - 3
+     - Back-to-back posts fill the four words of a line that core A
+       polls. Each write sees sharer A and takes its own entry, credit
+       and snoop, which caps posting at half rate with two sharers.
+     - high
+     - Writes make the same check as reads. A write to a line with a live
+       entry joins it, sends no snoop and returns its credit at once.
+     - ``+test=review`` (snoops per written line against its sharers),
+       ``+test=workload`` (``bench_post_permille``)
+   * - 4
+     - The far bank always wins the response chain, so with ReadOnce to
+       bank 3 every cycle, bank 0 serves nothing. With registers at the
+       partition pins a two-entry return buffer cannot sustain one read
+       per cycle.
+     - high
+     - Registered ``ret_valid``, round-robin grant from the top that also
+       sets the merge muxes, three-entry return buffer. Planned latency
+       becomes 8 cycles.
+     - ``+test=workload`` (``bench_read_permille`` per bank,
+       ``bench_read_latency_cycles``), ``+test=review`` (stream to bank 3 and
+       one read to bank 0)
+   * - 5
+     - Parked reads hold the TXDAT credit taken at dispatch. Sixteen
+       sharers re-polling a written line use all 15 credits, and a read
+       of an idle line in another bank waits for the slowest SnpResp.
+     - medium
+     - The return arbiter takes the credit at the grant. A parked read
+       holds no credit and no buffer entry.
+     - ``+test=review`` (many parked re-polls and a read to another bank,
+       checked against 9 cycles)
+   * - 6
+     - After a core reset alone, the link controller still holds RXREQ
+       credits that the unit grants again, and the unit's TX credit
+       counts restart at zero while the controller will not grant them
+       again. Port flops that reset synchronously also let a post or
+       credit be counted at the reset edge.
+     - high
+     - A core reset also resets the link controller's side of the five
+       channels. The raw reset forces every ``lcrdv``, TX ``flitv`` and
+       ``postN_ready`` low at once.
+     - ``+test=reset_core`` (link model reset with the unit, in mid-traffic,
+       with an access in the first cycle after release)
+   * - 7
+     - An AHB transfer in the first cycle after ``hresetn`` is answered
+       and dropped by a slave still held by a release synchronizer. A
+       bridge write during the core sweep is overwritten by the sweep. A
+       setup write in the cycle that a post reads the same queue is undone
+       by the post's write-back.
+     - high
+     - ``hresetn`` is a synchronous reset with no synchronizer.
+       Core-side accesses answer ERROR until the core is ready. Bridge
+       accesses enter the post arbiter as a fifth requester.
+     - ``+test=reset_ahb``, ``+test=reset_core`` (access during the sweep),
+       ``+test=review`` (setup writes racing posts to one queue)
+   * - 8
+     - A CompAck for a request that took no tracker entry (ReadOnce with
+       ExpCompAck, an error response) names a live entry of another core.
+       That core can then be snooped while its CompData is still in
+       flight.
+     - medium
+     - Every response with ExpCompAck carries a DBID from its bank's
+       tracker or the top's pool. A stray CompAck or SnpResp is dropped
+       and counted.
+     - ``+test=errors`` (stray CompAck and SnpResp), message model
+   * - 9
+     - One reserved M6 band of a third of the bank's height lies over at
+       least 41 um of line SRAM, fed only by M5 straps. The drop is about
+       26 mV, over the whole 3% budget.
+     - high
+     - Six bands of about 10 um with the bank's M6 straps between them.
+     - sign-off ``ir`` check of home_bank
+   * - 10
+     - B0's 100 ps slew cannot be reached at the top within 5% of its
+       instances. About 2,000 drivers of nets across the banks see about
+       20 fF, where BUFx2 gives 149 ps at SS, and 5% of the top is about
+       550 instances.
+     - high
+     - The over-bank drivers are sized for 100 ps at A0, and hold at the
+       macros' pins is repaired at A0 with B0's 10 ps.
+     - A0 slew report on the over-bank nets, B0 ECO count of added and
+       resized instances at the top
+   * - 11
+     - A post engine region of 65 x 100 um with 562 um2 of macros and
+       about 2,700 um2 of cells is at 50%, not 55%.
+     - medium
+     - The region becomes 65 x 91 um and the top's region grows to match.
+     - floorplan check script (utilization per partition)
+   * - 12
+     - The fallback of a taller bank breaks the outline, because 52%
+       fixes the bank's area and only about 189 um of height gives 2.5:1.
+     - medium
+     - The write and snoop buses run in the north strip, which brings the
+       bands to about 63%. Further overflow moves narrow buses to the
+       strip, and the bank keeps its height.
+     - global-route overflow of the top over the bank row, recorded in
+       ``runs/``
+
+Cases found on a second reading
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - a
+     - Core 7 holds line L when the core domain is reset. The sweep
+       clears L's sharer vector, so the next write to L sends no snoop,
+       and core 9 reads the new line while core 7 still holds the old
+       one.
+     - high
+     - The sweep sets every sharer vector to all ones, so the first
+       write to each line snoops all 64 cores.
+     - ``+test=reset_core``, ``+test=cases``
+   * - b
+     - The last SnpResp releases entry 3 of line L while two reads of L
+       are parked on it, and the credit goes back at once. A write to
+       line M takes entry 3 before the replays, and a read of M parks on
+       the same list. The reads of L are then replayed after M's
+       acknowledges, or lost.
+     - high
+     - A released entry stops matching its line but stays allocated,
+       draining, until its parked list is empty, and only then returns
+       its credit.
+     - ``+test=cases``, pipeline model
+   * - c
+     - Queue 5 is enabled again over lines that it used before. INIT
+       clears when the last clear leaves the post engine, and software
+       starts the consumer on core 20, which still caches slot 0 with
+       phase 1 from the earlier pass and takes it as a new completion.
+     - high
+     - INIT stays set until every clear of the queue is complete, which
+       for a clear that allocates or joins an entry is when that entry is
+       released. Only one queue initializes at a time.
+     - ``+test=cases``, ``+test=review`` (queue re-created over old lines)

@@ -1,0 +1,137 @@
+Visalia-CQ integration notes
+============================
+
+Visalia-CQ is a hard block of about 505 x 204 um that sits between the
+DPU's CHI link controller and its engines. It is delivered as GDS, LEF,
+Liberty, netlist, SPEF and SDC for the top level, with the two
+partitions already placed inside it. Its ports and registers are given
+in *Visalia-CQ interface*, and the clock periods, port delays and
+budgets in *Constraints and budgets*.
+
+Placement and connection
+------------------------
+
+The block is placed with its west edge facing the link controller and
+its north edge facing the engines.
+
+======  ===============================  ===============================
+Edge    Ports                            Connects to
+======  ===============================  ===============================
+west    the five CHI channels            link controller, next door
+north   ``post0`` to ``post3``           the DPU's four posting engines
+south   AHB-Lite, clocks, resets, scan   fabric, clock and reset
+                                         sources, scan controller
+======  ===============================  ===============================
+
+Every input is captured by a flip-flop at the block's edge and every
+output is driven from one, with a reset gate after the flip-flop on the
+credit, valid and ready outputs named under "Resets". The chip's paths to and from these ports may
+use the external share of the cycle given in *Constraints and budgets*.
+For CHI this means flop to flop with the link controller and a short
+wire between them, so the controller should be placed flush with the
+west edge.
+
+The block routes signals on M1 to M7 and carries its supplies on M8 and
+M9. The chip must route no signal over it.
+
+Clocks
+------
+
+``core_clk`` (900 MHz) must be the clock of the link controller's CHI
+interface and of the four engines, because the CHI and post ports have
+no crossing inside the block. ``hclk`` (400 MHz) is the AHB fabric
+clock and may be asynchronous to ``core_clk``. The block's clock
+insertion delay is in its Liberty view, and the chip's tree should
+balance ``core_clk`` at the block's pin against the link controller and
+the engines.
+
+In scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` may be asserted at any time, without a clock. Its
+release may be asynchronous, because the block synchronizes it. While
+it is low, and from the moment it falls, every ``lcrdv``, every TX
+``flitv`` and every ``postN_ready`` is low. After release the block
+sweeps its tables for 128 cycles and then grants its first RX credits.
+
+A core reset must also reset the link controller's side of the five
+CHI channels (its credit counts, its buffers for these channels and
+any flit in flight). The two ends then restart with no credits, and no
+acknowledge from before the reset can arrive. The link controller's
+reset must be asserted whenever ``core_rst_n`` is, and released no
+earlier. After the reset the controller must grant its first TXSNP,
+TXRSP or TXDAT credit no earlier than the block's first RXREQ or RXRSP
+credit, which shows that the block's core side has left reset.
+
+The engines see ``postN_ready`` low during a core reset and the sweep.
+A core reset disables every queue, so posts offered after it are taken
+and dropped (counted in ``DROP_POST``) until software enables the queues
+again. The engines should therefore be held off until software has set
+the queues up again.
+
+``hresetn`` must be asserted and released in step with ``hclk``, as AHB
+requires. The block takes it as a synchronous reset with no
+synchronizer, and serves a transfer in the first cycle after release.
+
+Either reset may be applied alone. What that does to the other domain
+is given in *Visalia-CQ interface*, section "Clocks, resets and scan".
+
+Scan
+----
+
+The block has 23 scan chains on ``scan_in[22:0]`` and
+``scan_out[22:0]``, with chains kept separate per clock domain. During
+shift ``scan_en`` is high and both clocks run at 100 MHz. In functional
+mode ``scan_en`` must be held low. The reset and crossing synchronizers
+are not on the chains. The chain lengths come with the delivered views.
+
+Power
+-----
+
+The block has one supply pair and no power domains or retention, and it
+gates its own clocks. Its static IR-drop budget of 3% is measured from
+its supply pins on M8 and M9. The chip's grid must connect to those
+straps, and its drop up to them must be budgeted at the chip level on
+top of the block's 3%.
+
+The macros draw about 49 mW at the slow corner by the specification's
+figures (2.4 mW per line SRAM and 0.5 mW per register file).
+Standard-cell power is reported from the sustained workload.
+
+What the block expects of the link controller
+----------------------------------------------
+
+* It follows the credit rules of *Visalia-CQ interface*, section "CHI
+  port (west edge)", and has at most 15 credits outstanding on each TX
+  channel. FLITPEND and link activation are not used.
+* It delivers SnpResp and CompAck with the TxnID that the block sent
+  (snoop TxnID or DBID), from the core that received the snoop or data.
+* For full rate it turns credits into flits, and flits into credits,
+  within the link's share of each loop given in *Visalia-CQ
+  specification*, section "Credits and queues". Slower turns lower the
+  rate without breaking the protocol.
+
+What the block expects of host cores and software
+-------------------------------------------------
+
+* Every SnpMakeInvalid is answered with SnpResp. A line whose snoops are
+  not answered holds a pending entry, and once all of a bank's pending
+  entries are held, posts to that bank stop.
+* Every response to a request with ExpCompAck is followed by a CompAck
+  with its DBID.
+* Software waits for STATUS CORE_READY before it touches core-side
+  registers, sets ``WINBASE`` before host traffic, and keeps queues from
+  overlapping, which the block does not check.
+* After enabling a queue, software waits for QSTAT INIT to clear before
+  it hands the queue to a consumer. Only one queue initializes at a
+  time, and a second enable holds the AHB bus until the first ends, so
+  software that must not stall the bus should poll INIT first.
+* After a core reset the first clear of each line snoops all 64 cores,
+  so the first enable of each queue takes longer. *Visalia-CQ
+  specification*, section "Rules adopted on a second reading", gives the
+  cost.
+* Posting runs at one entry per cycle while a queue's lines have at most
+  four sharers and the host's snoop round trip stays within the bound in
+  *Visalia-CQ specification*, section "Credits and queues".

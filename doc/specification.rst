@@ -1,0 +1,637 @@
+Visalia-CQ specification
+========================
+
+Visalia-CQ is the home node for the completion queues of a DPU. The DPU's
+engines post 16-byte completion entries into 256 queues held in the
+unit's SRAM, and up to 64 host cores read the queue lines over the
+coherent CHI link. The unit records which cores hold each line,
+invalidates those copies before a changed line can be read again, and
+parks reads that arrive while invalidations are outstanding. It runs at
+900 MHz in ASAP7 and is built as a top level with two hardened
+partitions, a home bank placed four times and a post engine placed once.
+What is seen at the ports and registers is given in *Visalia-CQ
+interface*, and the constraints and budgets per mode in *Constraints and
+budgets*.
+
+Normal operation
+----------------
+
+The examples below use queue 5 set up with ``BASE`` 0x040 and 16 lines,
+so its ring holds 64 entries on global lines 0x040 to 0x04F.
+
+A post
+~~~~~~
+
+An engine offers a post on ``post2`` with qid 5 while the queue's
+producer index is 6. The post waits in the port's skid buffer until it
+wins the round-robin arbiter in the post engine, which reads the
+queue's state from its register file in the same cycle. In the next
+cycle the engine forms the slot. Global line 0x040 + 6 / 4 = 0x041
+lies in bank 1 (``g[1:0]``), at line 0x10 inside the bank (``g[9:2]``),
+and the entry goes to word 2. Bit 127 is replaced by the phase bit, and
+the index moves to 7. The write waits in the bank 1 queue of the post
+engine until it has a pending credit for bank 1 and no older entry of
+queue 5 waits for another bank. It then crosses the north strip on the
+write bus, and the bank writes line SRAM 2 at row 0x10.
+
+A read
+~~~~~~
+
+Core 20 sends ReadShared for global line 0x041 with ExpCompAck set. The
+top decodes the opcode and the window, strips the bank bits and sends
+the read east on the request bus to bank 1. In B1 the bank finds no
+pending entry for line 0x10, reads all four line SRAMs, sets bit 20 of
+the line's sharer vector and takes read-tracker entry 5. Two cycles
+later the line sits in the return buffer. The top grants bank 1 the
+response chain, and the DAT flit leaves as CompData SC with DBID 0x25
+(tracker entry 5 of bank 1). Core 20's CompAck with TxnID 0x25 frees the
+tracker entry.
+
+A write that snoops
+~~~~~~~~~~~~~~~~~~~
+
+The next post to queue 5 (index 7) lands in word 3 of the same line.
+The bank finds bit 20 set in the sharer vector and no live pending entry
+for the line, so it allocates pending entry 3, copies the vector into
+the entry's outstanding vector and sends SnpMakeInvalid to core 20 with
+TxnID 0x43 (bank 1, entry 3). The pending credit for bank 1 stays with
+the entry. When core 20's SnpResp with TxnID 0x43 arrives, bit 20 is
+cleared in both vectors. The vector is now empty, so the entry is
+released and the credit goes back to the post engine.
+
+A parked read
+~~~~~~~~~~~~~
+
+Suppose core 33 sends ReadShared for line 0x041 while entry 3 still
+waits for core 20. The read matches the live entry in B1, so it is
+appended to entry 3's parked-read list and holds no return buffer entry
+and no TXDAT credit. When the last SnpResp releases the entry, the entry
+stops matching line 0x10 and the bank replays its parked reads, oldest
+first, in cycles that no acknowledge needs. Core 33 receives the line
+with the entry of index 7 in word 3, and bit 33 is set in the sharer
+vector. The entry returns its pending credit once its parked list is
+empty.
+
+Partitions and units
+--------------------
+
+====================  ============  ==========================================  ===============
+Level                 Instances     Units                                       Cells (plan)
+====================  ============  ==========================================  ===============
+visalia_cq (top)      one           CHI receive queues and credits, request     11,000
+                                    decode and dispatch, return arbiter,
+                                    response chain and DAT flit builder, snoop
+                                    merge, TXRSP responses and the error DBID
+                                    pool, AHB slave and register bridge, reset
+                                    synchronizers
+post_engine           ``u_post``    four skid buffers, round-robin arbiter,     18,000
+                                    queue-state pipeline with forwarding,
+                                    per-bank entry queues with the order
+                                    fence, write bus driver, pending credits,
+                                    queue initialization
+home_bank             ``u_bank0``   request, write and acknowledge inputs,      20,000 each
+                      to            line pipeline, pending table and CAM,
+                      ``u_bank3``   sharer scan, snoop issue, read tracker,
+                                    parked-read lists, return buffer
+====================  ============  ==========================================  ===============
+
+The placed total is 11,000 + 18,000 + 4 x 20,000 = 109,000 cells, of
+which 49,000 are unique. The bank does not know its own index. The top
+strips the bank bits from every address and adds them back to snoop
+addresses and DBIDs, so the four banks are one module with no parameter
+override.
+
+The sharer scan finds the next core to snoop with a tree of four-input
+priority blocks in three levels (4 x 4 x 4 = 64 cores). Each block
+passes an "any set" bit up and encodes its two address bits on the way
+down, as in the arbitration tree of *Low-power priority Address-Encoder
+and Reset-Decoder data-driven readout for Monolithic Active Pixel
+Sensors for tracker system*, sections 2.1 and 2.4.1. Here the tree is
+plain synchronous logic and finishes in one cycle.
+
+Memories
+--------
+
+Every macro sits behind a wrapper in ``rtl/common``. The line SRAM is
+single-ported. The register files have one read and one write port with
+a bit mask, and a read and a write of the same row in one cycle is never
+relied on, because the logic forwards the newer value instead.
+
+==================  ==================  ===========  ==========  ========================================
+Memory              Macro               Count        Area (um2)  Organization
+==================  ==================  ===========  ==========  ========================================
+Line data           fakeram_256x128     4 per bank   1,404.5     SRAM *w* holds word *w* of the bank's
+                                                                 256 lines
+Sharer vectors      fakeregfile_128x64  2 per bank   280.9       one 64-bit vector per line, split by
+                                                                 line bit 7, set and cleared by mask
+Pending table       fakeregfile_32x46   2 per bank   102.1       32 rows of 92 bits (line, state,
+                                                                 outstanding vector), PENDING_ENTRIES
+                                                                 rows used
+Parked reads        fakeregfile_64x64   1 per bank   234.1       read header and next-slot link of each
+                                                                 parked read
+Queue state         fakeregfile_128x64  2 in post    280.9       base, size, producer index, phase,
+                                        engine                   enable and order tag per queue, split
+                                                                 by qid bit 7
+==================  ==================  ===========  ==========  ========================================
+
+The macro areas follow from their outlines: 16.72 x 84 = 1,404.5 um2,
+8.36 x 33.6 = 280.9 um2, 6.08 x 16.8 = 102.1 um2 and 8.36 x 28 =
+234.1 um2. One bank then holds
+
+4 x 1,404.5 + 2 x 280.9 + 2 x 102.1 + 234.1 = 6,618 um2
+
+of macros, which is the plan's 6,617 um2 with the fractions kept. The
+post engine holds 2 x 280.9 = 562 um2. With nine macros per bank that is
+36 in the banks and 38 in all.
+
+The line count follows from the macros. Each bank has 256 lines of
+64 bytes, so the four banks hold 1,024 lines, the unit's 64 KiB window.
+The pending CAM (line and valid per entry), the acknowledge counts, the
+parked-list heads and tails, the read tracker and the return buffer are
+flip-flops.
+
+Pipelines and rules
+-------------------
+
+Post path
+~~~~~~~~~
+
+A post passes the skid register, arbitration with the queue-state read,
+state forward and update, the bank queue, the write bus register, the
+bank's input register and the SRAM write. The producer index and phase
+are forwarded from the two younger stages, so back-to-back posts to one
+queue advance the index every cycle. Register-bridge accesses to QCFG
+and QSTAT enter the arbiter as a fifth requester and take the same path,
+so a setup write and a post to one queue are ordered and forwarded alike.
+
+Each bank queue entry carries its qid and an age tag. A head may leave
+only when no older entry of the same queue waits in another bank queue,
+so the entries of a queue leave the engine in post order. A bank
+performs every write a fixed number of cycles after it arrives, because
+writes have first claim on the line SRAMs, so entries land in the order
+in which they left the engine. A write leaves only when its bank has a
+pending credit.
+
+Bank line pipeline
+~~~~~~~~~~~~~~~~~~
+
+The bank has three stages. B0 holds the input registers. B1 selects the
+operation, makes the CAM check and accesses the SRAMs and register
+files. B2 takes the SRAM data and updates the tables. Each cycle the
+bank takes the write, if there is one, and one other operation, chosen
+in the order acknowledge, replay, new read. A read cannot share a cycle
+with a write or a line clear, because it needs all four line SRAMs.
+
+Reads and writes make the same one-cycle check in B1, against every
+valid pending line, against the entry that B2 is allocating and against
+the entry that B2 is releasing with its last acknowledge. The outcomes
+are:
+
+* A read that matches a live entry, or the one being allocated, is
+  parked on that entry's list.
+* A read that matches only the entry being released is served, because
+  every old copy is gone and the SRAM already holds the new data.
+* A write that matches a live entry joins it. It sends no snoop and
+  returns its credit at once, because reads of the line have been parked
+  since the entry was allocated, so the entry's vector already covers
+  every core that may hold old data.
+* A write that matches nothing reads the sharer vector. With no sharers
+  it returns its credit at once. Otherwise B2 allocates an entry.
+
+A sharer vector read in B1 sees the masked writes of the same cycle by
+forwarding. A replay makes the same check as a new read, so a replayed
+read that meets a newer entry of its line is parked again on that
+entry.
+
+Snoops leave one per cycle per bank while the bank holds a snoop credit.
+The issue logic takes the oldest allocated entry that still has cores to
+snoop, scans its remaining vector with the sharer scan and skips a core
+whose live tracker entry for the same line is waiting for CompAck.
+
+Rules adopted on a second reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules were added after a second reading of the plan. Each closes a
+case that breaks a guarantee of the interface.
+
+**Sharer vectors are all ones after a core reset.** The sweep that
+follows a core reset writes every sharer vector to all ones instead of
+zero. Host cores keep their cached copies through a core reset, and the
+unit no longer knows who holds them, so a cleared vector would let the
+first write to a line skip the snoop of a core that still holds the old
+line. The cost falls on the first write to each line, which in practice
+is the line clear of the first queue enable. That clear snoops all
+64 cores. Clearing the whole window once takes 1,024 x 64 = 65,536
+snoops, and at one snoop per cycle on TXSNP that is about 73 us of
+snoop traffic after each core reset, shared among the queues as they are
+enabled. A 16-line queue pays 1,024 snoops (about 1.1 us) plus the
+host's round trip before its INIT bit clears.
+
+**A released entry drains before it is reused.** When the last
+acknowledge of a pending entry arrives, the entry stops matching its
+line but stays allocated, in a draining state, until its parked-read
+list is empty. Only then is its pending credit returned. Without this,
+the credit would go back at the last acknowledge, the post engine could
+send a write that takes the same entry for another line, and reads of
+the first line still waiting for replay would sit on the new line's
+list. They would be replayed after the wrong acknowledges or lost. New
+reads of the first line do not wait for the drain. They are served at
+once, which is allowed because the order of CompData between reads of
+one line is free.
+
+**A queue stays initializing until its clears are complete.** INIT stays
+set until every line clear of the queue is complete, which means that
+every stale copy of its lines has been invalidated. A clear that finds
+no sharers and no live entry is complete at once. A clear that
+allocates an entry is complete when that entry is released, and a clear
+that joins a live entry is complete when that entry is released too,
+since a join sends no snoop of its own. The bank reports each complete
+clear on ``wr_done``. Because ``wr_done`` names no queue, only one queue
+initializes at a time, and a second enable holds its AHB transfer until
+the first initialization ends. Without the rule, INIT would clear when
+the last clear left the post engine. Software could then hand the queue
+to a core whose stale copy of slot 0, written with phase 1 in the
+queue's earlier life, has not yet been invalidated, and the core would
+take it as a new completion.
+
+Return path
+~~~~~~~~~~~
+
+Each bank holds served reads in a three-entry return buffer. The bank
+raises ``ret_valid`` in the cycle after a read's B1. The top's return
+arbiter looks at the incoming ``ret_valid`` pulses and its counts of
+waiting reads, and grants one bank per cycle in round-robin order, only
+while it holds a TXDAT credit. The TXDAT credit is taken at the grant,
+so a parked read holds no credit. The granted bank loads its oldest
+read into its output register, and one cycle later the top's merge
+muxes select that bank along the response chain and the TXDAT register
+captures the flit. The partition handshake is given in *Visalia-CQ
+interface*, section "Partition ports".
+
+A read is served in B1 only when a return buffer entry is sure to be
+free by the time its data arrives at the end of B2. A read served in B1
+in cycle *t* needs an entry at the end of cycle *t* + 1. The bank sees
+the grant for a read at the earliest three cycles after that read's B1
+(ret_valid, grant, capture at the pin), so in cycle *t* it can count as
+freed only the entries of reads served in cycle *t* - 3 or earlier. The
+reads of cycles *t* - 2 and *t* - 1 still hold entries, and the read of
+cycle *t* needs a third. With two entries a bank could serve only two
+reads in every three cycles.
+
+Read latency
+~~~~~~~~~~~~
+
+The table follows an uncontended ReadShared to the far bank (bank 3).
+Each row is one core cycle and names the register that captures at its
+end.
+
+=====  ===========================================================  ===================
+Cycle  Work                                                         Captured by
+=====  ===========================================================  ===================
+0      REQ flit arrives at the west edge                            REQ register
+1      decode of opcode, window and bank, credit check, dispatch    request bus register
+2      request bus across the bank row                              bank B0 register
+3      B1: CAM, tracker and return-buffer checks, SRAM read         ``ret_valid``
+                                                                    register
+4      ``ret_valid`` to the top, return arbiter (B2 fills the       grant register
+       return buffer meanwhile)
+5      ``ret_grant`` to the bank                                    bank grant register
+6      oldest return-buffer entry selected                          bank output
+                                                                    register
+7      response chain west through the merge muxes                  TXDAT register
+8      DAT flit on the port
+=====  ===========================================================  ===================
+
+That is 8 cycles from REQ to the first DAT flit, against a limit of 9.
+The spare cycle is kept for a pipeline register on the request bus or
+the response chain, should the far bank's path of about 370 um miss
+900 MHz after routing. The read is uncontended when its bank's request
+queue is empty, no write or acknowledge takes its B1 cycle, no
+other bank wins the grant and the top holds a TXDAT credit.
+
+Credits and queues
+~~~~~~~~~~~~~~~~~~
+
+A credit loop of *n* cycles carries one transfer per cycle only if it
+has at least *n* credits. The table gives each size and the loop that it
+covers. "Unit's share" is the part of the loop spent inside the unit.
+
+=========================  ====================  ===================================================
+Credit or queue            Size                  Loop covered
+=========================  ====================  ===================================================
+RXREQ, RXRSP credits and   8 each                unit's share 3 cycles (credit register, REQ or RSP
+top receive queues                               register, dispatch), leaving 5 for the link
+                                                 controller at one flit per cycle
+TXSNP, TXRSP credits       up to 15 held         unit's share 2 cycles (credit capture, TX
+                                                 register), leaving 13
+TXDAT credits              up to 15 held         unit's share 5 cycles (credit capture, grant, grant
+                                                 at the bank, bank output register, TXDAT
+                                                 register), leaving 10
+request and acknowledge    8 each per bank       loop 4 cycles (top register, B0 register, credit
+slots                                            register, top capture), 4 spare for B1 cycles
+                                                 taken by writes, acknowledges and replays
+snoop slots in the top     4 per bank            loop 4 cycles (bank register, top queue, credit
+                                                 register, bank capture), so a lone bank can send
+                                                 one snoop per cycle. TXSNP carries one per cycle
+                                                 for the whole unit.
+pending credits            PENDING_ENTRIES per   a write that allocates nothing returns its credit
+                           bank (24)             in 5 cycles. The remaining 19 cover lines that
+                                                 wait for acknowledges (see below).
+return buffer              3 per bank            derived under "Return path"
+read tracker               16 per bank           one read per cycle with ExpCompAck while CompAck
+                                                 returns within 7 cycles of CompData. The unit's
+                                                 share of the loop is 9 cycles.
+error DBID pool            8                     error responses with ExpCompAck, which are rare
+parked-read slots          64 per bank           one re-poll by each of 64 cores of one line
+post skid buffer           2 per port            ready comes from the buffer state alone, so the
+                                                 second entry takes the post that arrives while
+                                                 the first waits for arbitration
+=========================  ====================  ===================================================
+
+The pending credits also bound how long the host may take to answer a
+snoop before posting slows down. At one post per cycle, lines are filled
+in order across the four banks, so each bank starts a new line every
+16 cycles. If every line has one sharer, each new line holds an entry for
+one snoop round trip *R*, and a bank needs *R* / 16 entries plus the
+5 in the credit loop. With 24 entries *R* may reach 19 x 16 = 304 cycles
+(about 340 ns). At 16 entries it is 176 cycles, and at 32 it is
+432 cycles. TXSNP sets the other limit. A new line every 4 cycles for
+the unit allows at most 4 snoops per line, so full-rate posting holds
+with up to four sharers per line.
+
+A read that would park while all 64 parked slots of its bank are used
+is not taken into B1 and stays in the request queue. Acknowledges have
+first claim on B1 and need no parked slot, so the slots always drain.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The message protocol and the bank pipeline are model-checked at two
+cores, two lines and two pending entries, with ReadOnce, ExpCompAck and
+the error responses among the messages. *Protocol and pipeline models*
+describes the models, what they leave out and what their writer had to
+decide. Each counterexample becomes a testbench case in ``+test=cases``.
+
+Floorplan
+---------
+
+================================  ==================  ==================================================
+Region                            Size (um)           Contents
+================================  ==================  ==================================================
+die                               about 505 x 204     ratio 2.48
+west column, north                65 x 91             post_engine, post ports on the north edge
+west column, south                65 x about 104      top logic, CHI pins on the west edge, AHB and
+                                                      system pins on the south edge
+bank row                          4 x 100 x 190       home_bank, SRAMs in two columns of two facing west
+channels                          10 wide             west of each bank, merge muxes and repeaters
+north strip                       10 tall             write bus and snoop buses on M4 and M6
+================================  ==================  ==================================================
+
+Outline
+~~~~~~~
+
+The die width is the west column, four banks and four channels:
+65 + 4 x 100 + 4 x 10 = 505 um. The height is the bank, the north strip
+and a small core margin: 190 + 10 + 4 = 204 um. The ratio is 2.48.
+
+Utilization is standard cells and macros over the region. A bank holds
+6,618 um2 of macros and about 3,300 um2 of cells, so at 52% it needs
+(6,618 + 3,300) / 0.52 = 19,070 um2. With that area fixed, the bank's
+height *h* sets the whole outline. The die is 105 um of column and
+channels plus four banks of 19,070 / *h* wide, and *h* + 14 tall, and a
+ratio of 2.5 gives *h* = 189 um. We take
+100 x 190 = 19,000 um2, which is 52.2%. A taller bank breaks the
+outline. For example, a bank of 200 x 95 gives a die of 485 x 214, a
+ratio of 2.27. For this reason the bank does not grow to relieve routing.
+
+In each bank the four line SRAMs stand as two columns of two, 168 um
+tall and about 34 um wide, in R0 so that their M4 pins face west toward
+the bank's logic. The east column stands a few microns off the west
+column to leave its pins a routing channel. The register files sit
+between the SRAMs and the logic, in the west part of the bank.
+
+The post engine holds 562 um2 of macros and about 2,700 um2 of cells.
+In 65 x 91 = 5,915 um2 that is 55.1%. The first plan of 65 x 100 gave
+50.2%, so the region was cut to 91 um and the top's logic below it
+grew to match.
+
+Channels and north strip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel of 10 x 190 um holds one merge stage of the response chain
+(532 AO22 cells, about 70 um2) and the repeaters of the buses that cross
+the next bank (about 630 buffers, about 65 um2). That fills under a
+tenth of its 1,900 um2. The width is set instead by the vertical tracks
+that bring the buses down into the bank's west-edge pins, about 200 on
+M5 and 150 on M7. It stays
+under the 12 um limit.
+
+The north strip, 10 um tall, has 10 / 0.048 = 208 tracks on M4 and
+10 / 0.064 = 156 on M6, about 360 in all. The write bus takes 151 wires
+(143 out and 8 credit and done lines back) and the four snoop buses take
+84 (20 per bank plus its credit). The 235 wires use 65% of the strip.
+
+M6 bands over the banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks route up to M6 and leave a third of its tracks to the top.
+A bank is 190 / 0.064 = 2,969 M6 tracks tall, so the top has about
+990 tracks, which are laid out as six bands of 165 tracks (10.6 um)
+with the bank's M6 straps between them. Over bank 0, where the load is
+highest, the buses need:
+
+==================================================  =====
+Wires crossing bank 0                               Count
+==================================================  =====
+return data, westward                               512
+return header (core, TxnID, DBID, shared)           20
+``ret_valid`` and four credit or drop lines, x 3    15
+request bus, shared, with three valids              27
+acknowledge bus, shared, with three valids          15
+``ret_grant`` and merge selects, x 3                6
+reset, scan enable, ready and scan chains           31
+total                                               626
+==================================================  =====
+
+That is 63% of the reserved tracks. The request and acknowledge buses
+are shared by the banks with one valid per bank, because separate buses
+would add about 70 wires. If global routing still overflows in the
+bands, narrow buses move to the north strip.
+
+Six bands are used instead of one because of the SRAMs' supply. One
+band of 63 um would lie over at least 63 - 22 = 41 um of SRAM, since the
+SRAM columns fill 168 of the bank's 190 um. Under it only M5 straps feed
+the SRAMs' M4 rails, and 2.4 mW per SRAM over that span drops about
+26 mV, several times the bank's share of the IR budget. The drop across
+an unstrapped span fed from both ends grows with the square of its
+length, so bands of 10.6 um bring it to about (10.6 / 63)^2 x 26 =
+0.7 mV (an estimate, to be confirmed by the bank's IR check).
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=============  =============  ===================================================
+Level          Top layer      Pins
+=============  =============  ===================================================
+home_bank      M6             request, acknowledge, return, grant and credits on
+                              the west edge at the band heights, write and snoop
+                              buses on the north edge
+post_engine    M5             post ports on the north edge, write bus on the east
+                              edge toward the strip, bridge, reset and scan on
+                              the south edge
+visalia_cq     M7             CHI (740 pins) on the west edge, post ports
+                              (552 pins) on the north edge above the post engine,
+                              AHB and system (141 pins) on the south edge
+=============  =============  ===================================================
+
+M8 and M9 carry the top's supplies. Every partition port is driven and
+captured by a flip-flop at its pin, so every level crossing is flop to
+flop with only wire, repeaters and the merge muxes in the top.
+
+Power
+-----
+
+The static IR drop may reach 3% of the rail at a cell inside a
+partition. That drop is the top grid's drop plus the partition grid's
+drop in series, so the budget is split as 2.0% for the top and 1.0% for
+each partition. The partitions sit side by side, so each gets its full
+1.0%. At the 0.63 V corner that is 12.6 mV for the top and 6.3 mV in
+a partition. The top gets the larger share because its grid carries the whole unit's
+current across 505 um from the edge, while a partition spreads its own
+current over 100 x 190 um.
+
+The macro loads use 2.4 mW per fakeram_256x128 and 0.5 mW per register
+file:
+
+=============  ============================  ========  ===================
+Level          Macros                        Power     Current at 0.63 V
+=============  ============================  ========  ===================
+home_bank      4 x 2.4 + 5 x 0.5             12.1 mW   19.2 mA
+post_engine    2 x 0.5                       1.0 mW    1.6 mA
+whole unit     4 x 12.1 + 1.0                49.4 mW   78.4 mA
+=============  ============================  ========  ===================
+
+Standard-cell power comes on top of these and is taken from the
+activity of the ``+test=workload`` run.
+
+Clocking
+--------
+
+The unit has two clocks, ``core_clk`` at 900 MHz and ``hclk`` at
+400 MHz, asynchronous to each other. Both run at 10 ns in scan shift.
+Their periods, uncertainties and exceptions are in *Constraints and
+budgets*.
+
+``core_clk`` enters on the south edge of the west column. The top's
+tree serves the top's logic in the column and runs east along the bank
+row to the clock pin of each partition. It is balanced against the
+partitions' own insertion delays, taken from their timing views, so that
+a crossing between levels sees about the skew of a path inside one
+level. ``hclk`` serves only the AHB slave, the hclk registers and one
+half of the register bridge, all in the south part of the column.
+
+The bridge carries one command at a time with a request and acknowledge
+handshake through two-flop synchronizers, and its data is held stable
+while the request is up. The core-ready flag crosses into hclk through
+one more synchronizer. Clock gates are ICG cells behind the
+``clock_gate`` wrapper.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through the
+two-flop ``reset_sync`` in the top. The top sends the synchronized reset
+to each partition's ``rst_n``, and every other core flop resets
+synchronously, because ASAP7's scan flops have no asynchronous reset.
+The nine outputs that must fall at the reset edge (the two RX
+``lcrdv``, the three TX ``flitv`` and the four ``postN_ready``) are
+gated with the raw ``core_rst_n`` after their flip-flops, so nothing is
+counted at that edge.
+
+After release, each bank sets its sharer vectors to all ones and the
+post engine clears every queue's ENABLE by sweeping both register files
+of 128 rows, which takes 128 cycles. Each partition raises ``cfg_ready``
+at the end of its sweep. The top grants its first RX credits and
+opens the post ports only when all five partitions are ready, and the
+same condition, synchronized into hclk, is STATUS CORE_READY.
+
+``hresetn`` is released in step with ``hclk``, as AHB requires of the
+system, so the hclk domain takes it as a synchronous reset with no
+synchronizer and serves a transfer in the first cycle after release.
+What a reset of one domain alone does to the other is given in
+*Visalia-CQ interface*, section "Clocks, resets and scan". The rules for
+the chip, including the reset of the link controller's side of the
+channels, are in *Visalia-CQ integration notes*.
+
+Test
+----
+
+The design is full scan, with separate chains per clock domain in every
+level:
+
+=============  ======  ==========================================
+Level          Chains  Domain
+=============  ======  ==========================================
+home_bank      4       core_clk
+post_engine    4       core_clk
+visalia_cq     3       two core_clk, one hclk
+=============  ======  ==========================================
+
+With four banks that makes 23 chains at the top's ports. They are planned
+at about 1,000 flops each, which shifts in about 10 us at 100 MHz. The
+ICGs' SE input is tied to ``scan_en``, so every gate is open during
+shift. The reset and crossing synchronizers are left off the chains,
+and the scan script lists them. ``scan_en`` gets a buffer tree in each
+level.
+
+Timing margins
+--------------
+
+SLVT cells may make up at most 25% of the cells at every level. We plan
+under 18% at A0, because B0's ECO may resize up to 5% of a level's
+instances, and if every one of those became SLVT the share would reach
+23%, still inside the cap.
+
+Hold buffers at B0 must stay under 10% of the cell area in each bank and
+8% elsewhere. In a bank that is about 330 um2, or some 5,600 of the
+smallest hold cells (HB1xp67, 0.058 um2). B0's 5% cap (about 1,000
+instances in a bank) binds well before that, so the area limit matters
+mainly for the hold repair done at A0.
+
+The maximum transition is 150 ps at A0 and 100 ps at B0. The top drives
+about 2,000 net segments across the banks (the 626 band wires and the
+235 strip wires, cut at each channel), each with about 20 fF of wire,
+which a BUFx2 drives in about 150 ps at SS. B0 may touch only about
+550 instances of the top's 11,000, so these drivers are sized for
+100 ps already at A0.
+
+Late change (B0)
+----------------
+
+The B0 stepping takes 10 ps of hold uncertainty and a 100 ps maximum
+transition. Its ECO is a script on each level's routed A0 database. It
+adds or resizes at most 5% of the instances, moves existing cells only
+to nearby legal sites, keeps logic, clock tree, macros, pins and power
+grid frozen, closes setup within the SLVT cap, and is proved equivalent
+to the A0 RTL. The 5% comes to about 1,000 instances in a bank, 900 in
+the post engine and 550 at the top.
+
+The A0 floorplan is made with that ECO in mind:
+
+* local whitespace is left near the macros' pins, where hold buffers
+  are hardest to add later,
+* hold at the macros' pins is repaired at A0 with B0's 10 ps of
+  uncertainty,
+* the top's over-bank drivers are sized for 100 ps at A0,
+* the SLVT share is held under 18% at A0.
+
+The B0 configurations are ``visalia_cq_b0``, ``home_bank_b0`` and
+``post_engine_b0``. They keep the A0 limits, add B0's hold uncertainty
+and slew, and list the frozen items.
+
+Sizing at first synthesis
+-------------------------
+
+The cell counts of every level, and the choice of PENDING_ENTRIES within
+16 to 32 (planned 24), are recorded in this section from the first
+synthesis.
