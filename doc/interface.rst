@@ -203,12 +203,13 @@ Every response to a request with ExpCompAck set carries a DBID that
 names a live tracker entry, and the requester must send CompAck with
 ``TxnID = DBID``.
 
-===================================  ==========================================
-DBID                                 Tracker
-===================================  ==========================================
+=====================================  ==========================================
+DBID                                   Tracker
+=====================================  ==========================================
 ``{1'b0, bank[1:0], 1'b0, idx[3:0]}``  read tracker of the bank, 16 entries
-``{1'b1, 4'b0000, idx[2:0]}``        top's pool for error responses, 8 entries
-===================================  ==========================================
+``{1'b1, 4'b0000, idx[2:0]}``          top's pool for error responses and Evict
+                                       with ExpCompAck, 8 entries
+=====================================  ==========================================
 
 A CompAck frees its entry. A CompAck that names a free entry, or whose
 DBID matches neither form, is dropped and counted in ``DROP_COMPACK``.
@@ -504,14 +505,16 @@ snp_credit        in   1      one snoop slot freed in the top (4 slots)
 
 Return handshake: the bank raises ``ret_valid`` for one cycle for each
 read that it serves, in the cycle after the read's B1. The top counts
-these, and grants at most one bank per cycle, only while it holds a
-TXDAT credit, in round-robin order. ``ret_grant`` is a one-cycle pulse
-from a top flip-flop. The bank captures it at its pin, and in the next
-cycle presents the oldest read of its return buffer on ``ret_data`` and
-the other ``ret_*`` outputs for exactly one cycle. The top's merge muxes
-select that bank in that cycle and the TXDAT register captures the flit
-at its end. The return buffer has three entries, and a read is served in
-B1 only when an entry is sure to be free by the time its data arrives.
+these and grants at most one bank per cycle, only while it holds a
+TXDAT credit, in round-robin order. It can grant a ``ret_valid`` in the
+cycle in which it arrives. ``ret_grant`` is a one-cycle pulse from a top
+flip-flop. The ``ret_*`` outputs always show the oldest read of the
+return buffer. The bank captures ``ret_grant`` at its pin, and the read
+shown in the next cycle is the granted one: the top's merge muxes
+select that bank in that cycle, the TXDAT register captures the flit at
+its end, and the bank then shows its next read. The return buffer has
+three entries, and a read is served in B1 only when an entry is sure to
+be free by the time its data arrives.
 
 Credits: the top starts with 8 request and 8 acknowledge credits for
 each bank, the bank starts with 4 snoop credits, and the post engine

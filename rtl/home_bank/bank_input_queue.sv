@@ -1,0 +1,77 @@
+// Input register and credited queue; the register bypasses an empty queue
+module bank_input_queue #(
+    parameter int WIDTH = 8,
+    parameter int SLOTS = 8
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             in_valid,
+    input  logic [WIDTH-1:0] in_data,
+    output logic             head_valid,
+    output logic [WIDTH-1:0] head_data,
+    input  logic             pop,
+    output logic             credit
+);
+
+    localparam int POINTER_BITS = $clog2(SLOTS);
+
+    logic                    pin_valid;
+    logic [WIDTH-1:0]        pin_data;
+    logic [WIDTH-1:0]        storage [SLOTS];
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS:0]   count;
+    logic                    queue_empty;
+    logic                    queue_pop;
+    logic                    push;
+
+    // input register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pin_valid <= 1'b0;
+        end else begin
+            pin_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pin_data <= in_data;
+    end
+
+    // head select
+    assign queue_empty = count == '0;
+    assign head_valid = pin_valid || !queue_empty;
+    assign head_data = queue_empty ? pin_data : storage[read_pointer];
+    assign queue_pop = pop && !queue_empty;
+    assign push = pin_valid && !(pop && queue_empty);
+
+    // queue
+    always_ff @(posedge clk) begin
+        if (push) begin
+            storage[write_pointer] <= pin_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+            write_pointer <= '0;
+            count <= '0;
+            credit <= 1'b0;
+        end else begin
+            if (queue_pop) begin
+                read_pointer <= read_pointer + 1'b1;
+            end
+            if (push) begin
+                write_pointer <= write_pointer + 1'b1;
+            end
+            count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(queue_pop);
+            credit <= pop;
+        end
+    end
+
+    // The sender holds one credit per slot, so the queue cannot overflow.
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+
+endmodule

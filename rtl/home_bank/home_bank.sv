@@ -1,0 +1,798 @@
+// Home bank of 256 lines. Every cycle the line pipeline takes the write from
+// the post engine and one acknowledge, replay or read, checks the line against
+// the pending entries in B1 and updates the tables in B2. A write to a line
+// with sharers takes a pending entry that snoops them, and reads of the line
+// park on that entry until its last SnpResp, after which they are replayed.
+module home_bank
+    import visalia_pkg::*;
+(
+    input  logic                        core_clk,
+    input  logic                        rst_n,
+    input  logic                        scan_en,
+    input  logic [BANK_SCAN_CHAINS-1:0] scan_in,
+    output logic [BANK_SCAN_CHAINS-1:0] scan_out,
+    output logic                        cfg_ready,
+
+    input  logic                        req_valid,
+    input  logic [7:0]                  req_line,
+    input  logic [5:0]                  req_core,
+    input  logic [7:0]                  req_txnid,
+    input  logic                        req_once,
+    input  logic                        req_expack,
+    output logic                        req_credit,
+
+    input  logic                        ack_valid,
+    input  logic                        ack_compack,
+    input  logic [5:0]                  ack_core,
+    input  logic [4:0]                  ack_id,
+    output logic                        ack_credit,
+    output logic                        ack_drop_compack,
+    output logic                        ack_drop_snpresp,
+
+    input  logic                        wr_valid,
+    input  logic                        wr_clear,
+    input  logic [7:0]                  wr_line,
+    input  logic [1:0]                  wr_word,
+    input  logic [127:0]                wr_data,
+    output logic                        wr_credit,
+    output logic                        wr_done,
+
+    output logic                        ret_valid,
+    input  logic                        ret_grant,
+    output logic [511:0]                ret_data,
+    output logic [5:0]                  ret_core,
+    output logic [7:0]                  ret_txnid,
+    output logic [4:0]                  ret_dbid,
+    output logic                        ret_shared,
+
+    output logic                        snp_valid,
+    output logic [5:0]                  snp_core,
+    output logic [7:0]                  snp_line,
+    output logic [4:0]                  snp_entry,
+    input  logic                        snp_credit
+);
+
+    localparam int LINE_BITS = $clog2(BANK_LINES);
+    localparam int CORE_BITS = $clog2(CORES);
+    localparam int ENTRY_BITS = PENDING_INDEX_BITS;
+    localparam int SLOT_BITS = $clog2(PARKED_SLOTS);
+    localparam int TRACKER_BITS = $clog2(TRACKER_ENTRIES);
+    localparam int ROW_BITS = LINE_BITS - 1;
+    localparam int PENDING_ROW_BITS = 92;
+    localparam int DBID_BITS = TRACKER_BITS + 1;
+    localparam int RETURN_HEADER_BITS = CORE_BITS + 8 + DBID_BITS + 1;
+    localparam int RETURN_BITS = RETURN_HEADER_BITS + 512;
+
+    typedef struct packed {
+        logic                 expack;
+        logic                 once;
+        logic [7:0]           txnid;
+        logic [CORE_BITS-1:0] core;
+        logic [LINE_BITS-1:0] line;
+    } read_header_t;
+
+    typedef struct packed {
+        logic                  compack;
+        logic [CORE_BITS-1:0]  core;
+        logic [ENTRY_BITS-1:0] id;
+    } acknowledge_t;
+
+    localparam int HEADER_BITS = $bits(read_header_t);
+
+    // local reset register
+    logic bank_rst_n;
+
+    always_ff @(posedge core_clk) begin
+        bank_rst_n <= rst_n;
+    end
+
+    assign scan_out = '0;
+
+    // sharer sweep after reset
+    logic                sweep_active;
+    logic [ROW_BITS-1:0] sweep_row;
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            sweep_active <= 1'b1;
+            sweep_row <= '0;
+            cfg_ready <= 1'b0;
+        end else if (sweep_active) begin
+            sweep_row <= sweep_row + 1'b1;
+            if (&sweep_row) begin
+                sweep_active <= 1'b0;
+                cfg_ready <= 1'b1;
+            end
+        end
+    end
+
+    // B0 input registers
+
+    logic         request_head_valid;
+    read_header_t request_head;
+    logic         request_go;
+    logic         ack_head_valid;
+    acknowledge_t ack_head;
+    logic         ack_go;
+
+    bank_input_queue #(
+        .WIDTH (HEADER_BITS),
+        .SLOTS (REQ_SLOTS)
+    ) u_request_queue (
+        .clk        (core_clk),
+        .rst_n      (bank_rst_n),
+        .in_valid   (req_valid),
+        .in_data    ({req_expack, req_once, req_txnid, req_core, req_line}),
+        .head_valid (request_head_valid),
+        .head_data  (request_head),
+        .pop        (request_go),
+        .credit     (req_credit)
+    );
+
+    bank_input_queue #(
+        .WIDTH ($bits(acknowledge_t)),
+        .SLOTS (ACK_SLOTS)
+    ) u_ack_queue (
+        .clk        (core_clk),
+        .rst_n      (bank_rst_n),
+        .in_valid   (ack_valid),
+        .in_data    ({ack_compack, ack_core, ack_id}),
+        .head_valid (ack_head_valid),
+        .head_data  (ack_head),
+        .pop        (ack_go),
+        .credit     (ack_credit)
+    );
+
+    logic                 write_valid;
+    logic                 write_clear;
+    logic [LINE_BITS-1:0] write_line;
+    logic [1:0]           write_word;
+    logic [127:0]         write_data;
+    logic                 grant_taken;
+    logic                 snoop_credit_return;
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            write_valid <= 1'b0;
+            grant_taken <= 1'b0;
+            snoop_credit_return <= 1'b0;
+        end else begin
+            write_valid <= wr_valid;
+            grant_taken <= ret_grant;
+            snoop_credit_return <= snp_credit;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        write_clear <= wr_clear;
+        write_line <= wr_line;
+        write_word <= wr_word;
+        write_data <= wr_data;
+    end
+
+    // pending entries, replay register and B2 state seen by B1
+
+    logic [PENDING_ENTRIES-1:0] entry_allocated;
+    logic [PENDING_ENTRIES-1:0] entry_matching;
+    logic [PENDING_ENTRIES-1:0] entry_clear_waiting;
+    logic [PENDING_ENTRIES-1:0] entry_snooped;
+    logic [PENDING_ENTRIES-1:0] list_valid;
+    logic [LINE_BITS-1:0]       entry_line [PENDING_ENTRIES];
+    logic [SLOT_BITS-1:0]       list_head [PENDING_ENTRIES];
+    logic [SLOT_BITS-1:0]       list_tail [PENDING_ENTRIES];
+
+    logic                       replay_valid;
+    read_header_t               replay_header;
+
+    logic                       b2_write_valid;
+    logic                       b2_write_clear;
+    logic [LINE_BITS-1:0]       b2_write_line;
+    logic                       b2_write_hit;
+    logic [ENTRY_BITS-1:0]      b2_write_entry;
+    logic                       b2_serve;
+    logic                       b2_park;
+    read_header_t               b2_read_header;
+    logic [ENTRY_BITS-1:0]      b2_read_entry;
+    logic [DBID_BITS-1:0]       b2_dbid;
+    logic                       b2_snpresp;
+    logic                       b2_snoop_candidate;
+    logic [ENTRY_BITS-1:0]      b2_snoop_entry;
+    logic [CORE_BITS-1:0]       b2_snoop_core;
+    logic                       b2_forward;
+    logic [CORES-1:0]           forward_row;
+
+    logic                       allocating;
+    logic [ENTRY_BITS-1:0]      alloc_entry;
+    logic                       release_valid;
+    logic [ENTRY_BITS-1:0]      release_entry;
+    logic [PENDING_ENTRIES-1:0] entry_releasing;
+
+    logic                       hold_valid;
+    logic [ENTRY_BITS-1:0]      hold_entry;
+    logic [CORE_BITS-1:0]       hold_core;
+
+    logic                       scan_load_request;
+    logic [ENTRY_BITS-1:0]      scan_load_entry;
+    logic                       scan_active;
+    logic [ENTRY_BITS-1:0]      scan_entry;
+    logic [LINE_BITS-1:0]       scan_line;
+    logic [CORES-1:0]           scan_remaining;
+    logic                       scan_finish;
+
+    logic [1:0]                 buffer_occupancy;
+    logic                       tracker_any_free;
+    logic [TRACKER_BITS-1:0]    tracker_free_index;
+    logic                       tracker_release_live;
+    logic [CORES-1:0]           tracker_blocked;
+    logic [SLOT_BITS:0]         free_slot_count;
+
+    for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_releasing
+        assign entry_releasing[entry] = release_valid && release_entry == ENTRY_BITS'(entry);
+    end
+
+    // B1 operation select
+
+    logic         snpresp_allowed;
+    logic         compack_go;
+    logic         snpresp_go;
+    logic         buffer_ready;
+    logic         slot_ready;
+    logic         read_allowed;
+    logic         replay_go;
+    logic         read_go;
+    read_header_t read_header;
+
+    // A SnpResp needs the pending table's read port in B1 and its write port
+    // in B2. It waits while a held clear is outstanding, while the scanner
+    // loads a vector, and behind a SnpResp whose clear may meet an allocation.
+    assign snpresp_allowed = !hold_valid && !scan_load_request && !(b2_snpresp && b2_write_valid && !b2_write_hit);
+    assign ack_go = cfg_ready && ack_head_valid && (ack_head.compack || snpresp_allowed);
+    assign compack_go = ack_go && ack_head.compack;
+    assign snpresp_go = ack_go && !ack_head.compack;
+
+    // The grant captured this cycle frees an entry at its end; a read now
+    // fills its entry at the end of the next cycle.
+    assign buffer_ready = 3'(buffer_occupancy) + 3'(b2_serve) <= 3'd2 + 3'(grant_taken);
+
+    // A parked read writes its header in B2 and the old tail's link in the
+    // cycle after, so reads leave a gap behind a park.
+    assign slot_ready = free_slot_count != '0 && !b2_park;
+
+    assign read_allowed = cfg_ready && !write_valid && !ack_go && buffer_ready && slot_ready;
+    assign replay_go = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
+    assign request_go = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
+    assign read_go = replay_go || request_go;
+    assign read_header = replay_valid ? replay_header : request_head;
+
+    // B1 pending line check
+
+    logic [LINE_BITS-1:0]       lookup_line;
+    logic [PENDING_ENTRIES-1:0] entry_hit;
+    logic [ENTRY_BITS-1:0]      live_hit_entry;
+    logic                       alloc_hit;
+    logic                       lookup_hit;
+    logic [ENTRY_BITS-1:0]      hit_entry;
+    logic                       read_served;
+    logic                       read_parked;
+
+    // The entry released by B2 this cycle no longer counts, so a read meeting
+    // the last SnpResp is served with the new data. The entry that B2
+    // allocates this cycle counts already.
+    assign lookup_line = write_valid ? write_line : read_header.line;
+
+    always_comb begin
+        live_hit_entry = '0;
+        for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+            entry_hit[entry] = entry_matching[entry] && entry_line[entry] == lookup_line && !entry_releasing[entry];
+            if (entry_hit[entry]) begin
+                live_hit_entry = live_hit_entry | ENTRY_BITS'(entry);
+            end
+        end
+    end
+
+    assign alloc_hit = allocating && b2_write_line == lookup_line;
+    assign lookup_hit = alloc_hit || |entry_hit;
+    assign hit_entry = alloc_hit ? alloc_entry : live_hit_entry;
+    assign read_served = read_go && !lookup_hit;
+    assign read_parked = read_go && lookup_hit;
+
+    // B1 SnpResp check
+
+    logic [ENTRY_BITS-1:0] ack_entry;
+    logic                  ack_entry_live;
+    logic                  ack_core_snooped;
+    logic                  snoop_candidate;
+
+    assign ack_entry = ack_head.id;
+    assign ack_entry_live = ack_entry < ENTRY_BITS'(PENDING_ENTRIES) && entry_matching[ack_entry] && !entry_releasing[ack_entry];
+    assign ack_core_snooped = entry_snooped[ack_entry] || (scan_active && scan_entry == ack_entry && !scan_remaining[ack_head.core]);
+    assign snoop_candidate = snpresp_go && ack_entry_live && ack_core_snooped;
+
+    // line SRAMs
+
+    logic [3:0]           sram_enable;
+    logic [LINE_BITS-1:0] sram_address;
+    logic [127:0]         sram_write_data;
+    logic [127:0]         sram_read_data [4];
+
+    assign sram_address = write_valid ? write_line : read_header.line;
+    assign sram_write_data = write_clear ? '0 : write_data;
+
+    for (genvar word = 0; word < 4; word++) begin : g_line_sram
+        assign sram_enable[word] = read_go || (write_valid && (write_clear || write_word == 2'(word)));
+
+        line_sram u_line_sram (
+            .clk        (core_clk),
+            .enable     (sram_enable[word]),
+            .write      (write_valid),
+            .address    (sram_address),
+            .write_data (sram_write_data),
+            .read_data  (sram_read_data[word])
+        );
+    end
+
+    // sharer vectors
+
+    logic                 sharer_set;
+    logic                 sharer_clear;
+    logic [LINE_BITS-1:0] sharer_update_line;
+    logic [CORE_BITS-1:0] sharer_update_core;
+    logic [ROW_BITS-1:0]  sharer_write_address;
+    logic [CORES-1:0]     sharer_write_data;
+    logic [CORES-1:0]     sharer_write_mask;
+    logic [1:0]           sharer_read_enable;
+    logic [1:0]           sharer_write_enable;
+    logic [CORES-1:0]     sharer_read_data [2];
+
+    // A served sharing read sets its bit and a SnpResp of a live, snooped
+    // entry clears one, both as masked writes in B1. A write that reads the
+    // row cleared in the same cycle always joins that entry and ignores the
+    // vector, so no forwarding is needed here.
+    assign sharer_set = read_served && !read_header.once;
+    assign sharer_clear = snoop_candidate;
+    assign sharer_update_line = sharer_set ? read_header.line : entry_line[ack_entry];
+    assign sharer_update_core = sharer_set ? read_header.core : ack_head.core;
+    assign sharer_write_address = sweep_active ? sweep_row : sharer_update_line[ROW_BITS-1:0];
+    assign sharer_write_data = (sweep_active || sharer_set) ? '1 : '0;
+    assign sharer_write_mask = sweep_active ? '1 : CORES'(1) << sharer_update_core;
+
+    for (genvar half = 0; half < 2; half++) begin : g_sharer
+        assign sharer_read_enable[half] = write_valid && write_line[LINE_BITS-1] == 1'(half);
+        assign sharer_write_enable[half] = sweep_active || ((sharer_set || sharer_clear) && sharer_update_line[LINE_BITS-1] == 1'(half));
+
+        regfile_128x64 u_sharer (
+            .clk           (core_clk),
+            .read_enable   (sharer_read_enable[half]),
+            .read_address  (write_line[ROW_BITS-1:0]),
+            .read_data     (sharer_read_data[half]),
+            .write_enable  (sharer_write_enable[half]),
+            .write_address (sharer_write_address),
+            .write_data    (sharer_write_data),
+            .write_mask    (sharer_write_mask)
+        );
+    end
+
+    // read tracker
+
+    bank_read_tracker u_tracker (
+        .clk             (core_clk),
+        .rst_n           (bank_rst_n),
+        .take            (read_served && read_header.expack),
+        .take_core       (read_header.core),
+        .take_line       (read_header.line),
+        .take_sharing    (!read_header.once),
+        .any_free        (tracker_any_free),
+        .free_index      (tracker_free_index),
+        .release_request (compack_go),
+        .release_index   (ack_head.id[TRACKER_BITS-1:0]),
+        .release_live    (tracker_release_live),
+        .scan_line       (scan_line),
+        .blocked         (tracker_blocked)
+    );
+
+    // B2 registers
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            b2_write_valid <= 1'b0;
+            b2_write_hit <= 1'b0;
+            b2_serve <= 1'b0;
+            b2_park <= 1'b0;
+            b2_snpresp <= 1'b0;
+            b2_snoop_candidate <= 1'b0;
+            b2_forward <= 1'b0;
+        end else begin
+            b2_write_valid <= write_valid;
+            b2_write_hit <= write_valid && lookup_hit;
+            b2_serve <= read_served;
+            b2_park <= read_parked;
+            b2_snpresp <= snpresp_go;
+            b2_snoop_candidate <= snoop_candidate;
+            b2_forward <= snpresp_go && b2_snpresp && ack_entry == b2_snoop_entry;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        b2_write_clear <= write_clear;
+        b2_write_line <= write_line;
+        b2_write_entry <= hit_entry;
+        b2_read_header <= read_header;
+        b2_read_entry <= hit_entry;
+        b2_dbid <= read_header.expack ? {1'b1, tracker_free_index} : '0;
+        b2_snoop_entry <= ack_entry;
+        b2_snoop_core <= ack_head.core;
+    end
+
+    // B2 write: allocate, join or return the credit
+
+    logic [CORES-1:0] write_vector;
+    logic             alloc_found;
+    logic [5:0]       alloc_pick;
+    logic             join_clear;
+    logic             join_clear_released;
+
+    assign write_vector = b2_write_line[LINE_BITS-1] ? sharer_read_data[1] : sharer_read_data[0];
+    assign allocating = b2_write_valid && !b2_write_hit && write_vector != '0;
+
+    bank_priority_tree #(
+        .LEVELS (3)
+    ) u_entry_pick (
+        .request ({(64 - PENDING_ENTRIES)'(0), ~entry_allocated}),
+        .found   (alloc_found),
+        .index   (alloc_pick)
+    );
+
+    assign alloc_entry = ENTRY_BITS'(alloc_pick);
+    assign join_clear = b2_write_valid && b2_write_hit && b2_write_clear;
+    assign join_clear_released = join_clear && release_valid && b2_write_entry == release_entry;
+
+    // B2 SnpResp: clear the outstanding bit, release at the last
+
+    logic                        pending_read_enable;
+    logic [ENTRY_BITS-1:0]       pending_read_address;
+    logic [PENDING_ROW_BITS-1:0] pending_read_row;
+    logic                        pending_write_enable;
+    logic [ENTRY_BITS-1:0]       pending_write_address;
+    logic [PENDING_ROW_BITS-1:0] pending_write_data;
+    logic [PENDING_ROW_BITS-1:0] pending_write_mask;
+    logic [CORES-1:0]            ack_row;
+    logic [CORES-1:0]            ack_core_mask;
+    logic [CORES-1:0]            ack_row_cleared;
+    logic                        ack_accepted;
+    logic                        ack_clear_needed;
+    logic                        hold_write;
+
+    // A SnpResp that follows one of the same entry reads a row written in the
+    // same cycle, so it takes the cleared row from the forward register.
+    assign ack_row = b2_forward ? forward_row : pending_read_row[CORES-1:0];
+    assign ack_core_mask = CORES'(1) << b2_snoop_core;
+    assign ack_row_cleared = ack_row & ~ack_core_mask;
+    assign ack_accepted = b2_snpresp && b2_snoop_candidate && (ack_row & ack_core_mask) != '0;
+    assign release_valid = ack_accepted && ack_row_cleared == '0;
+    assign release_entry = b2_snoop_entry;
+    assign ack_clear_needed = ack_accepted && !release_valid;
+
+    always_ff @(posedge core_clk) begin
+        forward_row <= ack_accepted ? ack_row_cleared : ack_row;
+    end
+
+    // The allocation owns the table's write port. A clear that meets it waits
+    // in the hold register and is written in the next free cycle.
+    assign hold_write = hold_valid && !allocating;
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            hold_valid <= 1'b0;
+            hold_entry <= '0;
+            hold_core <= '0;
+        end else if (allocating && ack_clear_needed) begin
+            hold_valid <= 1'b1;
+            hold_entry <= b2_snoop_entry;
+            hold_core <= b2_snoop_core;
+        end else if (hold_write) begin
+            hold_valid <= 1'b0;
+        end
+    end
+
+    // pending table: [63:0] outstanding vector, [71:64] line
+    assign pending_read_enable = snpresp_go || scan_load_request;
+    assign pending_read_address = scan_load_request ? scan_load_entry : ack_entry;
+    assign pending_write_enable = allocating || ack_clear_needed || hold_write;
+    assign pending_write_address = allocating ? alloc_entry : hold_write ? hold_entry : b2_snoop_entry;
+    assign pending_write_data = allocating ? PENDING_ROW_BITS'({b2_write_line, write_vector}) : '0;
+
+    always_comb begin
+        if (allocating) begin
+            pending_write_mask = PENDING_ROW_BITS'({LINE_BITS + CORES{1'b1}});
+        end else if (hold_write) begin
+            pending_write_mask = PENDING_ROW_BITS'(CORES'(1) << hold_core);
+        end else begin
+            pending_write_mask = PENDING_ROW_BITS'(ack_core_mask);
+        end
+    end
+
+    for (genvar part = 0; part < 2; part++) begin : g_pending
+        regfile_32x46 u_pending (
+            .clk           (core_clk),
+            .read_enable   (pending_read_enable),
+            .read_address  (pending_read_address),
+            .read_data     (pending_read_row[46*part +: 46]),
+            .write_enable  (pending_write_enable),
+            .write_address (pending_write_address),
+            .write_data    (pending_write_data[46*part +: 46]),
+            .write_mask    (pending_write_mask[46*part +: 46])
+        );
+    end
+
+    // parked reads
+
+    logic [PARKED_SLOTS-1:0]    free_slots;
+    logic                       park_slot_found;
+    logic [SLOT_BITS-1:0]       park_slot;
+    logic                       link_valid;
+    logic [SLOT_BITS-1:0]       link_row;
+    logic [SLOT_BITS-1:0]       link_slot;
+    logic [PENDING_ENTRIES-1:0] drain_ready;
+    logic                       fetch_found;
+    logic [5:0]                 fetch_pick;
+    logic                       fetch_go;
+    logic                       fetch_pending;
+    logic [ENTRY_BITS-1:0]      fetch_entry;
+    logic [SLOT_BITS-1:0]       fetch_slot;
+    logic                       fetch_last;
+    logic [SLOT_BITS-1:0]       parked_read_address;
+    logic                       parked_write_enable;
+    logic [SLOT_BITS-1:0]       parked_write_address;
+    logic [63:0]                parked_write_data;
+    logic [63:0]                parked_write_mask;
+    logic [63:0]                parked_read_row;
+    read_header_t               fetched_header;
+    logic [SLOT_BITS-1:0]       fetched_next;
+
+    bank_priority_tree #(
+        .LEVELS (3)
+    ) u_slot_pick (
+        .request (free_slots),
+        .found   (park_slot_found),
+        .index   (park_slot)
+    );
+
+    // A park writes the header into a free slot in B2, and the link from the
+    // old tail to it in the cycle after, because the file has one write port.
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            link_valid <= 1'b0;
+            link_row <= '0;
+            link_slot <= '0;
+        end else begin
+            link_valid <= b2_park && list_valid[b2_read_entry];
+            link_row <= list_tail[b2_read_entry];
+            link_slot <= park_slot;
+        end
+    end
+
+    // parked row: [23:0] read header, [29:24] next slot
+    assign parked_write_enable = b2_park || link_valid;
+    assign parked_write_address = b2_park ? park_slot : link_row;
+    assign parked_write_data = b2_park ? 64'(b2_read_header) : 64'(link_slot) << HEADER_BITS;
+    assign parked_write_mask = b2_park ? 64'({HEADER_BITS{1'b1}}) : 64'({SLOT_BITS{1'b1}}) << HEADER_BITS;
+
+    // replay fetch from released entries, oldest read first
+    assign drain_ready = entry_allocated & ~entry_matching & list_valid;
+
+    bank_priority_tree #(
+        .LEVELS (3)
+    ) u_drain_pick (
+        .request ({(64 - PENDING_ENTRIES)'(0), drain_ready}),
+        .found   (fetch_found),
+        .index   (fetch_pick)
+    );
+
+    assign fetch_go = cfg_ready && fetch_found && !fetch_pending && (!replay_valid || replay_go);
+    assign parked_read_address = list_head[ENTRY_BITS'(fetch_pick)];
+
+    regfile_64x64 u_parked (
+        .clk           (core_clk),
+        .read_enable   (fetch_go),
+        .read_address  (parked_read_address),
+        .read_data     (parked_read_row),
+        .write_enable  (parked_write_enable),
+        .write_address (parked_write_address),
+        .write_data    (parked_write_data),
+        .write_mask    (parked_write_mask)
+    );
+
+    assign fetched_header = parked_read_row[HEADER_BITS-1:0];
+    assign fetched_next = parked_read_row[HEADER_BITS +: SLOT_BITS];
+    assign fetch_last = fetch_pending && fetch_slot == list_tail[fetch_entry];
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            fetch_pending <= 1'b0;
+            fetch_entry <= '0;
+            fetch_slot <= '0;
+            replay_valid <= 1'b0;
+            replay_header <= '0;
+        end else begin
+            fetch_pending <= fetch_go;
+            if (fetch_go) begin
+                fetch_entry <= ENTRY_BITS'(fetch_pick);
+                fetch_slot <= parked_read_address;
+            end
+            if (fetch_pending) begin
+                replay_valid <= 1'b1;
+                replay_header <= fetched_header;
+            end else if (replay_go) begin
+                replay_valid <= 1'b0;
+            end
+        end
+    end
+
+    // free slots
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            free_slots <= '1;
+            free_slot_count <= (SLOT_BITS+1)'(PARKED_SLOTS);
+        end else begin
+            if (b2_park) begin
+                free_slots[park_slot] <= 1'b0;
+            end
+            if (fetch_pending) begin
+                free_slots[fetch_slot] <= 1'b1;
+            end
+            free_slot_count <= free_slot_count - (SLOT_BITS+1)'(b2_park) + (SLOT_BITS+1)'(fetch_pending);
+        end
+    end
+
+    // pending entry state: free, live (matching its line) or draining
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            entry_allocated <= '0;
+            entry_matching <= '0;
+            entry_clear_waiting <= '0;
+            entry_snooped <= '0;
+            list_valid <= '0;
+            for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+                entry_line[entry] <= '0;
+                list_head[entry] <= '0;
+                list_tail[entry] <= '0;
+            end
+        end else begin
+            for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+                if (allocating && alloc_entry == ENTRY_BITS'(entry)) begin
+                    entry_allocated[entry] <= 1'b1;
+                    entry_matching[entry] <= 1'b1;
+                    entry_line[entry] <= b2_write_line;
+                    entry_clear_waiting[entry] <= b2_write_clear;
+                    entry_snooped[entry] <= 1'b0;
+                    list_valid[entry] <= 1'b0;
+                end
+
+                // last SnpResp
+                if (entry_releasing[entry]) begin
+                    entry_matching[entry] <= 1'b0;
+                    entry_clear_waiting[entry] <= 1'b0;
+                    if (!list_valid[entry]) begin
+                        entry_allocated[entry] <= 1'b0;
+                    end
+                end else if (join_clear && b2_write_entry == ENTRY_BITS'(entry)) begin
+                    entry_clear_waiting[entry] <= 1'b1;
+                end
+
+                if (scan_finish && scan_entry == ENTRY_BITS'(entry)) begin
+                    entry_snooped[entry] <= 1'b1;
+                end
+
+                // park appends to the tail
+                if (b2_park && b2_read_entry == ENTRY_BITS'(entry)) begin
+                    list_valid[entry] <= 1'b1;
+                    list_tail[entry] <= park_slot;
+                    if (!list_valid[entry]) begin
+                        list_head[entry] <= park_slot;
+                    end
+                end
+
+                // replay fetch takes the head; the entry is freed with its last read
+                if (fetch_pending && fetch_entry == ENTRY_BITS'(entry)) begin
+                    if (fetch_last) begin
+                        list_valid[entry] <= 1'b0;
+                        entry_allocated[entry] <= 1'b0;
+                    end else begin
+                        list_head[entry] <= fetched_next;
+                    end
+                end
+            end
+        end
+    end
+
+    // credits and line clears
+
+    logic [1:0] credit_add;
+    logic [1:0] done_add;
+
+    assign credit_add = 2'(b2_write_valid && !allocating) + 2'(release_valid && !list_valid[release_entry]) + 2'(fetch_last);
+    assign done_add = 2'(b2_write_valid && b2_write_clear && !b2_write_hit && !allocating) + 2'(release_valid && (entry_clear_waiting[release_entry] || join_clear_released));
+
+    bank_pulse_backlog #(
+        .COUNT_BITS (ENTRY_BITS + 1)
+    ) u_credit_backlog (
+        .clk   (core_clk),
+        .rst_n (bank_rst_n),
+        .add   (credit_add),
+        .pulse (wr_credit)
+    );
+
+    bank_pulse_backlog #(
+        .COUNT_BITS (LINE_BITS + 1)
+    ) u_done_backlog (
+        .clk   (core_clk),
+        .rst_n (bank_rst_n),
+        .add   (done_add),
+        .pulse (wr_done)
+    );
+
+    // acknowledge results and return
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            ack_drop_compack <= 1'b0;
+            ack_drop_snpresp <= 1'b0;
+            ret_valid <= 1'b0;
+        end else begin
+            ack_drop_compack <= compack_go && !tracker_release_live;
+            ack_drop_snpresp <= b2_snpresp && !ack_accepted;
+            ret_valid <= read_served;
+        end
+    end
+
+    bank_return_buffer #(
+        .WIDTH       (RETURN_BITS),
+        .HEADER_BITS (RETURN_HEADER_BITS)
+    ) u_return_buffer (
+        .clk       (core_clk),
+        .rst_n     (bank_rst_n),
+        .scan_en   (scan_en),
+        .push      (b2_serve),
+        .push_data ({b2_read_header.core, b2_read_header.txnid, b2_dbid, !b2_read_header.once,
+                     sram_read_data[3], sram_read_data[2], sram_read_data[1], sram_read_data[0]}),
+        .pop       (grant_taken),
+        .head_data ({ret_core, ret_txnid, ret_dbid, ret_shared, ret_data}),
+        .occupancy (buffer_occupancy)
+    );
+
+    // snoop issue
+
+    bank_snoop_scan u_snoop_scan (
+        .clk            (core_clk),
+        .rst_n          (bank_rst_n),
+        .push_valid     (allocating),
+        .push_entry     (alloc_entry),
+        .load_request   (scan_load_request),
+        .load_entry     (scan_load_entry),
+        .load_vector    (pending_read_row[CORES-1:0]),
+        .load_line      (pending_read_row[CORES +: LINE_BITS]),
+        .blocked        (tracker_blocked),
+        .credit_return  (snoop_credit_return),
+        .scan_active    (scan_active),
+        .scan_entry     (scan_entry),
+        .scan_line      (scan_line),
+        .scan_remaining (scan_remaining),
+        .finish_valid   (scan_finish),
+        .snp_valid      (snp_valid),
+        .snp_core       (snp_core),
+        .snp_line       (snp_line),
+        .snp_entry      (snp_entry)
+    );
+
+    // checks
+
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(allocating && !alloc_found));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(hold_valid && ack_clear_needed));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && link_valid));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && !park_slot_found));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(grant_taken && buffer_occupancy == 2'd0));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(write_valid && sharer_clear && write_line == sharer_update_line && !lookup_hit));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(scan_load_request && snpresp_go));
+
+endmodule
