@@ -1,0 +1,37 @@
+include = "signoff/home_bank.limits.toml"
+design = "designs/home_bank.json"
+
+[files]
+synth = "build/home_bank/synth/home_bank.v"
+def = "build/home_bank/pnr/final.def"
+gds = "build/home_bank/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/home_bank.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/home_bank.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

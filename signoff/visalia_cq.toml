@@ -1,0 +1,54 @@
+include = "signoff/visalia_cq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/visalia_cq/synth/visalia_cq.v"
+def = "build/visalia_cq/pnr/final.def"
+gds = "build/visalia_cq/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/visalia_cq.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/visalia_cq.scan_shift.sdc"]
+
+[[macro]]
+name = "home_bank"
+lef = "build/home_bank/abstract/home_bank.lef"
+gds = "build/home_bank/pnr/final.gds"
+lib = { slow = "build/home_bank/abstract/home_bank_ss.lib", fast = "build/home_bank/abstract/home_bank_ff.lib" }
+
+[[macro]]
+name = "post_engine"
+lef = "build/post_engine/abstract/post_engine.lef"
+gds = "build/post_engine/pnr/final.gds"
+lib = { slow = "build/post_engine/abstract/post_engine_ss.lib", fast = "build/post_engine/abstract/post_engine_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously, released through the reset synchronizers of each clock domain"
