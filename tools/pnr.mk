@@ -1,0 +1,7 @@
+# Place and route tool and its run options
+
+PNR_TOOL := laypnr
+PNR_THREADS := 4
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
