@@ -1,0 +1,3 @@
+# Home bank partition, functional mode
+set mode func
+source [file join [file dirname [info script]] partition.sdc]
