@@ -5,7 +5,7 @@ SHELL := /bin/bash
 LEVELS := home_bank post_engine visalia_cq
 BUILD := build
 
--include tools/tools.mk
+-include tools/*.mk
 -include mk/*.mk
 
 help:

@@ -2,7 +2,7 @@
 package visalia_pkg;
 
     // sizing
-    localparam int PENDING_ENTRIES = 24;
+    localparam int PENDING_ENTRIES = 32;
     localparam int PENDING_INDEX_BITS = 5;
     localparam int BANKS = 4;
     localparam int CORES = 64;
