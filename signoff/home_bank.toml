@@ -14,6 +14,24 @@ sdc = ["sdc/home_bank.func.sdc"]
 name = "scan_shift"
 sdc = ["sdc/home_bank.scan_shift.sdc"]
 
+# partition crossings, as derived in "Constraints and budgets"
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.926]
+output_ns = [0.0, 0.876]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.726]
+output_ns = [0.0, 2.726]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

@@ -1,0 +1,3 @@
+# home_bank placement
+
+source $::env(FLOW_DIR)/lib/place.tcl

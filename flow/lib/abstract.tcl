@@ -1,0 +1,149 @@
+# Views of a placed partition for the top: the timing view of one corner, and the LEF at SS
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source [level_script setup]
+
+# One corner per session. With both loaded, the fast view takes the slow clock-to-output and
+# hides hold misses at the top.
+if {[llength $corners] != 1} {
+    error "a partition view is written with one corner loaded, not $corners"
+}
+set corner [lindex $corners 0]
+set abstract_dir $::env(ABSTRACT_DIR)
+
+load_design place
+read_sdc_strict $::env(SDC)
+estimate_parasitics -placement
+
+# Timing view
+write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/$level.$corner.lib
+puts "timing view: $abstract_dir/$level.$corner.lib"
+
+# Routing blockages
+# Every layer up to the partition's top layer belongs to the partition, so the abstract closes
+# it over the whole outline and not only where the placed database has shapes. Three things
+# stay open: the partition's own routing obstructions, which reserve tracks for the top (the
+# bank's M6 bands), the supply pins, where the top's grid lands, and a strip along each edge
+# that carries signal pins on that layer. Reservations and supply straps must cross the whole
+# outline, so only their span across the layer's direction counts.
+proc across {box horizontal} {
+    if {$horizontal} {
+        return [list [$box yMin] [$box yMax]]
+    }
+    return [list [$box xMin] [$box xMax]]
+}
+
+proc write_partition_lef {file} {
+    global top_layer
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set die [$block getDieArea]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+    set open_spans [dict create]
+    set reservations [$block getObstructions]
+    foreach obstruction $reservations {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set along [expr {$horizontal ? [$box getDX] : [$box getDY]}]
+        set outline [expr {$horizontal ? [$die dx] : [$die dy]}]
+        if {$along < $outline} {
+            error "obstruction on [$layer getName] does not cross the outline, so it cannot be read as a reservation"
+        }
+        dict lappend open_spans [$layer getName] [across $box $horizontal]
+    }
+    foreach obstruction $reservations {
+        odb::dbObstruction_destroy $obstruction
+    }
+
+    set insets [dict create]
+    foreach term [$block getBTerms] {
+        set supply [expr {[$term getSigType] in {POWER GROUND}}]
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [$box getTechLayer]
+                set name [$layer getName]
+                set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+                if {$supply} {
+                    dict lappend open_spans $name [across $box $horizontal]
+                    continue
+                }
+                set clearance [$layer getSpacing]
+                foreach {edge depth} [list \
+                    left [expr {[$box xMin] <= [$die xMin] ? [$box xMax] - [$die xMin] : 0}] \
+                    right [expr {[$box xMax] >= [$die xMax] ? [$die xMax] - [$box xMin] : 0}] \
+                    bottom [expr {[$box yMin] <= [$die yMin] ? [$box yMax] - [$die yMin] : 0}] \
+                    top [expr {[$box yMax] >= [$die yMax] ? [$die yMax] - [$box yMin] : 0}]] {
+                    if {$depth == 0} continue
+                    set key $name,$edge
+                    set inset [expr {$depth + $clearance}]
+                    if {![dict exists $insets $key] || [dict get $insets $key] < $inset} {
+                        dict set insets $key $inset
+                    }
+                }
+            }
+        }
+    }
+
+    set closed 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+        set name [$layer getName]
+        set edges {}
+        foreach edge {left bottom right top} {
+            lappend edges [expr {[dict exists $insets $name,$edge] ? [dict get $insets $name,$edge] : 0}]
+        }
+        lassign $edges left bottom right top
+        set x0 [expr {[$die xMin] + $left}]
+        set y0 [expr {[$die yMin] + $bottom}]
+        set x1 [expr {[$die xMax] - $right}]
+        set y1 [expr {[$die yMax] - $top}]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+
+        # Closed spans across the layer's direction, between the open ones
+        set spans [expr {[dict exists $open_spans $name] ? [lsort -integer -index 0 [dict get $open_spans $name]] : {}}]
+        set start [expr {$horizontal ? $y0 : $x0}]
+        set end [expr {$horizontal ? $y1 : $x1}]
+        set pieces {}
+        foreach span $spans {
+            lassign $span low high
+            if {$low > $start} {
+                lappend pieces [list $start [expr {min($low, $end)}]]
+            }
+            set start [expr {max($start, $high)}]
+        }
+        if {$start < $end} {
+            lappend pieces [list $start $end]
+        }
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$high <= $low} continue
+            if {$horizontal} {
+                odb::dbObstruction_create $block $layer $x0 $low $x1 $high
+            } else {
+                odb::dbObstruction_create $block $layer $low $y0 $high $y1
+            }
+            incr closed
+        }
+    }
+    puts "abstract: $closed blockages on the layers up to $top_layer, [llength $reservations] reservations left open"
+
+    # The supply wires are taken out before writing, because the writer would grow them into
+    # blockages that cover the supply pins too. The pins stay, and the blockages above close
+    # everything else.
+    foreach net [$block getNets] {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+
+    write_abstract_lef -bloat_factor 0 $file
+}
+
+# Layout view, once
+if {$corner eq "SS"} {
+    write_partition_lef $abstract_dir/$level.lef
+    puts "layout view: $abstract_dir/$level.lef"
+}

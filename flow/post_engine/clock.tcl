@@ -1,0 +1,3 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/lib/clock.tcl

@@ -1,0 +1,3 @@
+# post_engine placement
+
+source $::env(FLOW_DIR)/lib/place.tcl

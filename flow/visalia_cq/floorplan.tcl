@@ -1,0 +1,181 @@
+# visalia_cq floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no abstract of $master is loaded"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc snap {value} {
+    return [expr {round($value / 0.054) * 0.054}]
+}
+
+proc snap_row {value} {
+    return [expr {round($value / 0.27) * 0.27}]
+}
+
+# Outline
+# The die is as wide as the west column and four banks, each with its channel on the west.
+lassign [master_size home_bank] bank_width bank_height
+lassign [master_size post_engine] post_width post_height
+set column [expr {max($column_width, $post_width)}]
+set core_width [expr {$column + $banks * ($channel_width + $bank_width)}]
+set die_width [snap [expr {$core_width + 2 * $core_margin}]]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Bank row
+# Bank 0 stands next to the west column, so the far bank's return crosses three banks.
+# Every bank sits on the core's south edge, which leaves the north strip above the row.
+set bank_names [instances_of home_bank]
+if {[llength $bank_names] != $banks} {
+    error "expected $banks home_bank instances, found [llength $bank_names]"
+}
+set bank_origins {}
+foreach name $bank_names {
+    set index [regsub {^.*?([0-9]+)$} $name {\1}]
+    set x [snap [expr {$core_left + $column + $channel_width + $index * ($channel_width + $bank_width)}]]
+    set y [snap_row $core_bottom]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    lappend bank_origins $x
+}
+
+# Post engine
+# North end of the west column, so that its post pins meet the die's north edge.
+set post_names [instances_of post_engine]
+if {[llength $post_names] != 1} {
+    error "expected one post_engine instance, found [llength $post_names]"
+}
+set post_name [lindex $post_names 0]
+set post_bottom [expr {floor(($core_top - $post_height) / 0.27) * 0.27}]
+place_macro -macro_name $post_name -location [list [snap $core_left] $post_bottom] -orientation R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+check_macros $macro_orients $macro_halo
+
+# Merge stages in the channels
+# Each stage of the response chain goes into the channel west of its bank. Synthesis flattens
+# return_merge, so a stage is found by its select flop (u_mergeN.select) and by the cells that
+# load its bank's return pins. Synthesis may also fold two stages into one cell, which then
+# stays with the western stage, the one nearer the TXDAT register.
+proc merge_cells {index bank} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_merge$index.*" [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    foreach iterm [[$block findInst $bank] getITerms] {
+        if {![string match ret_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock] || ![$load isInputSignal] || [$inst getGroup] ne "NULL"} continue
+            if {$inst ni $cells} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
+
+foreach name $bank_names x $bank_origins {
+    set index [regsub {^.*?([0-9]+)$} $name {\1}]
+    set cells [merge_cells $index $name]
+    if {[llength $cells] == 0} {
+        error "no cells of merge stage $index found"
+    }
+    set region [odb::dbRegion_create $block merge_channel_$index]
+    $region setRegionType INCLUSIVE
+    set left [expr {round(($x - $channel_width + $macro_halo) * $dbu)}]
+    set right [expr {round(($x - $macro_halo) * $dbu)}]
+    set bottom [expr {round($core_bottom * $dbu)}]
+    set top [expr {round(($core_bottom + $bank_height) * $dbu)}]
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region merge_stage_$index]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts "merge stage $index: [llength $cells] cells fenced into the channel west of $name"
+}
+
+# Keep-outs and taps
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# Pins
+# A post port that runs straight into the post engine sits right above its pin there. CHI
+# takes the south part of the west edge beside the top's logic, and the AHB, clock, reset and
+# scan pins the south edge under it.
+set post_inst [$block findInst $post_name]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set aligned 0
+set north_ports {}
+set west_ports {}
+set south_ports {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[string match chi_* $name]} {
+        lappend west_ports $name
+        continue
+    }
+    if {![string match post* $name]} {
+        lappend south_ports $name
+        continue
+    }
+    set target "NULL"
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm getInst] eq $post_inst} {
+            set target $iterm
+        }
+    }
+    if {$target eq "NULL"} {
+        lappend north_ports $name
+        continue
+    }
+    set box [$target getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_top] -force_to_die_boundary
+    incr aligned
+}
+puts "pins: $aligned post pins above the post engine's own"
+
+set column_right [expr {$core_left + $column}]
+set_io_pin_constraint -pin_names [lsort -dictionary $west_ports] -region left:$core_bottom-$chi_edge_height
+set_io_pin_constraint -pin_names [lsort -dictionary $south_ports] -region bottom:$core_left-$column_right
+if {[llength $north_ports]} {
+    set_io_pin_constraint -pin_names [lsort -dictionary $north_ports] -region top:$core_left-$column_right
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0

@@ -1,0 +1,3 @@
+# visalia_cq placement
+
+source $::env(FLOW_DIR)/lib/place.tcl

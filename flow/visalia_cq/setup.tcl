@@ -1,0 +1,39 @@
+# visalia_cq settings
+
+# Outline
+# West column, then four banks with a channel west of each. The height is a bank, the north
+# strip and the core margins. Partition sizes come from their abstracts.
+set column_width 65.0
+set channel_width 10.0
+set core_margin 1.08
+set die_height 204.0
+set banks 4
+
+# Routing
+# The top routes to M7. M8 and M9 carry only the supplies.
+set bottom_layer M2
+set top_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Pins
+# CHI stays beside the top's logic in the south part of the west edge, the AHB and system pins
+# under it on the south edge.
+set chi_edge_height 104.0
+
+# Keep-outs
+set macro_halo 2.0
+
+# Macros and partitions, and their allowed orientations (signal pins west, post pins north)
+set macro_orients {
+    home_bank {R0}
+    post_engine {R0}
+}
+
+# Placement
+set place_density 0.55
+
+# Flops kept off the scan chains
+# Synthesis flattens the hierarchy, so the synchronizers are found by their instance names:
+# the bridge's sync_2ff stages and the two reset synchronizers (u_core_reset, u_bridge_reset).
+set scan_exclude {*sync.stage1* *sync.stage2* *_reset.stage1* *_reset.stage2*}

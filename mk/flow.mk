@@ -1,0 +1,117 @@
+# Physical flow per level: floorplan, power grid, scan swap, placement
+#
+# Each stage keeps a stamp with the hash of its inputs' content and of the previous stage's
+# stamp. A stage runs again only when that hash changes, so a touched file with the same
+# content, or a rebuilt netlist equal to the last one, costs nothing.
+
+ifndef PNR_TOOL
+include tools/pnr.mk
+endif
+
+PNR_LEVELS := home_bank post_engine visalia_cq
+PNR_PARTITIONS := home_bank post_engine
+FLOW_LIB := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/run.tcl
+
+pnr_dir = $(BUILD)/$(1)/pnr
+netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
+func_sdc = sdc/$(1).func.sdc
+
+# The top places the partitions as hardened blocks, by their abstracts
+partitions.visalia_cq := $(PNR_PARTITIONS)
+abstract_dir = $(BUILD)/$(1)/abstract
+abstract_views = $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(1).SS.lib $(call abstract_dir,$(1))/$(1).FF.lib
+partition_views = $(foreach partition,$(partitions.$(1)),$(call abstract_views,$(partition)))
+partition_lefs = $(foreach partition,$(partitions.$(1)),$(abspath $(call abstract_dir,$(partition))/$(partition).lef))
+
+# Files whose content each stage depends on, beyond the common library
+stage_inputs.floorplan = flow/$(1)/floorplan.tcl $(call netlist,$(1)) $(call partition_views,$(1))
+stage_inputs.pdn = flow/$(1)/pdn.tcl
+stage_inputs.scan = flow/lib/scan.tcl
+stage_inputs.place = flow/$(1)/place.tcl flow/lib/place.tcl flow/lib/report.tcl
+
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS)
+define stage_rules
+$(call pnr_dir,$(1))/$(2).hash: $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc) $(call stage_inputs.$(2),$(1)) $(if $(3),$(call pnr_dir,$(1))/$(3).hash) FORCE
+	@mkdir -p $$(@D)
+	@cat $$(filter-out FORCE,$$^) | sha256sum | cut -c1-64 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).hash $(if $(3),| $(call pnr_dir,$(1))/$(3).odb)
+	@mkdir -p $$(@D)/logs
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) STAGE=$(2) \
+	NETLIST=$$(abspath $(call netlist,$(1))) SDC=$$(CURDIR)/$(call func_sdc,$(1)) \
+	PARTITIONS="$(partitions.$(1))" BUILD_DIR=$$(abspath $(BUILD)) \
+	$$(call pnr_run,flow/lib/run.tcl,$$(@D)/logs/$(2).log) \
+	|| { tail -n 40 $$(@D)/logs/$(2).log; rm -f $$@; exit 1; }; \
+	echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),scan,pdn)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),place,scan)))
+
+# Partition views for the top: the LEF abstract and a Liberty view per corner
+# Each corner runs in a session of its own, from a copy of the constraints without the
+# driving cell, which names the slow library and would add its delay to every arc.
+define abstract_rules
+$(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc)
+	@mkdir -p $(call abstract_dir,$(1))/sdc $(call abstract_dir,$(1))/logs
+	@for file in sdc/*.sdc; do \
+	    sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $(call abstract_dir,$(1))/sdc/$$$$(basename $$$$file); \
+	done
+	@for corner in SS FF; do \
+	    echo "$(1): $$$$corner view"; \
+	    FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) CORNERS=$$$$corner \
+	    ABSTRACT_DIR=$$(abspath $(call abstract_dir,$(1))) SDC=$$(abspath $(call abstract_dir,$(1)))/sdc/$(1).func.sdc \
+	    $$(call pnr_run,flow/lib/abstract.tcl,$(call abstract_dir,$(1))/logs/$$$$corner.log) \
+	    || { tail -n 40 $(call abstract_dir,$(1))/logs/$$$$corner.log; rm -f $(call abstract_views,$(1)); exit 1; }; \
+	done
+
+abstract-$(1): $(call abstract_views,$(1)) ;
+.PHONY: abstract-$(1)
+endef
+
+$(foreach partition,$(PNR_PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+$(BUILD)/%/pnr/placed.png: $(BUILD)/%/pnr/place.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/pnr/place.def IMAGE_PNG=$@ IMAGE_LEFS="$(call partition_lefs,$*)" \
+	openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/$*/pnr/logs/image.log 2>&1
+.PRECIOUS: $(BUILD)/%/pnr/placed.png
+
+# Floorplan and scan targets of the placed design
+check-floorplan-%: $(BUILD)/%/pnr/place.odb
+	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/pnr/place.def CHECK_LEFS="$(call partition_lefs,$*)" \
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Every bad case must fail the check, on the rule that the case names
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/floorplan_cases
+	@test -n "$(FLOORPLAN_CASES)" || { echo "no floorplan cases found"; exit 1; }
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	    log=$(BUILD)/floorplan_cases/$$(basename $$case .tcl).log; \
+	    rule=$$(sed -n 's/^set expect //p' $$case); \
+	    if CHECK_CASE=$$case openroad -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "not detected: $$case passed the check"; failed=1; \
+	    elif grep -q "^FAIL $$rule:" $$log; then \
+	        echo "detected: $$(grep -m1 "^FAIL $$rule:" $$log)"; \
+	    else \
+	        echo "not detected: $$case failed, but not on rule $$rule"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0
+
+floorplan-%: $(BUILD)/%/pnr/floorplan.odb ;
+pdn-%: $(BUILD)/%/pnr/pdn.odb ;
+place-%: $(BUILD)/%/pnr/place.odb $(BUILD)/%/pnr/placed.png ;
+place: $(addprefix place-,$(PNR_LEVELS))
+
+abstract: $(addprefix abstract-,$(PNR_PARTITIONS))
+
+FORCE:
+.PHONY: FORCE place abstract check-floorplan-cases
