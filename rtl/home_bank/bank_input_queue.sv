@@ -24,6 +24,8 @@ module bank_input_queue #(
     logic                    queue_empty;
     logic                    queue_pop;
     logic                    push;
+    logic [WIDTH-1:0]        queue_head;
+    logic [POINTER_BITS-1:0] next_pointer;
 
     // input register
     always_ff @(posedge clk) begin
@@ -39,9 +41,8 @@ module bank_input_queue #(
     end
 
     // head select
-    assign queue_empty = count == '0;
     assign head_valid = pin_valid || !queue_empty;
-    assign head_data = queue_empty ? pin_data : storage[read_pointer];
+    assign head_data = queue_empty ? pin_data : queue_head;
     assign queue_pop = pop && !queue_empty;
     assign push = pin_valid && !(pop && queue_empty);
 
@@ -52,20 +53,35 @@ module bank_input_queue #(
         end
     end
 
+    // The oldest queued entry is kept in a register of its own, so the head
+    // comes without the slot select and the late pop only picks its next value.
+    assign next_pointer = read_pointer + 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (push && count == (POINTER_BITS+1)'(queue_pop)) begin
+            queue_head <= pin_data;
+        end else if (queue_pop) begin
+            queue_head <= storage[next_pointer];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pointer <= '0;
             write_pointer <= '0;
             count <= '0;
+            queue_empty <= 1'b1;
             credit <= 1'b0;
         end else begin
             if (queue_pop) begin
-                read_pointer <= read_pointer + 1'b1;
+                read_pointer <= next_pointer;
             end
             if (push) begin
                 write_pointer <= write_pointer + 1'b1;
             end
             count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(queue_pop);
+            // kept as a register because it selects the head of every B1 read
+            queue_empty <= !push && (count == '0 || (count == (POINTER_BITS+1)'(1) && queue_pop));
             credit <= pop;
         end
     end
@@ -73,5 +89,7 @@ module bank_input_queue #(
     // The sender holds one credit per slot, so the queue cannot overflow.
     assert property (@(posedge clk) disable iff (!rst_n) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
     assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) queue_empty || queue_head == storage[read_pointer]);
+    assert property (@(posedge clk) disable iff (!rst_n) queue_empty == (count == '0));
 
 endmodule

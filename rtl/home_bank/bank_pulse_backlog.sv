@@ -4,27 +4,34 @@ module bank_pulse_backlog #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic [1:0] add,
+    input  logic [2:0] returns,
     output logic       pulse
 );
 
     logic [COUNT_BITS-1:0] backlog;
+    logic [1:0]            late_count;
     logic [COUNT_BITS-1:0] waiting;
     logic                  send;
 
-    assign waiting = backlog + COUNT_BITS'(add);
-    assign send = waiting != '0;
+    // returns[2:1] arrive late in the cycle. They are counted into the
+    // backlog one cycle later through late_count, and until then they only
+    // decide whether a pulse leaves. The backlog is backlog + late_count, so
+    // backlog alone may wrap below zero for a cycle.
+    assign waiting = backlog + COUNT_BITS'(late_count) + COUNT_BITS'(returns[0]);
+    assign send = waiting != '0 || returns[2:1] != 2'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             backlog <= '0;
+            late_count <= '0;
             pulse <= 1'b0;
         end else begin
-            backlog <= waiting - COUNT_BITS'(send);
+            backlog <= send ? waiting - 1'b1 : waiting;
+            late_count <= {returns[2] && returns[1], returns[2] ^ returns[1]};
             pulse <= send;
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(&backlog));
+    assert property (@(posedge clk) disable iff (!rst_n) !(&(backlog + COUNT_BITS'(late_count))));
 
 endmodule

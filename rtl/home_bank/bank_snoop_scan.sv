@@ -17,6 +17,7 @@ module bank_snoop_scan
     output logic                              scan_active,
     output logic [PENDING_INDEX_BITS-1:0]     scan_entry,
     output logic [$clog2(BANK_LINES)-1:0]     scan_line,
+    output logic                              load_valid,
     output logic [CORES-1:0]                  scan_remaining,
     output logic                              finish_valid,
     output logic                              snp_valid,
@@ -39,8 +40,12 @@ module bank_snoop_scan
     logic [CORES-1:0]              candidates;
     logic                          candidate_found;
     logic [CORE_BITS-1:0]          candidate_core;
+    logic [CORES-1:0]              candidate_grant;
     logic                          issue;
     logic                          scan_empty;
+    logic                          scan_single;
+    logic [CORES-1:0]              pair_any;
+    logic [CORES-1:0]              pair_many;
 
     // allocation order
     always_ff @(posedge clk) begin
@@ -67,10 +72,32 @@ module bank_snoop_scan
 
     // The next vector is read from the pending table while the last core of
     // the current one is being sent, so entries follow each other closely.
-    assign scan_empty = scan_remaining == '0;
     assign finish_valid = scan_active && scan_empty;
     assign load_request = waiting_count != '0 && !loading && (!scan_active || scan_empty);
-    assign load_entry = waiting[read_pointer];
+    assign load_valid = loading;
+
+    // The pointer wraps at PENDING_ENTRIES, which may be below 32.
+    always_comb begin
+        load_entry = '0;
+        for (int slot = 0; slot < PENDING_ENTRIES; slot++) begin
+            load_entry = load_entry | (read_pointer == PENDING_INDEX_BITS'(slot) ? waiting[slot] : '0);
+        end
+    end
+
+    // The empty flag is kept in a register so that the SnpResp select, which
+    // waits for load_request, does not wait for a 64-bit compare. A vector
+    // with at most one bit set becomes empty with the next issue.
+    always_comb begin
+        pair_any = scan_remaining;
+        pair_many = '0;
+        for (int width = CORES / 2; width >= 1; width = width / 2) begin
+            for (int node = 0; node < width; node++) begin
+                pair_many[node] = pair_many[2*node] || pair_many[2*node+1] || (pair_any[2*node] && pair_any[2*node+1]);
+                pair_any[node] = pair_any[2*node] || pair_any[2*node+1];
+            end
+        end
+        scan_single = !pair_many[0];
+    end
 
     // core pick
     assign candidates = scan_remaining & ~blocked;
@@ -80,7 +107,8 @@ module bank_snoop_scan
     ) u_core_pick (
         .request (candidates),
         .found   (candidate_found),
-        .index   (candidate_core)
+        .index   (candidate_core),
+        .grant   (candidate_grant)
     );
 
     assign issue = scan_active && candidate_found && credit != '0;
@@ -94,6 +122,7 @@ module bank_snoop_scan
             scan_entry <= '0;
             scan_line <= '0;
             scan_remaining <= '0;
+            scan_empty <= 1'b1;
         end else begin
             loading <= load_request;
             if (load_request) begin
@@ -104,10 +133,12 @@ module bank_snoop_scan
                 scan_entry <= loading_entry;
                 scan_line <= load_line;
                 scan_remaining <= load_vector;
+                scan_empty <= load_vector == '0;
             end else if (finish_valid) begin
                 scan_active <= 1'b0;
             end else if (issue) begin
-                scan_remaining[candidate_core] <= 1'b0;
+                scan_remaining <= scan_remaining & ~candidate_grant;
+                scan_empty <= scan_single;
             end
         end
     end
@@ -141,5 +172,6 @@ module bank_snoop_scan
     assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && waiting_count == COUNT_BITS'(PENDING_ENTRIES)));
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_return && credit == CREDIT_BITS'(SNP_SLOTS)));
     assert property (@(posedge clk) disable iff (!rst_n) !(loading && scan_active && !scan_empty));
+    assert property (@(posedge clk) disable iff (!rst_n) scan_empty == (scan_remaining == '0));
 
 endmodule

@@ -191,6 +191,9 @@ module home_bank
     logic [ENTRY_BITS-1:0]      b2_write_entry;
     logic                       b2_serve;
     logic                       b2_park;
+    logic                       b2_park_list;
+    logic                       b2_park_slots;
+    logic [3:0]                 b2_park_header;
     read_header_t               b2_read_header;
     logic [ENTRY_BITS-1:0]      b2_read_entry;
     logic [DBID_BITS-1:0]       b2_dbid;
@@ -205,6 +208,7 @@ module home_bank
     logic [ENTRY_BITS-1:0]      alloc_entry;
     logic                       release_valid;
     logic [ENTRY_BITS-1:0]      release_entry;
+    logic [PENDING_ENTRIES-1:0] release_select;
     logic [PENDING_ENTRIES-1:0] entry_releasing;
 
     logic                       hold_valid;
@@ -215,8 +219,10 @@ module home_bank
     logic [ENTRY_BITS-1:0]      scan_load_entry;
     logic                       scan_active;
     logic [ENTRY_BITS-1:0]      scan_entry;
-    logic [LINE_BITS-1:0]       scan_line;
     logic [CORES-1:0]           scan_remaining;
+    logic [LINE_BITS-1:0]       scan_line;
+    logic                       scan_load_valid;
+    logic [PENDING_ROW_BITS-1:0] pending_read_row;
     logic                       scan_finish;
 
     logic [1:0]                 buffer_occupancy;
@@ -225,9 +231,55 @@ module home_bank
     logic                       tracker_release_live;
     logic [CORES-1:0]           tracker_blocked;
     logic [SLOT_BITS:0]         free_slot_count;
+    logic [SLOT_BITS:0]         free_slot_count_next;
+    logic                       slot_ready;
 
     for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_releasing
-        assign entry_releasing[entry] = release_valid && release_entry == ENTRY_BITS'(entry);
+        assign release_select[entry] = release_entry == ENTRY_BITS'(entry);
+        assign entry_releasing[entry] = release_valid && release_select[entry];
+    end
+
+    // entry fields read by index
+    // Indexes are 5 bits wide and PENDING_ENTRIES may be below 32, so every
+    // read by index is a compare over the entries and gives zero past the end.
+
+    logic [ENTRY_BITS-1:0]  ack_entry;
+    logic                   ack_entry_matching;
+    logic                   ack_entry_snooped;
+    logic [LINE_BITS-1:0]   ack_entry_line;
+    logic                   park_list_valid;
+    logic [SLOT_BITS-1:0]   park_list_tail;
+    logic                   release_list_valid;
+    logic                   release_clear_waiting;
+    logic [SLOT_BITS-1:0]   fetch_list_head;
+    logic                   fetch_pick_single;
+    logic [5:0]             fetch_pick;
+    logic [63:0]            fetch_grant;
+    logic [ENTRY_BITS-1:0]  fetch_entry;
+
+    // Each select is one-hot, so the fields are gathered by OR rather than by
+    // a chain of priority selects.
+    always_comb begin
+        ack_entry_matching = 1'b0;
+        ack_entry_snooped = 1'b0;
+        ack_entry_line = '0;
+        park_list_valid = 1'b0;
+        park_list_tail = '0;
+        release_list_valid = 1'b0;
+        release_clear_waiting = 1'b0;
+        fetch_list_head = '0;
+        fetch_pick_single = 1'b0;
+        for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+            ack_entry_matching = ack_entry_matching | (ack_entry == ENTRY_BITS'(entry) && entry_matching[entry]);
+            ack_entry_snooped = ack_entry_snooped | (ack_entry == ENTRY_BITS'(entry) && entry_snooped[entry]);
+            ack_entry_line = ack_entry_line | (ack_entry == ENTRY_BITS'(entry) ? entry_line[entry] : '0);
+            park_list_valid = park_list_valid | (b2_read_entry == ENTRY_BITS'(entry) && list_valid[entry]);
+            park_list_tail = park_list_tail | (b2_read_entry == ENTRY_BITS'(entry) ? list_tail[entry] : '0);
+            release_list_valid = release_list_valid | (release_select[entry] && list_valid[entry]);
+            release_clear_waiting = release_clear_waiting | (release_select[entry] && entry_clear_waiting[entry]);
+            fetch_list_head = fetch_list_head | (fetch_grant[entry] ? list_head[entry] : '0);
+            fetch_pick_single = fetch_pick_single | (fetch_grant[entry] && list_head[entry] == list_tail[entry]);
+        end
     end
 
     // B1 operation select
@@ -236,7 +288,6 @@ module home_bank
     logic         compack_go;
     logic         snpresp_go;
     logic         buffer_ready;
-    logic         slot_ready;
     logic         read_allowed;
     logic         replay_go;
     logic         read_go;
@@ -254,58 +305,71 @@ module home_bank
     // fills its entry at the end of the next cycle.
     assign buffer_ready = 3'(buffer_occupancy) + 3'(b2_serve) <= 3'd2 + 3'(grant_taken);
 
-    // A parked read writes its header in B2 and the old tail's link in the
-    // cycle after, so reads leave a gap behind a park.
-    assign slot_ready = free_slot_count != '0 && !b2_park;
-
     assign read_allowed = cfg_ready && !write_valid && !ack_go && buffer_ready && slot_ready;
     assign replay_go = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
     assign request_go = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
     assign read_go = replay_go || request_go;
     assign read_header = replay_valid ? replay_header : request_head;
 
-    // B1 pending line check
+    // B1 pending line checks
+    // A read never shares B1 with a write, so each has its own compare and
+    // the read's result does not wait for the write's line select.
 
-    logic [LINE_BITS-1:0]       lookup_line;
-    logic [PENDING_ENTRIES-1:0] entry_hit;
-    logic [ENTRY_BITS-1:0]      live_hit_entry;
-    logic                       alloc_hit;
-    logic                       lookup_hit;
-    logic [ENTRY_BITS-1:0]      hit_entry;
+    logic [PENDING_ENTRIES-1:0] read_match;
+    logic [PENDING_ENTRIES-1:0] write_match;
+    logic [ENTRY_BITS-1:0]      read_match_entry;
+    logic [ENTRY_BITS-1:0]      write_match_entry;
+    logic                       read_live_hit;
+    logic                       write_live_hit;
+    logic                       read_alloc_hit;
+    logic                       write_alloc_hit;
+    logic                       read_hit;
+    logic                       write_hit;
+    logic [ENTRY_BITS-1:0]      read_hit_entry;
+    logic [ENTRY_BITS-1:0]      write_hit_entry;
     logic                       read_served;
     logic                       read_parked;
 
-    // The entry released by B2 this cycle no longer counts, so a read meeting
-    // the last SnpResp is served with the new data. The entry that B2
-    // allocates this cycle counts already.
-    assign lookup_line = write_valid ? write_line : read_header.line;
-
     always_comb begin
-        live_hit_entry = '0;
+        read_match_entry = '0;
+        write_match_entry = '0;
         for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
-            entry_hit[entry] = entry_matching[entry] && entry_line[entry] == lookup_line && !entry_releasing[entry];
-            if (entry_hit[entry]) begin
-                live_hit_entry = live_hit_entry | ENTRY_BITS'(entry);
+            read_match[entry] = entry_matching[entry] && entry_line[entry] == read_header.line;
+            write_match[entry] = entry_matching[entry] && entry_line[entry] == write_line;
+            if (read_match[entry]) begin
+                read_match_entry = read_match_entry | ENTRY_BITS'(entry);
+            end
+            if (write_match[entry]) begin
+                write_match_entry = write_match_entry | ENTRY_BITS'(entry);
             end
         end
     end
 
-    assign alloc_hit = allocating && b2_write_line == lookup_line;
-    assign lookup_hit = alloc_hit || |entry_hit;
-    assign hit_entry = alloc_hit ? alloc_entry : live_hit_entry;
-    assign read_served = read_go && !lookup_hit;
-    assign read_parked = read_go && lookup_hit;
+    // The entry released by B2 this cycle no longer counts, so a read meeting
+    // the last SnpResp is served with the new data. The entry that B2
+    // allocates this cycle counts already. No two matching entries hold one
+    // line, so the release is taken out after the match, where the late
+    // release flag meets the last gate.
+    assign read_live_hit = |read_match && !(release_valid && |(read_match & release_select));
+    assign write_live_hit = |write_match && !(release_valid && |(write_match & release_select));
+    assign read_alloc_hit = allocating && b2_write_line == read_header.line;
+    assign write_alloc_hit = allocating && b2_write_line == write_line;
+    assign read_hit = read_alloc_hit || read_live_hit;
+    assign write_hit = write_alloc_hit || write_live_hit;
+    assign read_hit_entry = read_alloc_hit ? alloc_entry : read_match_entry;
+    assign write_hit_entry = write_alloc_hit ? alloc_entry : write_match_entry;
+    assign read_served = read_go && !read_hit;
+    assign read_parked = read_go && read_hit;
 
     // B1 SnpResp check
 
-    logic [ENTRY_BITS-1:0] ack_entry;
-    logic                  ack_entry_live;
-    logic                  ack_core_snooped;
-    logic                  snoop_candidate;
+    logic ack_entry_live;
+    logic ack_core_snooped;
+    logic snoop_candidate;
 
     assign ack_entry = ack_head.id;
-    assign ack_entry_live = ack_entry < ENTRY_BITS'(PENDING_ENTRIES) && entry_matching[ack_entry] && !entry_releasing[ack_entry];
-    assign ack_core_snooped = entry_snooped[ack_entry] || (scan_active && scan_entry == ack_entry && !scan_remaining[ack_head.core]);
+    assign ack_entry_live = ack_entry_matching && !(release_valid && release_entry == ack_entry);
+    assign ack_core_snooped = ack_entry_snooped || (scan_active && scan_entry == ack_entry && !scan_remaining[ack_head.core]);
     assign snoop_candidate = snpresp_go && ack_entry_live && ack_core_snooped;
 
     // line SRAMs
@@ -348,17 +412,22 @@ module home_bank
     // entry clears one, both as masked writes in B1. A write that reads the
     // row cleared in the same cycle always joins that entry and ignores the
     // vector, so no forwarding is needed here.
+    // Address, data and mask follow snpresp_go alone and only the write
+    // enables wait for the pending line check, because the check is too late
+    // for the 135 address, data and mask pins of the two files.
     assign sharer_set = read_served && !read_header.once;
     assign sharer_clear = snoop_candidate;
-    assign sharer_update_line = sharer_set ? read_header.line : entry_line[ack_entry];
-    assign sharer_update_core = sharer_set ? read_header.core : ack_head.core;
+    assign sharer_update_line = snpresp_go ? ack_entry_line : read_header.line;
+    assign sharer_update_core = snpresp_go ? ack_head.core : read_header.core;
     assign sharer_write_address = sweep_active ? sweep_row : sharer_update_line[ROW_BITS-1:0];
-    assign sharer_write_data = (sweep_active || sharer_set) ? '1 : '0;
+    assign sharer_write_data = (sweep_active || !snpresp_go) ? '1 : '0;
     assign sharer_write_mask = sweep_active ? '1 : CORES'(1) << sharer_update_core;
 
     for (genvar half = 0; half < 2; half++) begin : g_sharer
         assign sharer_read_enable[half] = write_valid && write_line[LINE_BITS-1] == 1'(half);
-        assign sharer_write_enable[half] = sweep_active || ((sharer_set || sharer_clear) && sharer_update_line[LINE_BITS-1] == 1'(half));
+        assign sharer_write_enable[half] = sweep_active
+                                           || (sharer_set && read_header.line[LINE_BITS-1] == 1'(half))
+                                           || (sharer_clear && ack_entry_line[LINE_BITS-1] == 1'(half));
 
         regfile_128x64 u_sharer (
             .clk           (core_clk),
@@ -387,6 +456,8 @@ module home_bank
         .release_index   (ack_head.id[TRACKER_BITS-1:0]),
         .release_live    (tracker_release_live),
         .scan_line       (scan_line),
+        .load_valid      (scan_load_valid),
+        .load_line       (pending_read_row[CORES +: LINE_BITS]),
         .blocked         (tracker_blocked)
     );
 
@@ -398,14 +469,22 @@ module home_bank
             b2_write_hit <= 1'b0;
             b2_serve <= 1'b0;
             b2_park <= 1'b0;
+            b2_park_list <= 1'b0;
+            b2_park_slots <= 1'b0;
+            b2_park_header <= '0;
             b2_snpresp <= 1'b0;
             b2_snoop_candidate <= 1'b0;
             b2_forward <= 1'b0;
         end else begin
             b2_write_valid <= write_valid;
-            b2_write_hit <= write_valid && lookup_hit;
+            b2_write_hit <= write_valid && write_hit;
             b2_serve <= read_served;
             b2_park <= read_parked;
+            // copies that drive only the entry lists, the free slots and the
+            // parked file's header mask, to split the load
+            b2_park_list <= read_parked;
+            b2_park_slots <= read_parked;
+            b2_park_header <= {4{read_parked}};
             b2_snpresp <= snpresp_go;
             b2_snoop_candidate <= snoop_candidate;
             b2_forward <= snpresp_go && b2_snpresp && ack_entry == b2_snoop_entry;
@@ -415,9 +494,9 @@ module home_bank
     always_ff @(posedge core_clk) begin
         b2_write_clear <= write_clear;
         b2_write_line <= write_line;
-        b2_write_entry <= hit_entry;
+        b2_write_entry <= write_hit_entry;
         b2_read_header <= read_header;
-        b2_read_entry <= hit_entry;
+        b2_read_entry <= read_hit_entry;
         b2_dbid <= read_header.expack ? {1'b1, tracker_free_index} : '0;
         b2_snoop_entry <= ack_entry;
         b2_snoop_core <= ack_head.core;
@@ -426,20 +505,24 @@ module home_bank
     // B2 write: allocate, join or return the credit
 
     logic [CORES-1:0] write_vector;
+    logic             write_sharers;
     logic             alloc_found;
     logic [5:0]       alloc_pick;
+    logic [63:0]      alloc_grant;
     logic             join_clear;
     logic             join_clear_released;
 
     assign write_vector = b2_write_line[LINE_BITS-1] ? sharer_read_data[1] : sharer_read_data[0];
-    assign allocating = b2_write_valid && !b2_write_hit && write_vector != '0;
+    assign write_sharers = b2_write_line[LINE_BITS-1] ? |sharer_read_data[1] : |sharer_read_data[0];
+    assign allocating = b2_write_valid && !b2_write_hit && write_sharers;
 
     bank_priority_tree #(
         .LEVELS (3)
     ) u_entry_pick (
         .request ({(64 - PENDING_ENTRIES)'(0), ~entry_allocated}),
         .found   (alloc_found),
-        .index   (alloc_pick)
+        .index   (alloc_pick),
+        .grant   (alloc_grant)
     );
 
     assign alloc_entry = ENTRY_BITS'(alloc_pick);
@@ -450,25 +533,36 @@ module home_bank
 
     logic                        pending_read_enable;
     logic [ENTRY_BITS-1:0]       pending_read_address;
-    logic [PENDING_ROW_BITS-1:0] pending_read_row;
     logic                        pending_write_enable;
     logic [ENTRY_BITS-1:0]       pending_write_address;
     logic [PENDING_ROW_BITS-1:0] pending_write_data;
+    logic                        alloc_candidate;
+    logic [ENTRY_BITS-1:0]       clear_entry;
+    logic [CORES-1:0]            clear_mask;
     logic [PENDING_ROW_BITS-1:0] pending_write_mask;
     logic [CORES-1:0]            ack_row;
     logic [CORES-1:0]            ack_core_mask;
     logic [CORES-1:0]            ack_row_cleared;
+    logic                        table_has_core;
+    logic                        table_only_core;
+    logic                        forward_has_core;
+    logic                        forward_only_core;
     logic                        ack_accepted;
     logic                        ack_clear_needed;
     logic                        hold_write;
 
     // A SnpResp that follows one of the same entry reads a row written in the
-    // same cycle, so it takes the cleared row from the forward register.
+    // same cycle, so it takes the cleared row from the forward register. Both
+    // rows are tested apart and the forward flag only picks a result.
     assign ack_row = b2_forward ? forward_row : pending_read_row[CORES-1:0];
     assign ack_core_mask = CORES'(1) << b2_snoop_core;
     assign ack_row_cleared = ack_row & ~ack_core_mask;
-    assign ack_accepted = b2_snpresp && b2_snoop_candidate && (ack_row & ack_core_mask) != '0;
-    assign release_valid = ack_accepted && ack_row_cleared == '0;
+    assign table_has_core = (pending_read_row[CORES-1:0] & ack_core_mask) != '0;
+    assign table_only_core = (pending_read_row[CORES-1:0] & ~ack_core_mask) == '0;
+    assign forward_has_core = (forward_row & ack_core_mask) != '0;
+    assign forward_only_core = (forward_row & ~ack_core_mask) == '0;
+    assign ack_accepted = b2_snpresp && b2_snoop_candidate && (b2_forward ? forward_has_core : table_has_core);
+    assign release_valid = ack_accepted && (b2_forward ? forward_only_core : table_only_core);
     assign release_entry = b2_snoop_entry;
     assign ack_clear_needed = ack_accepted && !release_valid;
 
@@ -498,18 +592,16 @@ module home_bank
     assign pending_read_enable = snpresp_go || scan_load_request;
     assign pending_read_address = scan_load_request ? scan_load_entry : ack_entry;
     assign pending_write_enable = allocating || ack_clear_needed || hold_write;
-    assign pending_write_address = allocating ? alloc_entry : hold_write ? hold_entry : b2_snoop_entry;
-    assign pending_write_data = allocating ? PENDING_ROW_BITS'({b2_write_line, write_vector}) : '0;
-
-    always_comb begin
-        if (allocating) begin
-            pending_write_mask = PENDING_ROW_BITS'({LINE_BITS + CORES{1'b1}});
-        end else if (hold_write) begin
-            pending_write_mask = PENDING_ROW_BITS'(CORES'(1) << hold_core);
-        end else begin
-            pending_write_mask = PENDING_ROW_BITS'(ack_core_mask);
-        end
-    end
+    // The allocation decides last. A clear never writes the line field, so
+    // that field carries the write's line at all times. A write that could
+    // allocate but finds no sharers has a zero vector, so the vector field
+    // can follow that write without waiting for the allocation.
+    assign alloc_candidate = b2_write_valid && !b2_write_hit;
+    assign clear_entry = hold_valid ? hold_entry : b2_snoop_entry;
+    assign clear_mask = hold_valid ? CORES'(1) << hold_core : ack_core_mask;
+    assign pending_write_address = allocating ? alloc_entry : clear_entry;
+    assign pending_write_data = PENDING_ROW_BITS'({b2_write_line, write_vector & {CORES{alloc_candidate}}});
+    assign pending_write_mask = PENDING_ROW_BITS'({{LINE_BITS{allocating}}, clear_mask | {CORES{allocating}}});
 
     for (genvar part = 0; part < 2; part++) begin : g_pending
         regfile_32x46 u_pending (
@@ -527,18 +619,22 @@ module home_bank
     // parked reads
 
     logic [PARKED_SLOTS-1:0]    free_slots;
+    logic [PARKED_SLOTS-1:0]    free_slots_next;
+    logic                       next_slot_found;
+    logic [SLOT_BITS-1:0]       next_slot;
+    logic [PARKED_SLOTS-1:0]    next_slot_grant;
     logic                       park_slot_found;
     logic [SLOT_BITS-1:0]       park_slot;
+    logic [PARKED_SLOTS-1:0]    park_slot_grant;
     logic                       link_valid;
     logic [SLOT_BITS-1:0]       link_row;
     logic [SLOT_BITS-1:0]       link_slot;
     logic [PENDING_ENTRIES-1:0] drain_ready;
     logic                       fetch_found;
-    logic [5:0]                 fetch_pick;
     logic                       fetch_go;
     logic                       fetch_pending;
-    logic [ENTRY_BITS-1:0]      fetch_entry;
     logic [SLOT_BITS-1:0]       fetch_slot;
+    logic                       fetch_is_last;
     logic                       fetch_last;
     logic [SLOT_BITS-1:0]       parked_read_address;
     logic                       parked_write_enable;
@@ -549,12 +645,17 @@ module home_bank
     read_header_t               fetched_header;
     logic [SLOT_BITS-1:0]       fetched_next;
 
+    // The slot of the next park is picked a cycle ahead from the slots that
+    // will be free then, so a park finds it in a register.
+    assign free_slots_next = (free_slots & ~(b2_park_slots ? park_slot_grant : '0)) | (fetch_pending ? PARKED_SLOTS'(1) << fetch_slot : '0);
+
     bank_priority_tree #(
         .LEVELS (3)
     ) u_slot_pick (
-        .request (free_slots),
-        .found   (park_slot_found),
-        .index   (park_slot)
+        .request (free_slots_next),
+        .found   (next_slot_found),
+        .index   (next_slot),
+        .grant   (next_slot_grant)
     );
 
     // A park writes the header into a free slot in B2, and the link from the
@@ -565,17 +666,20 @@ module home_bank
             link_row <= '0;
             link_slot <= '0;
         end else begin
-            link_valid <= b2_park && list_valid[b2_read_entry];
-            link_row <= list_tail[b2_read_entry];
+            link_valid <= b2_park && park_list_valid;
+            link_row <= park_list_tail;
             link_slot <= park_slot;
         end
     end
 
     // parked row: [23:0] read header, [29:24] next slot
+    // The data carries both fields. A park also writes the next slot of its
+    // new tail, which is harmless because a tail's next slot is never
+    // followed, so only the header bits need the park flag in the mask.
     assign parked_write_enable = b2_park || link_valid;
-    assign parked_write_address = b2_park ? park_slot : link_row;
-    assign parked_write_data = b2_park ? 64'(b2_read_header) : 64'(link_slot) << HEADER_BITS;
-    assign parked_write_mask = b2_park ? 64'({HEADER_BITS{1'b1}}) : 64'({SLOT_BITS{1'b1}}) << HEADER_BITS;
+    assign parked_write_address = link_valid ? link_row : park_slot;
+    assign parked_write_data = 64'({link_slot, b2_read_header});
+    assign parked_write_mask = 64'({{SLOT_BITS{1'b1}}, {(HEADER_BITS / 4){b2_park_header}}});
 
     // replay fetch from released entries, oldest read first
     assign drain_ready = entry_allocated & ~entry_matching & list_valid;
@@ -585,11 +689,12 @@ module home_bank
     ) u_drain_pick (
         .request ({(64 - PENDING_ENTRIES)'(0), drain_ready}),
         .found   (fetch_found),
-        .index   (fetch_pick)
+        .index   (fetch_pick),
+        .grant   (fetch_grant)
     );
 
     assign fetch_go = cfg_ready && fetch_found && !fetch_pending && (!replay_valid || replay_go);
-    assign parked_read_address = list_head[ENTRY_BITS'(fetch_pick)];
+    assign parked_read_address = fetch_list_head;
 
     regfile_64x64 u_parked (
         .clk           (core_clk),
@@ -604,13 +709,16 @@ module home_bank
 
     assign fetched_header = parked_read_row[HEADER_BITS-1:0];
     assign fetched_next = parked_read_row[HEADER_BITS +: SLOT_BITS];
-    assign fetch_last = fetch_pending && fetch_slot == list_tail[fetch_entry];
+    // A released entry takes no more parks, so its tail is fixed from the
+    // fetch on and the test for its last read is made when the fetch starts.
+    assign fetch_last = fetch_pending && fetch_is_last;
 
     always_ff @(posedge core_clk) begin
         if (!bank_rst_n) begin
             fetch_pending <= 1'b0;
             fetch_entry <= '0;
             fetch_slot <= '0;
+            fetch_is_last <= 1'b0;
             replay_valid <= 1'b0;
             replay_header <= '0;
         end else begin
@@ -618,6 +726,7 @@ module home_bank
             if (fetch_go) begin
                 fetch_entry <= ENTRY_BITS'(fetch_pick);
                 fetch_slot <= parked_read_address;
+                fetch_is_last <= fetch_pick_single;
             end
             if (fetch_pending) begin
                 replay_valid <= 1'b1;
@@ -629,18 +738,34 @@ module home_bank
     end
 
     // free slots
+    always_comb begin
+        if (b2_park_slots && !fetch_pending) begin
+            free_slot_count_next = free_slot_count - 1'b1;
+        end else if (fetch_pending && !b2_park_slots) begin
+            free_slot_count_next = free_slot_count + 1'b1;
+        end else begin
+            free_slot_count_next = free_slot_count;
+        end
+    end
+
+    // A parked read writes its header in B2 and the old tail's link in the
+    // cycle after, so reads leave a gap behind a park. The test is registered
+    // because it gates every B1 read.
     always_ff @(posedge core_clk) begin
         if (!bank_rst_n) begin
             free_slots <= '1;
+            park_slot_found <= 1'b1;
+            park_slot <= '0;
+            park_slot_grant <= PARKED_SLOTS'(1);
             free_slot_count <= (SLOT_BITS+1)'(PARKED_SLOTS);
+            slot_ready <= 1'b1;
         end else begin
-            if (b2_park) begin
-                free_slots[park_slot] <= 1'b0;
-            end
-            if (fetch_pending) begin
-                free_slots[fetch_slot] <= 1'b1;
-            end
-            free_slot_count <= free_slot_count - (SLOT_BITS+1)'(b2_park) + (SLOT_BITS+1)'(fetch_pending);
+            free_slots <= free_slots_next;
+            park_slot_found <= next_slot_found;
+            park_slot <= next_slot;
+            park_slot_grant <= next_slot_grant;
+            free_slot_count <= free_slot_count_next;
+            slot_ready <= (fetch_pending || free_slot_count > (SLOT_BITS+1)'(1) || (free_slot_count == (SLOT_BITS+1)'(1) && !b2_park_slots)) && !read_parked;
         end
     end
 
@@ -660,13 +785,18 @@ module home_bank
             end
         end else begin
             for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
-                if (allocating && alloc_entry == ENTRY_BITS'(entry)) begin
-                    entry_allocated[entry] <= 1'b1;
-                    entry_matching[entry] <= 1'b1;
+                // The free entry that the next allocation takes is loaded in
+                // every cycle, and the allocation only marks it, which keeps
+                // the late sharer test off most of the entry registers. A free
+                // entry never has a parked list.
+                if (alloc_grant[entry]) begin
                     entry_line[entry] <= b2_write_line;
                     entry_clear_waiting[entry] <= b2_write_clear;
                     entry_snooped[entry] <= 1'b0;
-                    list_valid[entry] <= 1'b0;
+                end
+                if (allocating && alloc_grant[entry]) begin
+                    entry_allocated[entry] <= 1'b1;
+                    entry_matching[entry] <= 1'b1;
                 end
 
                 // last SnpResp
@@ -685,7 +815,7 @@ module home_bank
                 end
 
                 // park appends to the tail
-                if (b2_park && b2_read_entry == ENTRY_BITS'(entry)) begin
+                if (b2_park_list && b2_read_entry == ENTRY_BITS'(entry)) begin
                     list_valid[entry] <= 1'b1;
                     list_tail[entry] <= park_slot;
                     if (!list_valid[entry]) begin
@@ -708,28 +838,32 @@ module home_bank
 
     // credits and line clears
 
-    logic [1:0] credit_add;
-    logic [1:0] done_add;
+    logic [2:0] credit_returns;
+    logic [2:0] done_returns;
 
-    assign credit_add = 2'(b2_write_valid && !allocating) + 2'(release_valid && !list_valid[release_entry]) + 2'(fetch_last);
-    assign done_add = 2'(b2_write_valid && b2_write_clear && !b2_write_hit && !allocating) + 2'(release_valid && (entry_clear_waiting[release_entry] || join_clear_released));
+    assign credit_returns[0] = fetch_last;
+    assign credit_returns[1] = b2_write_valid && !allocating;
+    assign credit_returns[2] = release_valid && !release_list_valid;
+    assign done_returns[0] = 1'b0;
+    assign done_returns[1] = b2_write_valid && b2_write_clear && !b2_write_hit && !allocating;
+    assign done_returns[2] = release_valid && (release_clear_waiting || join_clear_released);
 
     bank_pulse_backlog #(
         .COUNT_BITS (ENTRY_BITS + 1)
     ) u_credit_backlog (
-        .clk   (core_clk),
-        .rst_n (bank_rst_n),
-        .add   (credit_add),
-        .pulse (wr_credit)
+        .clk     (core_clk),
+        .rst_n   (bank_rst_n),
+        .returns (credit_returns),
+        .pulse   (wr_credit)
     );
 
     bank_pulse_backlog #(
         .COUNT_BITS (LINE_BITS + 1)
     ) u_done_backlog (
-        .clk   (core_clk),
-        .rst_n (bank_rst_n),
-        .add   (done_add),
-        .pulse (wr_done)
+        .clk     (core_clk),
+        .rst_n   (bank_rst_n),
+        .returns (done_returns),
+        .pulse   (wr_done)
     );
 
     // acknowledge results and return
@@ -777,6 +911,7 @@ module home_bank
         .scan_active    (scan_active),
         .scan_entry     (scan_entry),
         .scan_line      (scan_line),
+        .load_valid     (scan_load_valid),
         .scan_remaining (scan_remaining),
         .finish_valid   (scan_finish),
         .snp_valid      (snp_valid),
@@ -792,7 +927,12 @@ module home_bank
     assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && link_valid));
     assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && !park_slot_found));
     assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(grant_taken && buffer_occupancy == 2'd0));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(write_valid && sharer_clear && write_line == sharer_update_line && !lookup_hit));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(write_valid && sharer_clear && write_line == sharer_update_line && !write_hit));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (read_match & (read_match - 1'b1)) == '0);
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (list_valid & ~entry_allocated) == '0);
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && fetch_go && b2_read_entry == ENTRY_BITS'(fetch_pick)));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
+    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (write_match & (write_match - 1'b1)) == '0);
     assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(scan_load_request && snpresp_go));
 
 endmodule
