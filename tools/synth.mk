@@ -79,3 +79,26 @@ eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
 FORCE:
 .PHONY: FORCE synth eqcheck
+
+# Equivalence of the placed netlist: scan flops stand in it with scan_en held at 0
+placed_netlist = $(BUILD)/$(1)/pnr/place.v
+equiv_placed_dir = $(BUILD)/$(1)/eqcheck_placed
+
+define placed_equiv_rules
+$(call equiv_placed_dir,$(1))/passed: $(call placed_netlist,$(1)) $(call synth_dir,$(1))/$(1).v tools/eqcheck/$(1).yaml scripts/tie_open_scan_inputs.py
+	@echo "$(1): equivalence of the placed netlist"
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@python3 scripts/tie_open_scan_inputs.py $(call placed_netlist,$(1)) $$(@D)/in/$(1).v
+	@cp -r $(call synth_dir,$(1))/reference.v $(call synth_dir,$(1))/reference.v.boxes $(call synth_dir,$(1))/stages $$(@D)/in/
+	@{ sed "s|@LIBERTY@|$(EQCHECK_LIBERTY_YAML)|" tools/eqcheck/$(1).yaml; echo "constants: {scan_en: 0}"; } > $$(@D)/job.yaml
+	@cd $$$$(realpath $$(@D)) && eqcheck --config job.yaml > run.log 2>&1; \
+	status=$$$$?; tail -n 3 run.log; \
+	if [ $$$$status -ne 0 ]; then echo "$(1): eqcheck exit $$$$status, not proved"; exit 1; fi
+	@touch $$@
+
+equiv-placed-$(1): $(call equiv_placed_dir,$(1))/passed
+equiv-$(1): eqcheck-$(1)
+.PHONY: equiv-placed-$(1) equiv-$(1)
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call placed_equiv_rules,$(level))))
