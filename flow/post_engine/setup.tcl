@@ -1,10 +1,11 @@
 # post_engine settings
 
 # Outline
-# The engine fills the north part of the top's west column. The width follows the column, the
-# height gives 55% utilization and is set from the placed cell area.
+# The engine fills the north part of the top's west column. The width follows the column. The
+# height gives 55% utilization: the first placement used 2,775 um2 of cells and macros, and
+# 2,775 / 0.55 over a 62.84 um wide core is 80.4 um of core height.
 set die_width 65.0
-set die_height 91.0
+set die_height 82.6
 set core_margin 1.08
 set target_utilization 0.55
 
