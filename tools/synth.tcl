@@ -71,6 +71,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Merge stages of the response chain
+# Each stage stays a module of its own, so that its muxes can be fenced into the channel west
+# of its bank. Flattened, the four stages were folded into mixed gates that tied the channels
+# together with extra crossings of the bank row.
+if {$level eq "visalia_cq"} {
+    set_keep_hierarchy return_merge
+}
+
 link_design $level
 
 # An always-enabled clock gate would otherwise be folded away.
@@ -88,7 +96,7 @@ set_clock_latency 0 [all_clocks]
 synthesize -stages $out_dir/stages
 
 # Results
-write_netlist $out_dir/$level.v
+write_netlist -flat -paths $out_dir/$level.v
 write_register_record $out_dir/registers.tsv
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 report_results > $out_dir/results.txt
