@@ -76,6 +76,18 @@ endef
 
 $(foreach partition,$(PNR_PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
+# Global route of the placed top, judged for overflow by region and for timing on the routes
+$(call pnr_dir,visalia_cq)/reports/groute.metrics: $(call pnr_dir,visalia_cq)/place.odb flow/visalia_cq/groute.tcl flow/lib/report.tcl
+	@echo "visalia_cq: global route"
+	@FLOW_DIR=$(CURDIR)/flow PNR_DIR=$(CURDIR)/$(call pnr_dir,visalia_cq) LEVEL=visalia_cq \
+	SDC=$(CURDIR)/$(call func_sdc,visalia_cq) PARTITIONS="$(partitions.visalia_cq)" BUILD_DIR=$(abspath $(BUILD)) \
+	$(call pnr_run,flow/visalia_cq/groute.tcl,$(call pnr_dir,visalia_cq)/logs/groute.log) \
+	|| { tail -n 40 $(call pnr_dir,visalia_cq)/logs/groute.log; exit 1; }
+	@cat $(call pnr_dir,visalia_cq)/reports/groute.metrics
+
+groute-visalia_cq: $(call pnr_dir,visalia_cq)/reports/groute.metrics ;
+.PHONY: groute-visalia_cq
+
 # Layout picture, drawn by OpenROAD from the placed DEF
 $(BUILD)/%/pnr/placed.png: $(BUILD)/%/pnr/place.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/pnr/place.def IMAGE_PNG=$@ IMAGE_LEFS="$(call partition_lefs,$*)" \

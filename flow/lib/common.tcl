@@ -75,6 +75,9 @@ proc load_design {previous} {
         read_db [stage_path $previous odb]
     }
     source $::platform/setRC.tcl
+    if {[info exists ::estimate_layers]} {
+        set_wire_rc -signal -layers $::estimate_layers
+    }
 }
 
 proc save_stage {stage} {

@@ -10,6 +10,13 @@ check_constrained
 
 # Placement
 global_placement -timing_driven -density $place_density
+
+# Cells that the level held for global placement go back to repair and legalization
+if {[info exists held_cells]} {
+    foreach inst $held_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
 estimate_parasitics -placement
 
 # Repair

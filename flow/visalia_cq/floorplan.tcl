@@ -63,6 +63,21 @@ foreach name $bank_names {
     lappend bank_origins $x
 }
 
+# Core margin under the bank row
+# The strip between the die edge and the banks is closed to signals. Left open, the router
+# ran chain bits along it on M2 under the whole row instead of taking an M6 band. The closed
+# strip stops short of the first row's rail, whose vias the grid would otherwise leave out.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $bottom_layer] getRoutingLevel]
+set highest [[$tech findLayer $top_layer] getRoutingLevel]
+set row_left [expr {round(($core_left + $column) * $dbu)}]
+set margin_top [expr {round(($core_bottom - 0.036) * $dbu)}]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} continue
+    odb::dbObstruction_create $block $layer $row_left 0 [[$block getDieArea] xMax] $margin_top
+}
+
 # Post engine
 # North end of the west column, so that its post pins meet the die's north edge.
 set post_names [instances_of post_engine]
@@ -70,8 +85,15 @@ if {[llength $post_names] != 1} {
     error "expected one post_engine instance, found [llength $post_names]"
 }
 set post_name [lindex $post_names 0]
+
+# place_macro lines the pins up with the tracks and may move the block up by a fraction of a
+# row, so it goes one row lower where that would leave the core.
 set post_bottom [expr {floor(($core_top - $post_height) / 0.27) * 0.27}]
 place_macro -macro_name $post_name -location [list [snap $core_left] $post_bottom] -orientation R0
+if {[[[$block findInst $post_name] getBBox] yMax] > [$core yMax]} {
+    [$block findInst $post_name] setPlacementStatus PLACED
+    place_macro -macro_name $post_name -location [list [snap $core_left] [expr {$post_bottom - 0.27}]] -orientation R0
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -81,10 +103,10 @@ foreach inst [$block getInsts] {
 check_macros $macro_orients $macro_halo
 
 # Merge stages in the channels
-# Each stage of the response chain goes into the channel west of its bank. Synthesis flattens
-# return_merge, so a stage is found by its select flop (u_mergeN.select) and by the cells that
-# load its bank's return pins. Synthesis may also fold two stages into one cell, which then
-# stays with the western stage, the one nearer the TXDAT register.
+# Each stage of the response chain goes into the channel west of its bank. Synthesis keeps
+# every stage as a module of its own, written flat under its instance name (u_mergeN.*). A
+# return pin that feeds a cell outside its own stage would pull that cell across the bank
+# row, so it stops the floorplan.
 proc merge_cells {index bank} {
     set block [ord::get_db_block]
     set cells {}
@@ -94,14 +116,13 @@ proc merge_cells {index bank} {
         }
     }
     foreach iterm [[$block findInst $bank] getITerms] {
-        if {![string match ret_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^ret_(data|core|txnid|dbid|shared)} $pin]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {[[$inst getMaster] isBlock] || ![$load isInputSignal] || [$inst getGroup] ne "NULL"} continue
-            if {$inst ni $cells} {
-                lappend cells $inst
+            if {[$load isInputSignal] && [$load getInst] ni $cells} {
+                error "$bank/$pin feeds [[$load getInst] getName], which is not in merge stage $index"
             }
         }
     }

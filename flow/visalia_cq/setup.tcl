@@ -16,6 +16,12 @@ set top_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Wire estimates before routing
+# The top's long wires cross the banks on M6 and turn on M7, the only layers open over them,
+# so placement and repair price signal wires by those two layers and not by the kit's mean of
+# the lower ones.
+set estimate_layers {M6 M7}
+
 # Pins
 # CHI stays beside the top's logic in the south part of the west edge, the AHB and system pins
 # under it on the south edge.
