@@ -29,3 +29,13 @@ ci: $(addprefix ci-function-,$(LEVELS)) \
 	@echo "CI: every check passed"
 
 .PHONY: ci
+
+# Small picture of the placed top for the README, at 0.4 um a pixel
+doc/images/visalia_cq_placed.png: $(BUILD)/visalia_cq/pnr/place.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/visalia_cq/pnr/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 \
+	IMAGE_LEFS="$(abspath $(BUILD)/home_bank/abstract/home_bank.lef $(BUILD)/post_engine/abstract/post_engine.lef)" \
+	openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/visalia_cq/pnr/logs/readme_image.log 2>&1
+
+readme-picture: doc/images/visalia_cq_placed.png
+.PHONY: readme-picture

@@ -15,4 +15,8 @@ if {[info exists ::env(IMAGE_LEFS)]} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)
