@@ -1,16 +1,11 @@
 Top placement: merge stages kept apart
 ======================================
 
-The first placement of ``visalia_cq`` missed setup by 1.5 ns at SS, and
-repair added 19,619 buffers:
-
-::
-
-   tns max -212113.17
-   wns max -1495.58
-   [INFO RSZ-0040] Inserted 19619 buffers.
-   The worst path runs from u_merge1.select$_SDFF_PP0_/CLK to
-   u_txdat.chi_txdat_flit\[321\]$_SDFF_PP0_/D, with slack -1513.636.
+The first placement of ``visalia_cq`` missed setup by 1.5 ns at SS
+(WNS -1,495.6 ps, TNS -212,113 ps), and repair added 19,619 buffers. The
+report lines are in ``tools/log-excerpts/top-baseline.txt``. The worst
+path ran from ``u_merge1.select`` to ``u_txdat.chi_txdat_flit[321]``,
+with a slack of -1,513.6 ps.
 
 A trial global route of that placement overflowed on 151,581 gcell
 edges, nearly all horizontal (M2 46,105, M4 47,357, M6 44,201).

@@ -14,12 +14,9 @@ channel, in the row of the bank pin that feeds it, and holds it there
 through global placement. The first version looked the rows up by their
 index in the block's row list, but the rows are cut at every block, so
 the heights came out about five times too small and every mux landed in
-the bottom 40 um of its channel. Global route then overflowed:
-
-::
-
-   Total          7299979       1420682           19.46%             7 /  3 / 9186
-   worst slack max -1124.24
+the bottom 40 um of its channel. Global route then overflowed on 9,186
+edges, and the worst slack on the routes was -1,124.2 ps (report lines in
+``tools/log-excerpts/top-mux-rows-index.txt``).
 
 The overflow lay over banks 0 to 2 (4,552, 1,994 and 2,208 tracks),
 where bands 0 to 2 carried 165 to 177 wires each and 250 more wires ran
