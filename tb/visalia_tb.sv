@@ -1,0 +1,1557 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of visalia_cq. Host cores, the link
+// controller, four post drivers and an AHB-Lite master surround the unit, and
+// every flit, post and register access is checked against the reference
+// model. One run per +test name; see run_test below for the list.
+module visalia_tb;
+  import visalia_ref_pkg::*;
+  import visalia_tb_pkg::*;
+
+  // clocks and resets
+  real core_period = 1.111;
+  real ahb_period = 2.5;
+  logic core_clk = 0;
+  logic hclk = 0;
+  logic core_rst_n = 0;
+  logic hresetn = 0;
+  logic scan_en = 0;
+  logic [22:0] scan_in = '0;
+  logic [22:0] scan_out;
+
+  // CHI
+  logic chi_rxreq_flitv = 0;
+  logic [68:0] chi_rxreq_flit = '0;
+  logic chi_rxreq_lcrdv;
+  logic chi_rxrsp_flitv = 0;
+  logic [22:0] chi_rxrsp_flit = '0;
+  logic chi_rxrsp_lcrdv;
+  logic chi_txsnp_flitv;
+  logic [63:0] chi_txsnp_flit;
+  logic chi_txsnp_lcrdv = 0;
+  logic chi_txrsp_flitv;
+  logic [30:0] chi_txrsp_flit;
+  logic chi_txrsp_lcrdv = 0;
+  logic chi_txdat_flitv;
+  logic [542:0] chi_txdat_flit;
+  logic chi_txdat_lcrdv = 0;
+
+  // post ports
+  logic [3:0] post_valid = '0;
+  logic [3:0] post_ready;
+  logic [7:0] post_qid[4];
+  logic [127:0] post_entry[4];
+
+  // AHB-Lite
+  logic ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // A single slave, so the bus's HREADY is the slave's own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      post_qid[p] = '0;
+      post_entry[p] = '0;
+    end
+  end
+
+  visalia_cq dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .chi_rxreq_flitv(chi_rxreq_flitv),
+    .chi_rxreq_flit(chi_rxreq_flit),
+    .chi_rxreq_lcrdv(chi_rxreq_lcrdv),
+    .chi_rxrsp_flitv(chi_rxrsp_flitv),
+    .chi_rxrsp_flit(chi_rxrsp_flit),
+    .chi_rxrsp_lcrdv(chi_rxrsp_lcrdv),
+    .chi_txsnp_flitv(chi_txsnp_flitv),
+    .chi_txsnp_flit(chi_txsnp_flit),
+    .chi_txsnp_lcrdv(chi_txsnp_lcrdv),
+    .chi_txrsp_flitv(chi_txrsp_flitv),
+    .chi_txrsp_flit(chi_txrsp_flit),
+    .chi_txrsp_lcrdv(chi_txrsp_lcrdv),
+    .chi_txdat_flitv(chi_txdat_flitv),
+    .chi_txdat_flit(chi_txdat_flit),
+    .chi_txdat_lcrdv(chi_txdat_lcrdv),
+    .post0_valid(post_valid[0]),
+    .post0_ready(post_ready[0]),
+    .post0_qid(post_qid[0]),
+    .post0_entry(post_entry[0]),
+    .post1_valid(post_valid[1]),
+    .post1_ready(post_ready[1]),
+    .post1_qid(post_qid[1]),
+    .post1_entry(post_entry[1]),
+    .post2_valid(post_valid[2]),
+    .post2_ready(post_ready[2]),
+    .post2_qid(post_qid[2]),
+    .post2_entry(post_entry[2]),
+    .post3_valid(post_valid[3]),
+    .post3_ready(post_ready[3]),
+    .post3_qid(post_qid[3]),
+    .post3_entry(post_entry[3]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  always #(core_period / 2.0) core_clk = ~core_clk;
+  always #(ahb_period / 2.0) hclk = ~hclk;
+
+  // bench state
+  visalia_ref reference;
+  host_model host;
+  post_port port[4];
+  string test_name;
+  int seed;
+  int bench_errors;
+  int cycle;
+
+  // core reset control, applied at the next falling edge
+  bit core_reset_assert;
+  bit core_reset_release;
+  int core_reset_at = -1000;
+  int core_release_cycle = -1000;
+  bit core_checks_on;
+  bit ahb_checks_on;
+
+  // traffic knobs
+  bit posting;
+  int read_permille;
+  int once_permille = 300;
+  int expack_permille = 500;
+  int evict_permille = 30;
+  int error_permille = 0;
+  bit active[QUEUES];
+  int active_list[$];
+  int post_serial;
+  int posts_taken;
+  int post_limit[4] = '{2, 2, 2, 2};
+
+  // posts whose order against a setup write is learnt afterwards
+  bit defer_posts;
+  bit [7:0] deferred_qid[$];
+  bit [127:0] deferred_entry[$];
+
+  // figures
+  int window_posts;
+  bit window_open;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $display("BENCH FAIL time %0t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // core clock domain: link, host cores and post drivers
+  function automatic bit any_core_output();
+    return chi_rxreq_lcrdv !== 1'b0 || chi_rxrsp_lcrdv !== 1'b0 || chi_txsnp_flitv !== 1'b0 ||
+           chi_txrsp_flitv !== 1'b0 || chi_txdat_flitv !== 1'b0 || post_ready !== 4'b0000;
+  endfunction
+
+  function automatic bit [127:0] new_entry(int port_number, int q);
+    post_serial++;
+    return {1'b0, 23'($urandom), 8'(port_number), 32'(post_serial), 8'(q), 24'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic void offer_posts();
+    for (int p = 0; p < 4; p++) begin
+      int q;
+      if (!posting || active_list.size() == 0 || port[p].waiting() >= post_limit[p])
+        continue;
+      for (int tries = 0; tries < 16; tries++) begin
+        q = active_list[random_below(active_list.size())];
+        if (q % 4 == p)
+          break;
+      end
+      if (q % 4 != p)
+        continue;
+      port[p].offer(8'(q), new_entry(p, q));
+    end
+  endfunction
+
+  function automatic void offer_reads();
+    int core;
+    int q;
+    int g;
+    bit [5:0] opcode;
+    if (active_list.size() == 0 || random_below(1000) >= read_permille)
+      return;
+    core = random_below(CORES);
+    q = active_list[random_below(active_list.size())];
+    g = reference.queue_line(q, random_below(reference.queue[q].lines));
+    if (random_below(1000) < error_permille) begin
+      if (random_below(2) == 0)
+        void'(host.issue(core, 6'h04 + 6'(random_below(9)), reference.line_address(g), random_below(2)));
+      else
+        void'(host.issue(core, REQ_READ_SHARED, {~reference.winbase, 16'h0040}, random_below(2)));
+      return;
+    end
+    if (host.hold[core][g] == 1) begin
+      if (random_below(1000) < evict_permille)
+        host.evict(core, g);
+      else if (random_below(4) == 0)
+        host.drop_silently(core, g);
+      return;
+    end
+    if (random_below(1000) < once_permille)
+      opcode = REQ_READ_ONCE;
+    else
+      opcode = (random_below(3) == 0) ? REQ_READ_CLEAN : (random_below(2) == 0 ? REQ_READ_SHARED : REQ_READ_NOT_SHARED_DIRTY);
+    void'(host.read(core, g, opcode, random_below(1000) < expack_permille));
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit just_asserted;
+    bit [68:0] bits;
+    cycle++;
+    if (host != null && host.errors + bench_errors > 40) begin
+      $display("BENCH FAIL run %s: stopped after %0d errors", test_name, host.errors + bench_errors);
+      $finish;
+    end
+    host.cycle = cycle;
+    just_asserted = 0;
+
+    if (cycle == core_reset_at)
+      core_reset_assert = 1;
+    if (cycle == core_reset_at + 20)
+      core_reset_release = 1;
+
+    if (core_reset_assert) begin
+      core_reset_assert = 0;
+      core_rst_n = 0;
+      just_asserted = 1;
+      host.link_reset();
+      host.core_reset();
+      reference.core_reset();
+      chi_rxreq_flitv = 0;
+      chi_rxrsp_flitv = 0;
+      chi_txsnp_lcrdv = 0;
+      chi_txrsp_lcrdv = 0;
+      chi_txdat_lcrdv = 0;
+    end else if (core_reset_release) begin
+      core_reset_release = 0;
+      core_rst_n = 1;
+      core_release_cycle = cycle;
+    end
+
+    if (!core_rst_n || cycle - core_release_cycle <= 128) begin
+      if (core_checks_on && !just_asserted && any_core_output())
+        fail($sformatf("credit, flit or post ready during core reset or sweep (lcrdv %b%b flitv %b%b%b ready %b)",
+                       chi_rxreq_lcrdv, chi_rxrsp_lcrdv, chi_txsnp_flitv, chi_txrsp_flitv, chi_txdat_flitv, post_ready));
+      chi_rxreq_flitv = 0;
+      chi_rxrsp_flitv = 0;
+    end
+
+    if (core_rst_n && core_checks_on) begin
+      host.deliver_due();
+
+      // flits from the unit
+      if (chi_txsnp_flitv === 1'b1)
+        host.snoop_flit(chi_txsnp_flit);
+      else if (chi_txsnp_flitv !== 1'b0)
+        fail("chi_txsnp_flitv is unknown");
+      if (chi_txrsp_flitv === 1'b1)
+        host.response_flit(chi_txrsp_flit);
+      else if (chi_txrsp_flitv !== 1'b0)
+        fail("chi_txrsp_flitv is unknown");
+      if (chi_txdat_flitv === 1'b1)
+        host.data_flit(chi_txdat_flit);
+      else if (chi_txdat_flitv !== 1'b0)
+        fail("chi_txdat_flitv is unknown");
+
+      // posts taken at the coming edge
+      for (int p = 0; p < 4; p++) begin
+        if ($isunknown(post_ready[p]))
+          fail($sformatf("post%0d_ready is unknown", p));
+        if (port[p].waiting() > 0) begin
+          post_valid[p] = 1;
+          post_qid[p] = port[p].qid[0];
+          post_entry[p] = port[p].entry[0];
+          if (post_ready[p] === 1'b1) begin
+            int g;
+            int word;
+            if (defer_posts) begin
+              deferred_qid.push_back(port[p].qid[0]);
+              deferred_entry.push_back(port[p].entry[0]);
+            end else begin
+              void'(reference.post(int'(port[p].qid[0]), port[p].entry[0], g, word));
+            end
+            void'(port[p].qid.pop_front());
+            void'(port[p].entry.pop_front());
+            port[p].taken++;
+            posts_taken++;
+            if (window_open)
+              window_posts++;
+          end
+        end else begin
+          post_valid[p] = 0;
+          post_entry[p] = '0;
+        end
+      end
+
+      // new traffic
+      offer_posts();
+      offer_reads();
+
+      // flits to the unit, on credits received before this cycle
+      chi_rxreq_flitv = host.next_flit(0, bits);
+      chi_rxreq_flit = bits;
+      chi_rxrsp_flitv = host.next_flit(1, bits);
+      chi_rxrsp_flit = bits[22:0];
+
+      // credits
+      if (chi_rxreq_lcrdv === 1'b1)
+        host.rx_credit_granted(CHANNEL_REQ);
+      if (chi_rxrsp_lcrdv === 1'b1)
+        host.rx_credit_granted(CHANNEL_ACK);
+      chi_txsnp_lcrdv = host.tx_grant(CHANNEL_SNP);
+      chi_txrsp_lcrdv = host.tx_grant(CHANNEL_RSP);
+      chi_txdat_lcrdv = host.tx_grant(CHANNEL_DAT);
+    end else if (!core_rst_n) begin
+      // posts stay offered through reset, so one is taken in the first ready cycle
+      for (int p = 0; p < 4; p++)
+        post_valid[p] = port[p].waiting() > 0;
+    end
+  end
+
+  // The asynchronously asserted reset must drop every credit, flit valid and
+  // post ready at once, before the next clock edge.
+  always @(negedge core_rst_n) begin
+    #(core_period / 8.0);
+    if (core_checks_on && any_core_output())
+      fail("core reset did not force credits, flit valids and post readies low at once");
+  end
+
+  // AHB-Lite master
+  bit ahb_data_phase;
+  int ahb_reset_edges;
+
+  always @(posedge hclk)
+    ahb_reset_edges = hresetn ? 0 : ahb_reset_edges + 1;
+
+  bit [1:0] ahb_last;
+
+  always @(negedge hclk) begin
+    if (ahb_checks_on && hresetn) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("AHB hreadyout or hresp is unknown");
+      if (ahb_last == 2'b10 && {ahb_hresp, ahb_hreadyout} != 2'b11)
+        fail("AHB ERROR response is not two cycles long");
+      if ({ahb_hresp, ahb_hreadyout} == 2'b11 && ahb_last != 2'b10)
+        fail("AHB ERROR response without its first cycle");
+      if (!ahb_data_phase && {ahb_hresp, ahb_hreadyout} != 2'b01)
+        fail($sformatf("AHB idle bus sees hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      ahb_last = {ahb_hresp, ahb_hreadyout};
+    end else begin
+      ahb_last = 2'b01;
+      if (ahb_checks_on && !hresetn && ahb_reset_edges > 0 && ahb_hreadyout !== 1'b1)
+        fail("AHB hreadyout is not high during reset");
+    end
+  end
+
+  task automatic ahb_address(bit write, bit [15:0] address, bit [2:0] size);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic ahb_data(bit [31:0] wdata, output bit [31:0] rdata, output bit error, input int limit = 20000);
+    int waited = 0;
+    @(negedge hclk);
+    ahb_data_phase = 1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (!hresetn) begin
+        error = 1;
+        rdata = 0;
+        ahb_data_phase = 0;
+        return;
+      end
+      @(negedge hclk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("AHB transfer to %h never ends", ahb_haddr));
+        break;
+      end
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (!error && $isunknown(rdata) && !ahb_hwrite)
+      fail($sformatf("AHB read of %h returns unknown bits", ahb_haddr));
+    @(posedge hclk);
+    #0.1;
+    ahb_data_phase = 0;
+  endtask
+
+  task automatic ahb_access(bit write, bit [15:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error,
+                            input bit [2:0] size = 3'b010);
+    @(negedge hclk);
+    ahb_address(write, address, size);
+    ahb_data(wdata, rdata, error);
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] value, bit expect_error = 0);
+    bit [31:0] rdata;
+    bit error;
+    bit setup = address >= REG_QUEUE_BASE;
+    if (setup && !expect_error)
+      reference.register_write(address, value);
+    ahb_access(1, address, value, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("AHB write of %h to %h ends with %s", value, address, error ? "ERROR" : "OKAY"));
+    if (!setup && !error)
+      reference.register_write(address, value);
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] value, input bit expect_error = 0);
+    bit [31:0] expected;
+    bit error;
+    ahb_access(0, address, 0, value, error);
+    if (error != expect_error)
+      fail($sformatf("AHB read of %h ends with %s", address, error ? "ERROR" : "OKAY"));
+    if (!error && reference.fixed_read(address, expected) && value !== expected)
+      fail($sformatf("AHB read of %h gives %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic check_drops();
+    bit [31:0] value;
+    string names[4] = '{"DROP_COMPACK", "DROP_SNPRESP", "DROP_RSP", "DROP_POST"};
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_DROP_COMPACK + 16'(4 * i), value);
+      if (!reference.drop_matches(i, value))
+        fail($sformatf("%s reads %0d, expected %0d to %0d", names[i], value, reference.drop_low[i], reference.drop_high[i]));
+    end
+  endtask
+
+  function automatic bit [15:0] qcfg_address(int q);
+    return REG_QUEUE_BASE + 16'(8 * q);
+  endfunction
+
+  // core side helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_core_ready();
+    bit [31:0] value;
+    int tries = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      tries++;
+      if (tries > 400) begin
+        fail("STATUS CORE_READY never rises");
+        return;
+      end
+    end while (value[0] !== 1'b1);
+    // the link holds all eight credits of each receive channel once idle
+    core_cycles(20);
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    @(negedge core_clk);
+    core_reset_assert = 1;
+    core_cycles(length);
+    core_reset_release = 1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic start();
+    core_checks_on = 0;
+    ahb_checks_on = 0;
+    core_rst_n = 0;
+    hresetn = 0;
+    core_cycles(4);
+    core_checks_on = 1;
+    ahb_checks_on = 1;
+    repeat (3) @(negedge hclk);
+    hresetn = 1;
+    core_cycles(6);
+    core_reset_release = 1;
+    core_cycles(140);
+    wait_core_ready();
+    check_credits_full();
+  endtask
+
+  task automatic check_credits_full();
+    if (host.rx_credit[CHANNEL_REQ] != 8 || host.rx_credit[CHANNEL_ACK] != 8)
+      fail($sformatf("idle link holds %0d RXREQ and %0d RXRSP credits, expected 8 and 8",
+                     host.rx_credit[CHANNEL_REQ], host.rx_credit[CHANNEL_ACK]));
+  endtask
+
+  // queues
+  int clear_version[LINES];
+
+  task automatic wait_init(int q, int limit = 40000);
+    bit [31:0] value;
+    int start_cycle = cycle;
+    do begin
+      reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
+      if (value[11] !== 1'b1)
+        fail($sformatf("QSTAT[%0d] shows ENABLE %b during its initialization", q, value[11]));
+      if (cycle - start_cycle > limit) begin
+        fail($sformatf("QSTAT[%0d] INIT never clears", q));
+        return;
+      end
+    end while (value[12] !== 1'b0);
+    for (int i = 0; i < reference.queue[q].lines; i++) begin
+      int g = reference.queue_line(q, i);
+      if (host.line_floor[g] < clear_version[g])
+        host.line_floor[g] = clear_version[g];
+    end
+  endtask
+
+  task automatic enable_queue(int q, int base, int lines, bit wait_for_init = 1);
+    reg_write(qcfg_address(q), {1'b1, 13'b0, 8'(lines - 1), 10'(base)});
+    for (int i = 0; i < lines; i++) begin
+      int g = reference.queue_line(q, i);
+      clear_version[g] = reference.last_version(g);
+    end
+    if (wait_for_init)
+      wait_init(q);
+    if (!active[q]) begin
+      active[q] = 1;
+      active_list.push_back(q);
+    end
+  endtask
+
+  task automatic disable_queue(int q);
+    foreach (active_list[i])
+      if (active_list[i] == q) begin
+        active_list.delete(i);
+        break;
+      end
+    active[q] = 0;
+    settle_queue(q);
+    reg_write(qcfg_address(q), reference.queue[q].qcfg & 32'h7FFF_FFFF);
+  endtask
+
+  // waits until every post taken for the queue has passed arbitration
+  task automatic settle_queue(int q);
+    bit [31:0] value;
+    bit [11:0] expected;
+    int tries = 0;
+    while (port[q % 4].waiting() > 0 && tries < 4000) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    expected = reference.queue[q].qstat_after(reference.queue[q].posts);
+    tries = 0;
+    do begin
+      reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
+      tries++;
+    end while (value[11:0] !== expected && tries < 200);
+    if (value[11:0] !== expected)
+      fail($sformatf("QSTAT[%0d] reads %h, expected PI, PHASE and ENABLE %h", q, value, expected));
+  endtask
+
+  task automatic check_qstat(int q, int slack);
+    bit [31:0] value;
+    bit found = 0;
+    int posts_before;
+    int posts;
+    // the unit serves the read a few cycles after it is issued, while posts go on
+    posts_before = reference.queue[q].posts;
+    reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
+    posts = reference.queue[q].posts;
+    for (int n = posts; n >= 0 && n >= posts_before - slack; n--)
+      if (value[11:0] === reference.queue[q].qstat_after(n))
+        found = 1;
+    if (!found || value[31:13] !== 0)
+      fail($sformatf("QSTAT[%0d] reads %h after %0d posts", q, value, posts));
+  endtask
+
+  // waits until no post, request or response is left in flight
+  task automatic drain(int limit = 40000);
+    int start_cycle = cycle;
+    posting = 0;
+    read_permille = 0;
+    while (cycle - start_cycle < limit) begin
+      bit busy = !host.idle();
+      for (int p = 0; p < 4; p++)
+        busy |= port[p].waiting() > 0;
+      if (!busy)
+        break;
+      @(negedge core_clk);
+    end
+    if (cycle - start_cycle >= limit) begin
+      fail($sformatf("drain timed out: %0d requests open, %0d requests and %0d responses queued, %0d deliveries, posts waiting %0d %0d %0d %0d",
+                     host.outstanding, host.request_queue.size(), host.response_queue.size(), host.deliveries.size(),
+                     port[0].waiting(), port[1].waiting(), port[2].waiting(), port[3].waiting()));
+      return;
+    end
+    core_cycles(60);
+  endtask
+
+  // every line of every active queue must now hold its last image exactly
+  task automatic final_reads();
+    int lines[$];
+    foreach (active_list[i])
+      for (int j = 0; j < reference.queue[active_list[i]].lines; j++)
+        lines.push_back(reference.queue_line(active_list[i], j));
+    foreach (lines[i]) begin
+      host_request request;
+      read_and_wait(i % CORES, lines[i], REQ_READ_ONCE, 0, 1, 0, request);
+    end
+    drain();
+  endtask
+
+  // issues one read when the core may, and optionally waits for its answer
+  task automatic read_and_wait(int core, int g, bit [5:0] opcode, bit expack, bit final_read, bit wait_answer,
+                               output host_request request, input int limit = 4000);
+    int tries = 0;
+    request = null;
+    while (request == null) begin
+      if (host.can_issue(core, g))
+        request = host.read(core, g, opcode, expack);
+      if (request == null) begin
+        @(negedge core_clk);
+        tries++;
+        if (tries > limit) begin
+          fail($sformatf("core %0d could not issue a read of line %0d", core, g));
+          return;
+        end
+      end
+    end
+    request.final_read = final_read;
+    tries = 0;
+    while (wait_answer && !request.answered && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (wait_answer && !request.answered)
+      fail($sformatf("read of line %0d by core %0d is never answered", g, core));
+  endtask
+
+  task automatic read_line(int core, int g, bit [5:0] opcode, bit expack, bit wait_answer = 1);
+    host_request request;
+    read_and_wait(core, g, opcode, expack, 0, wait_answer, request);
+  endtask
+
+  // waits for the core's copy to arrive
+  task automatic wait_delivered(host_request request, int limit = 4000);
+    int tries = 0;
+    while (!request.delivered && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (!request.delivered)
+      fail($sformatf("request of core %0d TxnID %h is never delivered", request.core, request.txnid));
+  endtask
+
+  task automatic post_one(int p, int q);
+    port[p].offer(8'(q), new_entry(p, q));
+  endtask
+
+  task automatic wait_posts(int limit = 4000);
+    int tries = 0;
+    while ((port[0].waiting() | port[1].waiting() | port[2].waiting() | port[3].waiting()) != 0 && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (tries >= limit)
+      fail("posts are never taken");
+  endtask
+
+  // waits for a line's image to reach the model's last version
+  task automatic wait_line(int core, int g, int limit = 2000);
+    int start_cycle = cycle;
+    host_request request;
+    do begin
+      read_and_wait(core, g, REQ_READ_ONCE, 0, 0, 1, request);
+      if (request == null || request.version_high >= reference.last_version(g))
+        return;
+      core_cycles(8);
+    end while (cycle - start_cycle < limit);
+    fail($sformatf("line %0d never shows its last post", g));
+  endtask
+
+  // a sharer that keeps its SnpResp back
+  task automatic make_sharer(int core, int g, bit hold_back);
+    host_request request;
+    read_and_wait(core, g, REQ_READ_SHARED, 1, 0, 1, request);
+    if (request != null)
+      wait_delivered(request);
+    core_cycles(12);
+    host.hold_snpresp[core] = hold_back;
+  endtask
+
+  // runs
+  // ordinary traffic on every port
+  task automatic test_smoke();
+    bit [31:0] value;
+    start();
+    reg_read(REG_ID, value);
+    reg_write(REG_WINBASE, 32'h0000_0012);
+    reg_read(REG_WINBASE, value);
+    for (int q = 0; q < 8; q++)
+      enable_queue(q, 8 * q + 3, q % 3 + 1);
+    for (int q = 0; q < 8; q++)
+      reg_read(qcfg_address(q), value);
+    posting = 1;
+    read_permille = 300;
+    core_cycles(1500);
+    drain();
+    for (int q = 0; q < 8; q++)
+      check_qstat(q, 0);
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // sustained posts and reads, then each bank read alone
+  task automatic test_workload();
+    int post_figure;
+    int read_figure = 1000000;
+    int latency = 0;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_4A11);
+    for (int q = 0; q < QUEUES; q++)
+      enable_queue(q, q, 1, 0);
+    wait_init(QUEUES - 1);
+    // one queue initializes at a time, so the last one done means all are
+    for (int g = 0; g < QUEUES; g++)
+      if (host.line_floor[g] < clear_version[g])
+        host.line_floor[g] = clear_version[g];
+
+    // steady posting with host reads and snoops under way
+    host.request_delay_max = 2;
+    host.response_delay_max = 2;
+    host.delivery_delay_max = 3;
+    read_permille = 400;
+    once_permille = 400;
+    posting = 1;
+    core_cycles(300);
+    window_posts = 0;
+    window_open = 1;
+    core_cycles(2000);
+    window_open = 0;
+    post_figure = window_posts / 2;
+    drain();
+
+    // each bank alone, with the link returning credits at once
+    host.request_delay_max = 0;
+    host.response_delay_max = 0;
+    host.delivery_delay_max = 0;
+    for (int b = 0; b < 4; b++) begin
+      int figure;
+      host.measure_bank = b;
+      host.measure_count = 0;
+      for (int i = 0; i < 256; i++)
+        void'(host.read(i % CORES, b + 4 * ((i + i / CORES) % 64), REQ_READ_ONCE, 0, 0));
+      drain();
+      figure = (host.measure_count > 1) ? (host.measure_count - 1) * 1000 / (host.measure_last - host.measure_first) : 0;
+      if (figure < read_figure)
+        read_figure = figure;
+    end
+    host.measure_bank = -1;
+
+    // uncontended latency, REQ at the pin to first DAT at the pin
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++) begin
+        host_request request;
+        core_cycles(20);
+        request = host.read(i, b + 4 * (i + 8), i % 2 ? REQ_READ_SHARED : REQ_READ_ONCE, 0, 0);
+        drain();
+        if (request != null && request.answered && request.answer_cycle - request.sent_cycle > latency)
+          latency = request.answer_cycle - request.sent_cycle;
+      end
+    $display("FIGURE post_permille %0d", post_figure);
+    $display("FIGURE read_permille %0d", read_figure);
+    $display("FIGURE read_latency_cycles %0d", latency);
+    active_list.delete();
+    for (int q = 0; q < QUEUES; q += 17) begin
+      active_list.push_back(q);
+      check_qstat(q, 0);
+    end
+    final_reads();
+    check_drops();
+  endtask
+
+  // a random mix of everything, including setup changes under traffic
+  task automatic test_random();
+    bit [31:0] value;
+    int next_line;
+    int queues[$];
+    start();
+    reg_write(REG_WINBASE, $urandom);
+    next_line = random_below(64);
+    while (queues.size() < 14) begin
+      int q = random_below(QUEUES);
+      if (active[q])
+        continue;
+      queues.push_back(q);
+      enable_queue(q, next_line, 1 + random_below(3));
+      next_line += reference.queue[q].lines + random_below(3);
+    end
+    posting = 1;
+    read_permille = 250 + random_below(400);
+    error_permille = 20;
+    for (int phase = 0; phase < 8; phase++) begin
+      int q = active_list[random_below(active_list.size())];
+      host.request_delay_max = random_below(8);
+      host.response_delay_max = random_below(8);
+      host.delivery_delay_max = random_below(10);
+      for (int channel = 0; channel < 3; channel++)
+        host.credit_cap[channel] = 1 + random_below(15);
+      host.grant_permille = 400 + random_below(601);
+      expack_permille = random_below(1001);
+      once_permille = random_below(600);
+      case (random_below(5))
+        0: begin
+          disable_queue(q);
+          if (random_below(2) == 0) begin
+            enable_queue(q, next_line, 1 + random_below(3), random_below(2));
+            next_line += reference.queue[q].lines;
+          end else begin
+            enable_queue(q, reference.queue[q].base, reference.queue[q].lines, random_below(2));
+          end
+        end
+        1: begin
+          host.inject_response(random_below(CORES), {1'b1, 4'(1 + random_below(15)), 3'(random_below(8))}, RSP_COMP_ACK);
+          reference.count_drop(DROP_COMPACK, 1);
+          host.inject_response(random_below(CORES), {2'(random_below(4)), 1'b1, 5'(random_below(32))}, RSP_SNP_RESP);
+          reference.count_drop(DROP_SNPRESP, 1);
+          host.inject_response(random_below(CORES), 8'($urandom), 4'(3 + random_below(13)));
+          reference.count_drop(DROP_RSP, 1);
+        end
+        2: begin
+          reg_read(REG_ID, value);
+          reg_read(qcfg_address(q), value);
+          check_qstat(q, 2);
+          reg_read(REG_WINBASE, value);
+        end
+        default: ;
+      endcase
+      core_cycles(500 + random_below(500));
+    end
+    host.credit_cap = '{15, 15, 15};
+    host.grant_permille = 1000;
+    drain();
+    foreach (active_list[i])
+      check_qstat(active_list[i], 0);
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // core reset alone in mid-traffic, with the link reset with it
+  task automatic test_reset_core();
+    bit [31:0] value;
+    host_request request;
+    int ready_cycle;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0A0B);
+    for (int q = 0; q < 6; q++)
+      enable_queue(q, 20 + 2 * q, 2);
+    posting = 1;
+    read_permille = 400;
+    core_cycles(800);
+
+    // a setup write that waits for another initialization when the reset hits
+    host.hold_snpresp[63] = 1;
+    enable_queue(40, 200, 1, 0);
+    core_reset_at = cycle + 60;
+    reg_write(qcfg_address(41), 32'h8000_0000 | 32'd210, 1);
+    while (!core_rst_n || cycle < core_reset_at + 20)
+      @(negedge core_clk);
+    active_list.delete();
+    foreach (active[q])
+      active[q] = 0;
+    posting = 0;
+    read_permille = 0;
+    host.hold_snpresp[63] = 0;
+
+    // during the sweep a bridge access changes nothing
+    reg_write(REG_WINBASE, 32'h0000_5555, 1);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("STATUS CORE_READY is 1 during the sweep");
+    reg_read(REG_DROP_POST, value, 1);
+
+    // reads wait at the link for the first credit and one goes in the next cycle
+    request = host.read(3, 21, REQ_READ_ONCE, 0, 0);
+    ready_cycle = cycle;
+    while ((request == null || !request.sent) && cycle - ready_cycle < 400)
+      @(negedge core_clk);
+    if (host.first_request_flit != host.first_request_credit + 1)
+      fail($sformatf("the first RXREQ credit after the sweep came in cycle %0d, the first request went in cycle %0d",
+                     host.first_request_credit, host.first_request_flit));
+    if (host.first_request_credit - core_release_cycle <= 128)
+      fail("RXREQ credit granted before the sweep could have ended");
+    wait_core_ready();
+    reg_read(REG_WINBASE, value);
+    check_drops();
+
+    // the host kept its lines, so the clears snoop every core once more
+    reg_write(REG_WINBASE, 32'h0000_0A0B);
+    for (int q = 0; q < 6; q++)
+      enable_queue(q, 20 + 2 * q, 2);
+    posting = 1;
+    read_permille = 400;
+    core_cycles(800);
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // AHB reset alone, with a bridge access under way and one in the first cycle after
+  task automatic test_reset_ahb();
+    bit [31:0] value;
+    bit error;
+    bit [31:0] old_value;
+    bit [31:0] new_value = 32'h0001_4C2A;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0077);
+    for (int q = 0; q < 4; q++)
+      enable_queue(q, 40 + 3 * q, 3);
+    posting = 1;
+    read_permille = 400;
+    core_cycles(300);
+    reg_read(qcfg_address(200), old_value);
+
+    for (int round = 0; round < 3; round++) begin
+      // abandon a setup write of a disabled queue part-way
+      @(negedge hclk);
+      ahb_address(1, qcfg_address(200), 3'b010);
+      @(negedge hclk);
+      ahb_data_phase = 1;
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = new_value + round;
+      repeat (round) @(negedge hclk);
+      hresetn = 0;
+      ahb_data_phase = 0;
+      repeat (3 + round) @(negedge hclk);
+
+      // release in step with hclk, with a transfer in that same cycle
+      hresetn = 1;
+      if (round == 0) begin
+        ahb_address(0, REG_ID, 3'b010);
+        ahb_data(0, value, error);
+        if (error || value !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after hresetn gives %h, %s", value, error ? "ERROR" : "OKAY"));
+      end else begin
+        ahb_address(0, qcfg_address(200), 3'b010);
+        ahb_data(0, value, error);
+        if (error)
+          fail("QCFG read in the first cycle after hresetn ends with ERROR");
+      end
+      ahb_access(0, qcfg_address(200), 0, value, error);
+      if (error)
+        fail("QCFG read after an AHB reset ends with ERROR");
+      if (value !== old_value && value !== ((new_value + round) & 32'h8003_FFFF))
+        fail($sformatf("QCFG[200] reads %h after an abandoned write of %h over %h", value, new_value + round, old_value));
+      reference.queue[200].qcfg = value;
+      old_value = value;
+      core_cycles(200);
+    end
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail("STATUS CORE_READY is 0 after an AHB reset alone");
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // tables and credits at their limits
+  task automatic test_limits();
+    int bank0_queue[$];
+    int snoops_before[$];
+    int live;
+    int answered;
+    host_request requests[$];
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0077);
+    for (int q = 0; bank0_queue.size() < 40; q++)
+      if (q % 4 != 3)
+        bank0_queue.push_back(q);
+    foreach (bank0_queue[i])
+      enable_queue(bank0_queue[i], 4 * i, 1, i == 39);
+    enable_queue(103, 1, 1);
+    enable_queue(102, 2, 1);
+    enable_queue(110, 600, 2, 0);
+    wait_init(110);
+
+    // every pending entry of bank 0 live
+    foreach (bank0_queue[i])
+      make_sharer(1 + i, 4 * i, 1);
+    foreach (bank0_queue[i])
+      snoops_before.push_back(host.snoops_to_line[4 * i]);
+    foreach (bank0_queue[i])
+      post_one(bank0_queue[i] % 4, bank0_queue[i]);
+    core_cycles(400);
+    live = 0;
+    foreach (bank0_queue[i])
+      live += host.snoops_to_line[4 * i] > snoops_before[i];
+    $display("bank 0 holds %0d live pending entries", live);
+    if (live < 16 || live > 32)
+      fail($sformatf("bank 0 snooped %0d written lines at once, expected 16 to 32", live));
+
+    // posts to another bank go on meanwhile
+    post_one(3, 103);
+    wait_line(50, 1, 600);
+    for (int i = 0; i < 40; i++)
+      host.release_core(1 + i, 1, i);
+    core_cycles(300);
+    foreach (bank0_queue[i])
+      wait_line(0, 4 * i);
+
+    // all 16 tracker entries of bank 1
+    for (int c = 10; c < 30; c++)
+      host.hold_compack[c] = 1;
+    for (int c = 10; c < 30; c++)
+      requests.push_back(host.read(c, 1, REQ_READ_SHARED, 1));
+    core_cycles(300);
+    answered = 0;
+    foreach (requests[i])
+      answered += requests[i] != null && requests[i].answered;
+    if (answered != 16)
+      fail($sformatf("%0d reads with ExpCompAck answered while their CompAcks wait, expected 16", answered));
+    for (int c = 10; c < 30; c++)
+      host.release_core(c, 0, c % 5);
+    drain();
+
+    // parked reads of one line
+    make_sharer(60, 2, 1);
+    post_one(2, 102);
+    core_cycles(40);
+    requests.delete();
+    for (int c = 30; c < 54; c++)
+      requests.push_back(host.read(c, 2, c % 3 == 0 ? REQ_READ_ONCE : REQ_READ_SHARED, c % 2));
+    core_cycles(200);
+    foreach (requests[i])
+      if (requests[i] != null && requests[i].answered)
+        fail($sformatf("read of line 2 by core %0d answered while its line awaits a SnpResp", requests[i].core));
+    host.release_core(60, 1);
+    drain();
+    foreach (requests[i])
+      if (requests[i] != null && requests[i].version_high != reference.last_version(2))
+        fail($sformatf("parked read of line 2 by core %0d returned version %0d, expected %0d",
+                       requests[i].core, requests[i].version_high, reference.last_version(2)));
+
+    // the top's pool of eight for error responses
+    requests.delete();
+    for (int c = 30; c < 42; c++) begin
+      host.hold_compack[c] = 1;
+      requests.push_back(host.issue(c, 6'h07, reference.line_address(5), 1));
+    end
+    core_cycles(200);
+    answered = 0;
+    foreach (requests[i])
+      answered += requests[i] != null && requests[i].answered;
+    if (answered != 8)
+      fail($sformatf("%0d error responses with ExpCompAck answered while their CompAcks wait, expected 8", answered));
+    for (int c = 30; c < 42; c++)
+      host.release_core(c, 0);
+    drain();
+
+    // the link's 15 credits held by the unit, and one credit only
+    host.delivery_delay_max = 300;
+    for (int i = 0; i < 60; i++)
+      void'(host.read(i, 4 * (i % 40), REQ_READ_ONCE, 0));
+    core_cycles(100);
+    if (host.tx_outstanding[CHANNEL_DAT] + host.tx_buffered[CHANNEL_DAT] != 15)
+      fail($sformatf("the link holds %0d TXDAT flits and credits, expected 15",
+                     host.tx_outstanding[CHANNEL_DAT] + host.tx_buffered[CHANNEL_DAT]));
+    drain();
+    host.delivery_delay_max = 5;
+    host.credit_cap = '{1, 1, 1};
+    make_sharer(20, 1, 0);
+    make_sharer(21, 1, 0);
+    post_one(3, 103);
+    for (int i = 0; i < 20; i++)
+      void'(host.read(i, 4 * i, REQ_READ_ONCE, 0));
+    drain();
+    host.credit_cap = '{15, 15, 15};
+
+    // full skid buffer behind an initializing queue
+    host.hold_snpresp[62] = 1;
+    make_sharer(62, 600, 1);
+    reg_write(qcfg_address(110), reference.queue[110].qcfg & 32'h7FFF_FFFF);
+    enable_queue(110, 600, 2, 0);
+    core_cycles(20);
+    for (int i = 0; i < 6; i++)
+      post_one(2, 110);
+    for (int i = 0; i < 6; i++)
+      post_one(0, bank0_queue[0]);
+    core_cycles(200);
+    if (port[2].waiting() < 4)
+      fail($sformatf("port 2 took %0d posts for a queue that is initializing, its skid buffer holds 2", 6 - port[2].waiting()));
+    if (post_ready[2] !== 1'b0)
+      fail("post2_ready is high with a full skid buffer");
+    if (port[0].waiting() != 0)
+      fail("port 0 is held back by another port's initializing queue");
+    host.release_core(62, 1);
+    wait_init(110);
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // error responses and stray messages
+  task automatic test_errors();
+    bit [31:0] value;
+    bit [5:0] unknown[8] = '{6'h04, 6'h05, 6'h07, 6'h08, 6'h0B, 6'h14, 6'h20, 6'h3F};
+    bit [7:0] entry_id;
+    bit found;
+    int snoops;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0123);
+    for (int q = 0; q < 4; q++)
+      enable_queue(q, 8 + q, 1);
+
+    // requests the unit does not serve
+    foreach (unknown[i])
+      void'(host.issue(i, unknown[i], reference.line_address(8), i % 2));
+    void'(host.issue(10, REQ_READ_SHARED, {32'h0000_0124, 16'h0200}, 1));
+    void'(host.issue(11, REQ_READ_ONCE, {32'h0000_0122, 16'h0200}, 0));
+    void'(host.issue(12, REQ_READ_CLEAN, {32'hFFFF_0123, 16'h0200}, 0));
+    void'(host.issue(13, REQ_EVICT, {32'h0000_0124, 16'h0200}, 0));
+    for (int i = 0; i < 3; i++)
+      void'(host.issue(14, REQ_LCRD_RETURN, 48'h0, 0));
+    void'(host.issue(15, REQ_EVICT, reference.line_address(9), 0));
+    drain();
+    check_credits_full();
+
+    // stray CompAcks
+    for (int b = 0; b < 4; b++) begin
+      host.inject_response(20 + b, {1'b0, 2'(b), 1'b0, 4'(b * 3)}, RSP_COMP_ACK);
+      host.inject_response(20 + b, {1'b0, 2'(b), 1'b1, 4'(b)}, RSP_COMP_ACK);
+      reference.count_drop(DROP_COMPACK, 1);
+      reference.count_drop(DROP_COMPACK, 1);
+    end
+    host.inject_response(30, 8'h85, RSP_COMP_ACK);
+    host.inject_response(31, 8'hA8, RSP_COMP_ACK);
+    reference.count_drop(DROP_COMPACK, 1);
+    reference.count_drop(DROP_COMPACK, 1);
+
+    // stray SnpResps: free entries and TxnID bit 5
+    host.inject_response(32, 8'h03, RSP_SNP_RESP);
+    host.inject_response(33, 8'hC7, RSP_SNP_RESP);
+    host.inject_response(34, 8'h20, RSP_SNP_RESP);
+    for (int i = 0; i < 3; i++)
+      reference.count_drop(DROP_SNPRESP, 1);
+
+    // other RSP opcodes and credit returns
+    for (int op = 3; op < 16; op += 3) begin
+      host.inject_response(35, 8'h11, 4'(op));
+      reference.count_drop(DROP_RSP, 1);
+    end
+    host.inject_response(36, 8'h00, RSP_LCRD_RETURN);
+    host.inject_response(36, 8'h00, RSP_LCRD_RETURN);
+    drain();
+    check_credits_full();
+    check_drops();
+
+    // a SnpResp from a core that its live entry did not snoop, then one too many
+    make_sharer(5, 8, 1);
+    post_one(0, 0);
+    core_cycles(60);
+    found = 0;
+    for (int key = 0; key < 128; key++)
+      if (host.entry_snooped[key][5] && host.entry_line[key] == 8) begin
+        entry_id = {2'(key >> 5), 1'b0, 5'(key)};
+        found = 1;
+      end
+    if (!found) begin
+      fail("no snoop of core 5 for line 8 after a post to it");
+    end else begin
+      host.inject_response(6, entry_id, RSP_SNP_RESP);
+      reference.count_drop(DROP_SNPRESP, 1);
+      core_cycles(30);
+      host.release_core(5, 1);
+      core_cycles(60);
+      host.inject_response(5, entry_id, RSP_SNP_RESP);
+      reference.count_drop(DROP_SNPRESP, 1);
+    end
+    drain();
+
+    // Evict leaves the sharer bit set
+    make_sharer(7, 9, 0);
+    host.evict(7, 9);
+    drain();
+    snoops = host.snoops_to_line[9];
+    post_one(1, 1);
+    wait_posts();
+    drain();
+    if (host.snoops_to_line[9] != snoops + 1)
+      fail($sformatf("a post after an Evict sent %0d snoops for line 9, expected 1", host.snoops_to_line[9] - snoops));
+
+    // posts to disabled queues
+    post_one(2, 50);
+    post_one(3, 51);
+    post_one(0, 52);
+    wait_posts();
+    core_cycles(40);
+    check_drops();
+
+    // AHB transfers that end with ERROR and change nothing
+    reg_read(REG_ID, value);
+    begin
+      bit error;
+      ahb_access(1, REG_WINBASE, 32'hDEAD_0000, value, error, 3'b000);
+      if (!error) fail("byte write to WINBASE ends with OKAY");
+      ahb_access(0, REG_ID, 0, value, error, 3'b001);
+      if (!error) fail("halfword read of ID ends with OKAY");
+      ahb_access(1, REG_WINBASE + 16'h2, 32'hDEAD_0000, value, error);
+      if (!error) fail("unaligned write to WINBASE ends with OKAY");
+      ahb_access(0, 16'h0200, 0, value, error);
+      if (!error) fail("read of unmapped 0x0200 ends with OKAY");
+      ahb_access(1, 16'h1800, 32'h8000_0000, value, error);
+      if (!error) fail("write to unmapped 0x1800 ends with OKAY");
+      ahb_access(0, 16'hFFFC, 0, value, error);
+      if (!error) fail("read of unmapped 0xFFFC ends with OKAY");
+    end
+    reg_read(REG_WINBASE, value);
+
+    // drop counters clear on any write
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_DROP_COMPACK + 16'(4 * i), 32'h0000_1234);
+    check_drops();
+    final_reads();
+    check_drops();
+  endtask
+
+  // the design review's findings that a simulation can show
+  task automatic test_review();
+    bit [31:0] value;
+    host_request request;
+    host_request requests[$];
+    int snoops;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0005);
+    enable_queue(0, 16, 1);
+    enable_queue(1, 17, 1);
+    enable_queue(2, 18, 2);
+    enable_queue(3, 40, 4);
+    enable_queue(5, 70, 2);
+
+    // 1: last SnpResp and a read of its line in nearby cycles, both orders
+    for (int offset = -4; offset <= 4; offset++) begin
+      make_sharer(1, 16, 1);
+      post_one(0, 0);
+      while (host.held_responses(1, 1) == 0)
+        @(negedge core_clk);
+      core_cycles(4);
+      host.release_core(1, 1, 6);
+      request = host.read(10 + offset + 4, 16, REQ_READ_SHARED, offset % 2 != 0, 6 + offset);
+      drain();
+      if (request == null || !request.answered || request.version_high != reference.last_version(16))
+        fail($sformatf("read %0d cycles from the last SnpResp of line 16 is not served with the new data", offset));
+      host.drop_silently(10 + offset + 4, 16);
+    end
+
+    // 2: a queue made again over lines written with phase 1 reads as cleared
+    enable_queue(4, 60, 2);
+    for (int i = 0; i < 6; i++)
+      post_one(0, 4);
+    wait_posts();
+    wait_line(3, 61);
+    disable_queue(4);
+    read_line(3, 60, REQ_READ_ONCE, 0);
+    enable_queue(4, 60, 2, 0);
+    read_line(3, 60, REQ_READ_ONCE, 0);
+    wait_init(4);
+    for (int g = 60; g < 62; g++) begin
+      read_and_wait(3, g, REQ_READ_ONCE, 0, 0, 1, request);
+      if (request != null && request.version_high != reference.last_version(g))
+        fail($sformatf("line %0d is not clear after its queue was enabled again", g));
+    end
+
+    // 3: four posts into a line with two sharers snoop each sharer once
+    make_sharer(11, 18, 0);
+    make_sharer(12, 18, 0);
+    snoops = host.snoops_to_line[18];
+    for (int i = 0; i < 4; i++)
+      post_one(2, 2);
+    wait_posts();
+    drain();
+    if (host.snoops_to_line[18] - snoops != 2)
+      fail($sformatf("four posts to a line with two sharers sent %0d snoops", host.snoops_to_line[18] - snoops));
+
+    // 4: a stream of reads to bank 3 does not starve bank 0
+    host.request_delay_max = 0;
+    for (int i = 0; i < 150; i++)
+      void'(host.read(20 + i % 40, (i % 2) ? 43 : 19, REQ_READ_ONCE, 0));
+    core_cycles(30);
+    request = host.read(0, 16, REQ_READ_ONCE, 0, 0);
+    core_cycles(80);
+    if (request == null || !request.answered)
+      fail("a read of bank 0 waits behind a stream of reads of bank 3");
+    else
+      $display("bank 0 read beside a bank 3 stream: %0d cycles", request.answer_cycle - request.sent_cycle);
+    drain();
+
+    // 5: parked reads hold no DAT credit, so another bank's read goes on
+    make_sharer(30, 17, 1);
+    post_one(1, 1);
+    core_cycles(30);
+    requests.delete();
+    for (int c = 31; c < 47; c++)
+      requests.push_back(host.read(c, 17, REQ_READ_SHARED, c % 2));
+    core_cycles(60);
+    request = host.read(0, 16, REQ_READ_ONCE, 0, 0);
+    core_cycles(40);
+    if (request == null || !request.answered)
+      fail("a read of bank 0 waits behind reads parked in bank 1");
+    else
+      $display("bank 0 read beside parked reads: %0d cycles", request.answer_cycle - request.sent_cycle);
+    host.release_core(30, 1);
+    drain();
+    foreach (requests[i])
+      if (requests[i] == null || requests[i].version_high != reference.last_version(17))
+        fail("a parked read of line 17 did not return the new data");
+
+    // 7: a disable racing posts to one queue takes effect in arbitration order
+    drain();
+    defer_posts = 1;
+    for (int i = 0; i < 12; i++)
+      post_one(1, 5);
+    core_cycles(2);
+    reg_write(qcfg_address(5), 32'h0000_0400 | 32'd70, 0);
+    wait_posts();
+    core_cycles(40);
+    defer_posts = 0;
+    reference.queue[5].enable = 1;
+    reg_read(REG_DROP_POST, value);
+    begin
+      int landed = deferred_qid.size() - int'(value[15:0]) + reference.drop_low[DROP_POST];
+      if (landed < 0 || landed > deferred_qid.size())
+        fail($sformatf("DROP_POST reads %0d after a disable raced %0d posts", value, deferred_qid.size()));
+      foreach (deferred_qid[i]) begin
+        int g;
+        int word;
+        if (i == landed)
+          reference.queue[5].enable = 0;
+        void'(reference.post(int'(deferred_qid[i]), deferred_entry[i], g, word));
+      end
+      reference.queue[5].enable = 0;
+      reference.queue[5].qcfg = 32'h0000_0400 | 32'd70;
+      $display("%0d of %0d racing posts landed before the disable", landed, deferred_qid.size());
+    end
+    deferred_qid.delete();
+    deferred_entry.delete();
+    active[5] = 0;
+    foreach (active_list[i])
+      if (active_list[i] == 5) active_list.delete(i);
+    for (int g = 70; g < 72; g++) begin
+      read_and_wait(4, g, REQ_READ_ONCE, 0, 1, 1, request);
+    end
+    check_drops();
+
+    // 8: DBIDs of ReadOnce and of error responses with ExpCompAck, and a
+    // snoop that waits for its core's CompAck
+    for (int i = 0; i < 8; i++)
+      read_line(40 + i, 40 + i % 4, REQ_READ_ONCE, 1, 0);
+    for (int i = 0; i < 8; i++)
+      void'(host.issue(48 + i, 6'h08, reference.line_address(40), 1));
+    drain();
+    host.hold_compack[50] = 1;
+    request = host.read(50, 16, REQ_READ_SHARED, 1);
+    while (request != null && !request.delivered)
+      @(negedge core_clk);
+    post_one(0, 0);
+    core_cycles(200);
+    host.release_core(50, 0);
+    drain();
+
+    // 6 and 7: core reset alone in mid-traffic, and a bridge write during the sweep
+    posting = 1;
+    read_permille = 300;
+    core_cycles(200);
+    pulse_core_reset(8);
+    active_list.delete();
+    foreach (active[q])
+      active[q] = 0;
+    posting = 0;
+    read_permille = 0;
+    reg_write(REG_WINBASE, 32'h0000_0099, 1);
+    wait_core_ready();
+    reg_read(REG_WINBASE, value);
+    check_drops();
+    reg_write(REG_WINBASE, 32'h0000_0005);
+    enable_queue(0, 16, 1);
+    enable_queue(3, 40, 4);
+    posting = 1;
+    read_permille = 300;
+    core_cycles(400);
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+
+    // Findings 9 to 12 concern layout: the bank's IR check in sign-off (9),
+    // the A0 slew report and the B0 ECO's instance count (10), the floorplan
+    // check of utilization per partition (11) and the top's global-route
+    // overflow over the bank row (12). No simulation covers them.
+  endtask
+
+  // further cases: a stale holder across a core reset, parked reads during
+  // entry reuse, and a re-enabled queue over a line a core still holds
+  task automatic test_cases();
+    bit [31:0] value;
+    host_request request;
+    host_request requests[$];
+    int snoops;
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0321);
+
+    // (a) the holder of line 100 survives a core reset
+    enable_queue(0, 100, 2);
+    make_sharer(5, 100, 0);
+    pulse_core_reset(12);
+    active_list.delete();
+    foreach (active[q])
+      active[q] = 0;
+    wait_core_ready();
+    reg_write(REG_WINBASE, 32'h0000_0321);
+    host.hold_snpresp[5] = 1;
+    snoops = host.snoops_to_line[100];
+    enable_queue(0, 100, 2, 0);
+    for (int i = 0; i < 3; i++)
+      post_one(0, 0);
+    core_cycles(100);
+    request = host.read(9, 100, REQ_READ_ONCE, 0);
+    core_cycles(200);
+    if (request != null && request.answered)
+      fail("line 100 was read while its holder from before the core reset was not yet invalidated");
+    host.release_core(5, 1);
+    wait_init(0);
+    wait_posts();
+    drain();
+    if (host.snoops_to_line[100] - snoops < 64)
+      fail($sformatf("the first clear of line 100 after a core reset sent %0d snoops, expected 64",
+                     host.snoops_to_line[100] - snoops));
+    wait_line(9, 100);
+
+    // (b) bank 2: a parked line's entry is released while writes wait for entries
+    for (int i = 0; i < 40; i++)
+      enable_queue(8 + i, 202 + 4 * i, 1, i == 39);
+    make_sharer(40, 202, 1);
+    post_one(0, 8);
+    core_cycles(40);
+    requests.delete();
+    for (int c = 10; c < 30; c++)
+      requests.push_back(host.read(c, 202, c % 4 == 0 ? REQ_READ_ONCE : REQ_READ_SHARED, c % 2));
+    for (int i = 1; i < 38; i++)
+      make_sharer(40 + i < CORES ? 40 + i : i, 202 + 4 * i, i < 37);
+    for (int i = 1; i < 39; i++)
+      post_one((8 + i) % 4, 8 + i);
+    core_cycles(100);
+    host.release_core(40, 1);
+    core_cycles(200);
+    foreach (requests[i])
+      if (requests[i] == null || !requests[i].answered || requests[i].version_high != reference.last_version(202))
+        fail($sformatf("parked read %0d of line 202 is not answered with the new data", i));
+    for (int i = 1; i < 38; i++)
+      host.release_core(40 + i < CORES ? 40 + i : i, 1, i);
+    drain();
+
+    // (c) INIT holds until a core's copy from the queue's earlier use is invalidated
+    enable_queue(1, 300, 2);
+    for (int i = 0; i < 5; i++)
+      post_one(1, 1);
+    wait_posts();
+    wait_line(6, 301);
+    make_sharer(7, 301, 1);
+    disable_queue(1);
+    enable_queue(1, 300, 2, 0);
+    for (int i = 0; i < 2; i++)
+      post_one(1, 1);
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(60);
+      reg_read(REG_QUEUE_BASE + 16'(8 * 1 + 4), value);
+      if (value[12] !== 1'b1 || value[9:0] !== 0)
+        fail($sformatf("QSTAT[1] reads %h while a core still holds line 301", value));
+    end
+    read_and_wait(8, 300, REQ_READ_ONCE, 0, 0, 1, request);
+    if (request != null && request.answered && request.version_high != clear_version[300])
+      fail("a post to a queue that is initializing landed before the initialization ended");
+    host.release_core(7, 1);
+    wait_init(1);
+    wait_posts();
+    drain();
+    wait_line(8, 300);
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "limits": test_limits();
+      "errors": test_errors();
+      "review": test_review();
+      "cases": test_cases();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    void'($urandom(seed));
+    reference = new();
+    host = new(reference);
+    for (int p = 0; p < 4; p++)
+      port[p] = new(p);
+    run_test(test_name);
+    if (host.errors + bench_errors == 0) begin
+      $display("run %s seed %0d: %0d core cycles, %0d posts, %0d answered requests, %0d DAT flits",
+               test_name, seed, cycle, posts_taken, host.answered_requests, host.dat_flits);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s: %0d errors", test_name, host.errors + bench_errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    string name;
+    int limit_us;
+    limit_us = 80;
+    if ($value$plusargs("test=%s", name) && name == "workload")
+      limit_us = 120;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: the run did not end within %0d us", limit_us);
+    $finish;
+  end
+
+endmodule
