@@ -129,9 +129,9 @@ Pending table       fakeregfile_32x46   2 per bank   102.1       32 rows of 92 b
                                                                  rows used
 Parked reads        fakeregfile_64x64   1 per bank   234.1       read header and next-slot link of each
                                                                  parked read
-Queue state         fakeregfile_128x64  2 in post    280.9       base, size, producer index, phase,
-                                        engine                   enable and order tag per queue, split
-                                                                 by qid bit 7
+Queue state         fakeregfile_128x64  2 in post    280.9       base, size, producer index, phase
+                                        engine                   and enable per queue, split by qid
+                                                                 bit 7
 ==================  ==================  ===========  ==========  ========================================
 
 The macro areas follow from their outlines: 16.72 x 84 = 1,404.5 um2,
@@ -164,9 +164,14 @@ queue advance the index every cycle. Register-bridge accesses to QCFG
 and QSTAT enter the arbiter as a fifth requester and take the same path,
 so a setup write and a post to one queue are ordered and forwarded alike.
 
-Each bank queue entry carries its qid and an age tag. A head may leave
-only when no older entry of the same queue waits in another bank queue,
-so the entries of a queue leave the engine in post order. A bank
+Each of the four bank queues holds four entries. When an entry enters,
+it records which entries of the same qid already wait in the other
+three bank queues (twelve bits), and each bit clears as that entry
+leaves. A head may leave only when all its bits are clear, so no older
+entry of the same queue waits in another bank queue and the entries of a
+queue leave the engine in post order. A post whose bank queue is full is
+refused in the update stage and stays at its skid head to try again, so
+the pipeline never stalls and the other ports go on. A bank
 performs every write a fixed number of cycles after it arrives, because
 writes have first claim on the line SRAMs, so entries land in the order
 in which they left the engine. A write leaves only when its bank has a
@@ -632,6 +637,45 @@ and slew, and list the frozen items.
 Sizing at first synthesis
 -------------------------
 
-The cell counts of every level, and the choice of PENDING_ENTRIES within
-16 to 32 (planned 24), are recorded in this section from the first
-synthesis.
+The first synthesis of the whole design, at the slow corner with
+PENDING_ENTRIES at the planned 24, gave these counts. Synthesis leaves
+buffering to layout, so they are below the placed counts.
+
+===========  ============  ==========  ==========  =========  =============
+Level        Cells         Flip-flops  Inverters   SLVT       Cell area um2
+===========  ============  ==========  ==========  =========  =============
+home_bank    14,294        3,481       4,063       3.8%       1,984.0
+post_engine  9,614         4,079       1,568       2.6%       1,745.8
+visalia_cq   6,004         1,894       1,305       1.4%       960.6
+===========  ============  ==========  ==========  =========  =============
+
+Four banks, the post engine and the top came to 72,794 cells. Raising
+PENDING_ENTRIES to 32 adds about 520 cells a bank (the CAM, the list
+heads and tails and the entry states of eight more entries) and brings
+the total to 74,948, still far from the planned 109,000 placed cells.
+We therefore set PENDING_ENTRIES to 32, the value in the accepted range
+nearest the plan. At 32 entries the 5-bit entry index also covers the
+table with no unused codes.
+
+The placed counts after the first full placement of every level (runs
+``bank-first-place``, ``post-outline`` and ``top-rebuild``), with the
+bank's long paths retimed and the response chain's merge stages kept as
+modules, are:
+
+===========  ==================  ============  ============  ============
+Level        Synthesized cells   Placed cells  Utilization   Copies
+===========  ==================  ============  ============  ============
+home_bank    16,509              19,209        52.4%         4
+post_engine  9,672               10,943        55.1%         1
+visalia_cq   7,643               13,352        (top)         1
+===========  ==================  ============  ============  ============
+
+That is 4 x 19,209 + 10,943 + 13,352 = 101,131 placed standard cells
+without taps, 7% under the plan's estimate of about 109,000. The
+shortfall comes from the plan's estimates per unit rather than from any
+missing function. The bank has 3,973 flip-flops, about 1,600 of them the
+return buffer, and its line data, sharer vectors, pending table and
+parked reads live in the macros, so its logic is smaller than the
+20,000 cells the plan assumed. The top's placed count includes 1,596
+repeaters that hold the response chain's bank crossings. Nothing was
+added to reach the estimate, and no function was cut.
