@@ -2,10 +2,11 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_JOBS ?= 12
 
 # function checks on the RTL, each level in a folder of its own
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_$*
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_$*
 
 # netlist of the placed layout
 $(BUILD)/%/pnr/place.v: $(BUILD)/%/pnr/place.odb flow/lib/netlist.tcl
@@ -14,13 +15,13 @@ $(BUILD)/%/pnr/place.v: $(BUILD)/%/pnr/place.odb flow/lib/netlist.tcl
 
 # constraints and taps before routing: partitions on their placed layout, the top on its netlist
 ci-early-home_bank: place-home_bank
-	signoff run signoff/home_bank.toml --early $(BUILD)/home_bank/pnr/place.def --out $(SIGNOFF_OUT)/early_home_bank
+	signoff run signoff/home_bank.toml -j $(CI_JOBS) --early $(BUILD)/home_bank/pnr/place.def --out $(SIGNOFF_OUT)/early_home_bank
 
 ci-early-post_engine: synth-post_engine
-	signoff run signoff/post_engine.toml --early $(BUILD)/post_engine/synth/post_engine.v --out $(SIGNOFF_OUT)/early_post_engine
+	signoff run signoff/post_engine.toml -j $(CI_JOBS) --early $(BUILD)/post_engine/synth/post_engine.v --out $(SIGNOFF_OUT)/early_post_engine
 
 ci-early-visalia_cq: synth-visalia_cq
-	signoff run signoff/visalia_cq.toml --early $(BUILD)/visalia_cq/synth/visalia_cq.v --out $(SIGNOFF_OUT)/early_visalia_cq
+	signoff run signoff/visalia_cq.toml -j $(CI_JOBS) --early $(BUILD)/visalia_cq/synth/visalia_cq.v --out $(SIGNOFF_OUT)/early_visalia_cq
 
 ci: $(addprefix ci-function-,$(LEVELS)) \
     place-home_bank equiv-placed-home_bank \
