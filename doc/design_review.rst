@@ -177,3 +177,36 @@ Cases found on a second reading
        for a clear that allocates or joins an entry is when that entry is
        released. Only one queue initializes at a time.
      - ``+test=cases``, ``+test=review`` (queue re-created over old lines)
+
+Cases found by the protocol models
+----------------------------------
+
+The models of *Protocol and pipeline models* gave six counterexamples
+with a rule switched off. Five of them show rules that the design
+already keeps, and each has a trace in ``tests/cases/model_*.txt``. The
+sixth shows a limit of case a above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - d
+     - A write to line L is waiting for core 7's SnpResp when the core
+       domain is reset. The write is already in the line SRAM, the
+       pending entry is gone, and a read of L by core 9 before the next
+       write of L is served with the new line while core 7 still holds
+       the old one. Setting the sharer vectors to all ones only helps
+       at the next write.
+     - high
+     - None in the hardware yet. Host cores read a queue's lines after a
+       core reset only once the queue has been enabled again and its
+       INIT bit has fallen, as the integration notes require. This stays
+       open: a per-line flag cleared by the sweep, with reads of an
+       unflagged line held until its first clear, would remove the rule.
+     - protocol model (``HOST_WAITS_FOR_CLEAR``); not in the bench
+

@@ -128,6 +128,15 @@ What the block expects of host cores and software
   it hands the queue to a consumer. Only one queue initializes at a
   time, and a second enable holds the AHB bus until the first ends, so
   software that must not stall the bus should poll INIT first.
+* After a core reset, host cores read a queue's lines only once the
+  queue has been enabled again and its INIT bit has fallen. A write
+  whose snoops were still outstanding at the reset is in the line SRAM
+  while some core may still hold the old copy, and only the enable's
+  line clear invalidates every core first. The unit does not enforce
+  this rule.
+* A core that issues a sharing read without ExpCompAck uses the data
+  once and keeps no copy if a SnpMakeInvalid for the line reached it
+  while the read was outstanding.
 * After a core reset the first clear of each line snoops all 64 cores,
   so the first enable of each queue takes longer. *Visalia-CQ
   specification*, section "Rules adopted on a second reading", gives the

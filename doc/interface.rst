@@ -221,8 +221,10 @@ live.
 A tracker entry of a sharing read blocks every snoop of its line to its
 core until the CompAck arrives. A sharing read without ExpCompAck takes
 no tracker entry. Its CompData and a later SnpMakeInvalid to the same
-core can then pass each other in the link, which the requester must
-resolve as CHI requires.
+core can then pass each other in the link. A requester that issues a
+sharing read without ExpCompAck must therefore use the data once and keep
+no copy if a SnpMakeInvalid for the line reached it while the read was
+outstanding.
 
 SnpResp
 ~~~~~~~
@@ -380,10 +382,19 @@ CORE_READY reads 0. Every queue is then disabled, every pending entry,
 tracker entry and credit count is reset, and the drop counters and
 WINBASE are 0.
 
-Setting the sharer vectors to all ones keeps the first guarantee across
-a core reset. Host cores keep their cached lines through a core reset,
-and the unit no longer knows who holds them, so the first write to each
-line after the reset snoops all 64 cores.
+Host cores keep their cached lines through a core reset, and the unit
+no longer knows who holds them, so setting the sharer vectors to all
+ones makes the first write (or line clear) to each line after the reset
+snoop all 64 cores. This keeps the first guarantee for every line that
+is written after the reset. It does not cover a line whose last write
+was still waiting for SnpResps when the reset came: that write is in the
+line SRAM, the pending entry is gone, and a read served before the next
+write of the line can give the new data to one core while another still
+holds the old copy. Software must therefore let host cores read a queue's
+lines after a core reset only once the queue has been enabled again and
+its INIT bit has fallen, because the enable's line clears invalidate
+every core's copy first. The protocol model shows the failure without
+this rule.
 
 A core reset also resets the link controller's side of all five
 channels, so that both ends restart with no credits and no flit in
@@ -440,8 +451,12 @@ of its line                             complete only when the entry is
 Two reads of one line                   Order of CompData is free between
                                         cores; each sees a line state no older
                                         than the one at its bank cycle.
-Parked reads of one line                Replayed oldest first after the
-                                        release.
+Parked reads of one line                Replayed in parking order after the
+                                        release. A replay that meets a newer
+                                        entry of the line parks again, behind
+                                        the reads already parked there.
+A write and the final SnpResp of its    The write joins the entry and returns
+line's entry in one bank cycle          its credit at once.
 Evict and a read of one line            Independent; Evict never touches the
                                         sharer vector.
 ======================================  ======================================
@@ -519,7 +534,12 @@ be free by the time its data arrives.
 Credits: the top starts with 8 request and 8 acknowledge credits for
 each bank, the bank starts with 4 snoop credits, and the post engine
 starts with ``PENDING_ENTRIES`` pending credits for each bank. A
-``*_credit`` pulse returns one credit.
+``*_credit`` pulse returns one credit. A write that allocates no entry
+returns its pending credit at once. A write that allocates one returns
+it when the entry becomes free, which is after its last SnpResp and after
+its last parked read has left for replay (a draining entry still holds
+its credit). ``wr_done`` pulses at the last SnpResp of the entry that a
+clear allocated or joined.
 
 post_engine
 ~~~~~~~~~~~
