@@ -1,4 +1,5 @@
-# Physical flow per level: floorplan, power grid, scan swap, placement
+# Physical flow per level: floorplan, power grid, scan swap, placement, and for the partitions
+# scan stitching, clock tree, global and detailed route, fill, GDS and hand-off views
 #
 # Each stage keeps a stamp with the hash of its inputs' content and of the previous stage's
 # stamp. A stage runs again only when that hash changes, so a touched file with the same
@@ -28,6 +29,11 @@ stage_inputs.floorplan = flow/$(1)/floorplan.tcl $(call netlist,$(1)) $(call par
 stage_inputs.pdn = flow/$(1)/pdn.tcl
 stage_inputs.scan = flow/lib/scan.tcl
 stage_inputs.place = flow/$(1)/place.tcl flow/lib/place.tcl flow/lib/report.tcl
+stage_inputs.stitch = flow/lib/stitch.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.clock = flow/$(1)/clock.tcl flow/lib/clock.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.groute = flow/lib/groute.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.route = flow/lib/route.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.final = flow/lib/final.tcl flow/lib/stages.tcl flow/lib/report.tcl
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules
@@ -52,6 +58,13 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),scan,pdn)))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),place,scan)))
+
+# Partitions go on to routed GDS
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),stitch,place)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),clock,stitch)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),groute,clock)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),route,groute)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),final,route)))
 
 # Partition views for the top: the LEF abstract and a Liberty view per corner
 # Each corner runs in a session of its own, from a copy of the constraints without the
@@ -127,3 +140,58 @@ abstract: $(addprefix abstract-,$(PNR_PARTITIONS))
 
 FORCE:
 .PHONY: FORCE place abstract check-floorplan-cases
+
+# GDS of a routed partition
+# The router's DEF is streamed with the platform's layer map and the cells' own layouts. The
+# register files and SRAMs have no layout in the kit and stay empty cells.
+GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+GDS_CELLS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(BUILD)/%/pnr/final.gds: $(BUILD)/%/pnr/final.odb flow/lib/gds.py
+	@echo "$*: GDS"
+	@klayout -zz -r flow/lib/gds.py -rd design=$(BUILD)/$*/pnr/final.def -rd out=$@ \
+	    -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	    -rd cells="$(GDS_CELLS)" -rd allow_empty="fake.*" > $(BUILD)/$*/pnr/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$*/pnr/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/$*/pnr/logs/gds.log
+
+# Hand-off views of a routed partition
+# LEF, netlist, GDS and constraints once, and a timing view and parasitics per corner, each
+# corner in a session of its own as for the abstracts.
+handoff_dir = $(BUILD)/$(1)/handoff
+handoff_views = $(addprefix $(call handoff_dir,$(1))/$(1),.lef .v .gds .sdc .SS.lib .FF.lib .SS.spef .FF.spef)
+
+define handoff_rules
+$(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds flow/lib/abstract.tcl flow/lib/stages.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc)
+	@mkdir -p $(call handoff_dir,$(1))/sdc $(call handoff_dir,$(1))/logs
+	@for file in sdc/*.sdc; do \
+	    sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $(call handoff_dir,$(1))/sdc/$$$$(basename $$$$file); \
+	done
+	@for corner in SS FF; do \
+	    echo "$(1): $$$$corner hand-off views"; \
+	    FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) CORNERS=$$$$corner ABSTRACT_STAGE=final \
+	    ABSTRACT_DIR=$$(abspath $(call handoff_dir,$(1))) SDC=$$(abspath $(call handoff_dir,$(1)))/sdc/$(1).func.sdc \
+	    HANDOFF_SDC=$$(CURDIR)/$(call func_sdc,$(1)) \
+	    $$(call pnr_run,flow/lib/abstract.tcl,$(call handoff_dir,$(1))/logs/$$$$corner.log) \
+	    || { tail -n 40 $(call handoff_dir,$(1))/logs/$$$$corner.log; rm -f $(call handoff_views,$(1)); exit 1; }; \
+	done
+	@cp $(call pnr_dir,$(1))/final.v $(call handoff_dir,$(1))/$(1).v
+	@cp $(call pnr_dir,$(1))/final.gds $(call handoff_dir,$(1))/$(1).gds
+	@ls $(call handoff_dir,$(1))
+
+handoff-$(1): $(call handoff_views,$(1)) ;
+route-$(1): $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds ;
+.PHONY: handoff-$(1) route-$(1)
+endef
+
+$(foreach partition,$(PNR_PARTITIONS),$(eval $(call handoff_rules,$(partition))))
+
+handoff: $(addprefix handoff-,$(PNR_PARTITIONS))
+.PHONY: handoff
+
+# Floorplan and scan targets of a partition once its chains are stitched, before the tree
+check-stitched-%: $(BUILD)/%/pnr/stitch.odb
+	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/pnr/stitch.def \
+	openroad -no_splash -exit scripts/check_floorplan.tcl

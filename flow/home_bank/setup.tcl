@@ -41,3 +41,28 @@ set place_density 0.60
 # Every sync_2ff and reset_sync instance carries "sync" in its name, and their flops are
 # stage1 and stage2.
 set scan_exclude {*sync_2ff* *reset_sync* *sync.stage1* *sync.stage2*}
+
+# Scan chains and port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree and repair
+# Port registers must stay within 30 ps of the mean arrival. Hold at the macros' pins is
+# repaired with the later stepping's 10 ps of uncertainty, because buffers are hardest to add
+# there later. Elsewhere the constraints' 5 ps holds, since a margin on the port paths would
+# come out of their setup.
+set clock_max_skew 40
+set macro_hold_uncertainty 10
+
+# The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
+# the area of buffers, so hold repair alone may use them (RVT and LVT).
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set hold_buffer_percent 30
+
+# A last hold pad is one HB1xp67, which adds about 13 ps at FF and up to 40 ps at SS behind a
+# slow edge, so it goes only where setup has that and 10 ps more.
+set hold_pad_cell HB1xp67_ASAP7_75t_R
+set hold_pad_setup_cost 50
+
+# Routing and fill
+set route_time_limit 3600
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

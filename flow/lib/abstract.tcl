@@ -12,9 +12,32 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set abstract_dir $::env(ABSTRACT_DIR)
 
-load_design place
-read_sdc_strict $::env(SDC)
-estimate_parasitics -placement
+# A routed partition's hand-off views come from its final database with extracted parasitics,
+# the top's early abstracts from the placement.
+set source_stage place
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+    set source_stage $::env(ABSTRACT_STAGE)
+}
+load_design $source_stage
+if {$source_stage eq "place"} {
+    read_sdc_strict $::env(SDC)
+    estimate_parasitics -placement
+} else {
+    source $::env(FLOW_DIR)/lib/stages.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    # The hand-off constraints keep the driving cell that the timing views leave out.
+    if {$corner eq "SS" && [info exists ::env(HANDOFF_SDC)]} {
+        set view_sdc $::env(SDC)
+        set ::env(SDC) $::env(HANDOFF_SDC)
+        read_constraints_after_tree
+        write_sdc $abstract_dir/$level.sdc
+        puts "constraints: $abstract_dir/$level.sdc"
+        set ::env(SDC) $view_sdc
+    }
+    read_constraints_after_tree
+    write_spef $abstract_dir/$level.$corner.spef
+    puts "parasitics: $abstract_dir/$level.$corner.spef"
+}
 
 # Timing view
 write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/$level.$corner.lib
