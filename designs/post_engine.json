@@ -74,7 +74,9 @@
       "+test=limits",
       "+test=errors",
       "+test=review",
-      "+test=cases"
+      "+test=cases",
+      "+test=tables",
+      "+test=posts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ module visalia_tb;
   real ahb_period = 2.5;
   logic core_clk = 0;
   logic hclk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic hresetn = 0;
   logic scan_en = 0;
   logic [22:0] scan_in = '0;
@@ -116,6 +116,10 @@ module visalia_tb;
   );
 
   always #(core_period / 2.0) core_clk = ~core_clk;
+
+  // The reset synchronizers act on a falling edge of core_rst_n, so the
+  // bench gives them one at once rather than starting low.
+  initial #0.01 core_rst_n = 0;
   always #(ahb_period / 2.0) hclk = ~hclk;
 
   // bench state
@@ -1504,6 +1508,508 @@ module visalia_tb;
     check_credits_full();
   endtask
 
+  // helpers for the table and post engine runs
+
+  // one-line queues, numbered from first_qid in line order
+  task automatic enable_line_queues(int first, int count, int first_qid);
+    for (int g = first; g < first + count; g++)
+      enable_queue(first_qid + g - first, g, 1, g == first + count - 1);
+    for (int g = first; g < first + count; g++)
+      if (host.line_floor[g] < clear_version[g])
+        host.line_floor[g] = clear_version[g];
+  endtask
+
+  task automatic wait_answers(host_request requests[$], string what, int limit = 2000);
+    int start_cycle = cycle;
+    bit done;
+    do begin
+      done = 1;
+      foreach (requests[i])
+        if (requests[i] != null && !requests[i].delivered)
+          done = 0;
+      if (!done)
+        @(negedge core_clk);
+    end while (!done && cycle - start_cycle < limit);
+    if (!done)
+      fail($sformatf("%s are never all delivered", what));
+  endtask
+
+  // one core reads every line, and may keep its SnpResps back afterwards
+  task automatic share_lines(int core, int lines[$], bit hold_back);
+    host_request requests[$];
+    foreach (lines[i]) begin
+      host_request request;
+      read_and_wait(core, lines[i], REQ_READ_SHARED, 0, 0, 0, request);
+      requests.push_back(request);
+    end
+    wait_answers(requests, $sformatf("sharing reads of core %0d", core));
+    core_cycles(12);
+    host.hold_snpresp[core] = hold_back;
+  endtask
+
+  function automatic bit [5:0] sharing_opcode(int n);
+    case (n % 3)
+      0: return REQ_READ_SHARED;
+      1: return REQ_READ_CLEAN;
+      default: return REQ_READ_NOT_SHARED_DIRTY;
+    endcase
+  endfunction
+
+  // Sixteen sharing reads of one bank keep their CompAcks, so every tracker
+  // entry is live and blocks the snoop of its own core and line. A ReadOnce
+  // then passes, the lines are written, and the CompAcks return one by one,
+  // in read order or with each pair swapped. The snoops go out in write
+  // order, so a swapped pair shows a CompAck that frees another core's entry.
+  task automatic tracker_sweep(int b, bit swapped);
+    int lines[16];
+    int cores[16];
+    int reader = (16 * b + 16) % CORES;
+    int answered = 0;
+    host_request requests[$];
+    host_request request;
+    for (int k = 0; k < 16; k++) begin
+      lines[k] = 4 * k + b;
+      cores[k] = 16 * b + k;
+    end
+    for (int k = 0; k < 16; k++) begin
+      host.hold_compack[cores[k]] = 1;
+      requests.push_back(host.read(cores[k], lines[k], sharing_opcode(k), 1, k));
+    end
+    wait_answers(requests, $sformatf("bank %0d reads that keep their CompAcks", b));
+    foreach (requests[i])
+      answered += requests[i] != null && requests[i].answered;
+    if (answered != 16)
+      fail($sformatf("bank %0d answered %0d of 16 reads with ExpCompAck", b, answered));
+    read_and_wait(cores[0], 64 + b, REQ_READ_ONCE, 0, 0, 1, request);
+
+    for (int k = 0; k < 16; k++)
+      post_one(k % 4, lines[k]);
+    core_cycles(150);
+
+    // The first line's only sharer waits for its CompAck, so it is not yet
+    // snooped and a SnpResp from it names no snooped entry, whatever the
+    // entry. A read of the line must wait for the real SnpResp.
+    for (int entry = 0; entry < 32; entry++) begin
+      host.inject_response(cores[0], {2'(b), 1'b0, 5'(entry)}, RSP_SNP_RESP);
+      reference.count_drop(DROP_SNPRESP, 1);
+    end
+    core_cycles(50);
+    request = host.read(reader, lines[0], REQ_READ_ONCE, 0, 0);
+    core_cycles(60);
+    if (request == null || request.answered)
+      fail($sformatf("line %0d was read while its sharer had not been snooped", lines[0]));
+
+    for (int k = 0; k < 16; k++) begin
+      host.release_core(cores[swapped ? k ^ 1 : k], 0);
+      core_cycles(24);
+    end
+    drain(4000);
+    check_drops();
+  endtask
+
+  // Forty writes to lines that one core holds take every pending entry of
+  // the bank, and two reads park on each entry. A second round must find
+  // every entry and credit back.
+  task automatic fill_and_park(int b);
+    int holder = 60 + b;
+    int lines[$];
+    int snooped[$];
+    int snoops_before[40];
+    host_request parked[$];
+    for (int i = 0; i < 40; i++)
+      lines.push_back(4 * i + b);
+    for (int round = 0; round < 2; round++) begin
+      share_lines(holder, lines, 1);
+      foreach (lines[i])
+        snoops_before[i] = host.snoops_to_line[lines[i]];
+      foreach (lines[i])
+        post_one(i % 4, lines[i]);
+      core_cycles(300);
+      snooped.delete();
+      foreach (lines[i])
+        if (host.snoops_to_line[lines[i]] > snoops_before[i])
+          snooped.push_back(lines[i]);
+      if (snooped.size() != PENDING_ENTRIES)
+        fail($sformatf("round %0d: bank %0d snooped %0d written lines at once, expected %0d",
+                       round, b, snooped.size(), PENDING_ENTRIES));
+
+      parked.delete();
+      foreach (snooped[i])
+        for (int n = 0; n < 2; n++) begin
+          int core = (2 * i + n + 7 * round) % 60;
+          parked.push_back(host.read(core, snooped[i], n == 0 ? REQ_READ_ONCE : sharing_opcode(i), (i + n + round) % 2, 0));
+        end
+      core_cycles(150);
+      foreach (parked[i])
+        if (parked[i] != null && parked[i].answered)
+          fail($sformatf("read of line %0d by core %0d answered while its line awaits a SnpResp",
+                         parked[i].g, parked[i].core));
+
+      host.release_spread(holder, 3);
+      drain(4000);
+      foreach (parked[i])
+        if (parked[i] == null || parked[i].version_high != reference.last_version(parked[i].g))
+          fail($sformatf("parked read %0d of bank %0d did not return the new line", i, b));
+    end
+  endtask
+
+  // Lines with exactly two sharers, core 0 and core c, for every c. Core c
+  // keeps its CompAck until the snoop of core 0 has gone, so the scan of the
+  // line must wait with one core left.
+  task automatic pair_sweep(int b);
+    for (int batch = 0; batch < 4; batch++) begin
+      int count = batch == 3 ? 15 : 16;
+      int snoops_before[16];
+      host_request requests[$];
+      for (int i = 0; i < count; i++)
+        post_one(i % 4, 4 * i + b);
+      wait_posts();
+      drain(4000);
+      for (int i = 0; i < count; i++) begin
+        host_request request;
+        int core = 1 + 16 * batch + i;
+        read_and_wait(0, 4 * i + b, REQ_READ_SHARED, 0, 0, 0, request);
+        requests.push_back(request);
+        host.hold_compack[core] = 1;
+        read_and_wait(core, 4 * i + b, sharing_opcode(i), 1, 0, 0, request);
+        requests.push_back(request);
+      end
+      wait_answers(requests, "reads of two sharers");
+      core_cycles(12);
+      for (int i = 0; i < count; i++)
+        snoops_before[i] = host.snoops_to_line[4 * i + b];
+      for (int i = 0; i < count; i++)
+        post_one(i % 4, 4 * i + b);
+      wait_posts();
+      for (int i = 0; i < count; i++) begin
+        core_cycles(20);
+        host.release_core(1 + 16 * batch + i, 0);
+      end
+      for (int tries = 0; tries < 2000; tries++) begin
+        bit done = 1;
+        for (int i = 0; i < count; i++)
+          done &= host.snoops_to_line[4 * i + b] - snoops_before[i] >= 2;
+        if (done)
+          break;
+        @(negedge core_clk);
+      end
+      drain(4000);
+      for (int i = 0; i < count; i++)
+        if (host.snoops_to_line[4 * i + b] - snoops_before[i] != 2)
+          fail($sformatf("a write to line %0d held by cores 0 and %0d sent %0d snoops",
+                         4 * i + b, 1 + 16 * batch + i, host.snoops_to_line[4 * i + b] - snoops_before[i]));
+    end
+  endtask
+
+  // Forty SnpResps come back to back while a stream of writes goes to the
+  // same bank, so the bank's acknowledge queue fills and drains.
+  task automatic ack_burst(int b);
+    int target = 80 + b;
+    int stream = 84 + b;
+    bit [127:0] value;
+    int held;
+    int tries = 0;
+    host_request requests[$];
+    host_request request;
+    post_one(0, stream);
+    wait_posts();
+    drain(4000);
+    for (int c = 0; c < 40; c++) begin
+      read_and_wait(c, target, sharing_opcode(c), 0, 0, 0, request);
+      requests.push_back(request);
+    end
+    wait_answers(requests, "reads of the burst line");
+    core_cycles(12);
+    for (int c = 0; c < 40; c++)
+      host.hold_snpresp[c] = 1;
+    post_one(0, target);
+    do begin
+      held = 0;
+      for (int c = 0; c < 40; c++)
+        held += host.held_responses(c, 1);
+      core_cycles(1);
+      tries++;
+    end while (held < 40 && tries < 1000);
+    if (held < 40)
+      fail($sformatf("only %0d of 40 snoops of line %0d were sent", held, target));
+    // every port posts the same entry, so their order does not change the line
+    value = new_entry(0, stream);
+    for (int i = 0; i < 64; i++)
+      port[i % 4].offer(8'(stream), value);
+    core_cycles(4);
+    for (int c = 0; c < 40; c++)
+      host.release_core(c, 1);
+    wait_posts();
+    drain(4000);
+    read_and_wait(41, target, REQ_READ_ONCE, 0, 0, 1, request);
+    if (request != null && request.version_high != reference.last_version(target))
+      fail($sformatf("line %0d does not show its write after the SnpResp burst", target));
+  endtask
+
+  // Eight writes in a row to a line with two sharers snoop each sharer once.
+  // All four ports post the same entry, so the order between ports does not
+  // change the line.
+  task automatic join_burst(int b);
+    int g = 88 + b;
+    int snoops;
+    bit [127:0] value = new_entry(b, g);
+    post_one(0, g);
+    wait_posts();
+    drain(4000);
+    make_sharer(45, g, 0);
+    make_sharer(46, g, 0);
+    snoops = host.snoops_to_line[g];
+    for (int i = 0; i < 8; i++)
+      port[i % 4].offer(8'(g), value);
+    wait_posts();
+    drain(4000);
+    if (host.snoops_to_line[g] - snoops != 2)
+      fail($sformatf("eight writes in a row to line %0d with two sharers sent %0d snoops", g, host.snoops_to_line[g] - snoops));
+  endtask
+
+  // The last SnpResp of one line clear is timed, over several runs, to meet
+  // a clear without sharers in the same bank.
+  task automatic clear_overlap();
+    int q = 200;
+    host.delivery_delay_max = 0;
+    host.response_delay_max = 0;
+    for (int g = 0; g < 64; g++)
+      disable_queue(g);
+    enable_queue(q, 0, 64);
+    for (int delay = 0; delay < 6; delay++) begin
+      bit [3:0] released = 0;
+      int tries = 0;
+      disable_queue(q);
+      for (int b = 0; b < 4; b++)
+        make_sharer(50 + b, b, 1);
+      enable_queue(q, 0, 64, 0);
+      while (released != 4'b1111 && tries < 400) begin
+        for (int b = 0; b < 4; b++)
+          if (!released[b] && host.held_responses(50 + b, 1) > 0) begin
+            host.release_core(50 + b, 1, delay);
+            released[b] = 1;
+          end
+        @(negedge core_clk);
+        tries++;
+      end
+      if (released != 4'b1111)
+        fail($sformatf("the clears of queue %0d snooped only banks %b", q, released));
+      wait_init(q, 4000);
+    end
+    host.delivery_delay_max = 5;
+    host.response_delay_max = 3;
+  endtask
+
+  // tracker, pending table, parked reads and acknowledge queue of every bank
+  task automatic test_tables();
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0B1C);
+    enable_line_queues(0, 160, 0);
+    for (int b = 0; b < 4; b++) begin
+      tracker_sweep(b, 0);
+      tracker_sweep(b, 1);
+    end
+    for (int b = 0; b < 4; b++)
+      fill_and_park(b);
+    for (int b = 0; b < 4; b++)
+      join_burst(b);
+    for (int b = 0; b < 4; b++)
+      ack_burst(b);
+    for (int b = 0; b < 4; b++)
+      pair_sweep(b);
+    clear_overlap();
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
+  // post engine
+
+  // With all four ports loaded, every port gets a post at least once in every
+  // five cycles.
+  task automatic post_fairness();
+    int last_taken[4];
+    int waiting_cycles[4];
+    int worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      enable_queue(240 + p, 960 + p, 1);
+      last_taken[p] = port[p].taken;
+      waiting_cycles[p] = 0;
+    end
+    for (int t = 0; t < 400; t++) begin
+      for (int p = 0; p < 4; p++)
+        while (port[p].waiting() < 3)
+          post_one(p, 240 + p);
+      @(negedge core_clk);
+      if (t < 20)
+        continue;
+      for (int p = 0; p < 4; p++) begin
+        if (port[p].taken != last_taken[p]) begin
+          last_taken[p] = port[p].taken;
+          waiting_cycles[p] = 0;
+        end else begin
+          waiting_cycles[p]++;
+        end
+        if (waiting_cycles[p] > worst)
+          worst = waiting_cycles[p];
+      end
+    end
+    wait_posts();
+    $display("longest run of cycles without a post on a loaded port: %0d", worst);
+    if (worst > 4)
+      fail($sformatf("a loaded post port waited %0d cycles for a post", worst));
+  endtask
+
+  // Posts to a queue that initializes wait until its INIT bit clears.
+  task automatic init_hold(int q, int base, int p);
+    host_request request;
+    bit [31:0] value;
+    enable_queue(q, base, 2);
+    for (int i = 0; i < 5; i++)
+      post_one(p, q);
+    wait_posts();
+    wait_line(6, base + 1);
+    make_sharer(7, base + 1, 1);
+    disable_queue(q);
+    enable_queue(q, base, 2, 0);
+    for (int i = 0; i < 2; i++)
+      post_one(p, q);
+    core_cycles(100);
+    reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
+    if (value[12] !== 1'b1 || value[9:0] !== 0)
+      fail($sformatf("QSTAT[%0d] reads %h while a core still holds line %0d", q, value, base + 1));
+    read_and_wait(8, base, REQ_READ_ONCE, 0, 0, 1, request);
+    if (request != null && request.answered && request.version_high != clear_version[base])
+      fail($sformatf("a post to queue %0d landed before its initialization ended", q));
+    host.release_core(7, 1);
+    wait_init(q);
+    wait_posts();
+    drain();
+    wait_line(8, base);
+  endtask
+
+  // A ring whose post 'pre' is the last entry of a line in the stalled bank
+  // and whose next post goes to the bank 'step' further on.
+  int fence_line = 400;
+  int fence_qid = 176;
+
+  task automatic fence_queue(int stalled, int step, output int q, output int a_line, output int b_line, output int pre);
+    int lines = step == 2 ? 3 : 2;
+    int a_offset = step == 1 ? 0 : lines - 1;
+    int base = fence_line;
+    while ((base + a_offset) % 4 != stalled)
+      base++;
+    fence_line = base + lines;
+    q = fence_qid++;
+    a_line = base + a_offset;
+    b_line = step == 1 ? base + 1 : base;
+    pre = 4 * a_offset + 3;
+    enable_queue(q, base, lines);
+  endtask
+
+  // Every pending entry of one bank is taken, so its writes wait in the post
+  // engine. The next post of each waiting queue goes to another bank and must
+  // not land before the waiting one.
+  task automatic fence_stall(int stalled);
+    int holder = 63;
+    int f_lines[$];
+    int held_lines[$];
+    int queues[12];
+    int a_lines[12];
+    int b_lines[12];
+    int pre[12];
+    int snoops_before[32];
+    int live = 0;
+    host_request request;
+    for (int i = 0; i < 32; i++)
+      f_lines.push_back(256 + 4 * i + stalled);
+    for (int k = 0; k < 12; k++)
+      fence_queue(stalled, 1 + k % 3, queues[k], a_lines[k], b_lines[k], pre[k]);
+    for (int k = 0; k < 12; k++)
+      for (int n = 0; n < pre[k]; n++)
+        post_one(k % 4, queues[k]);
+    wait_posts();
+    drain(4000);
+
+    held_lines = f_lines;
+    for (int k = 0; k < 12; k++)
+      held_lines.push_back(a_lines[k]);
+    share_lines(holder, held_lines, 1);
+    foreach (f_lines[i])
+      snoops_before[i] = host.snoops_to_line[f_lines[i]];
+    foreach (f_lines[i])
+      post_one(i % 4, f_lines[i] - 256);
+    core_cycles(200);
+    foreach (f_lines[i])
+      live += host.snoops_to_line[f_lines[i]] > snoops_before[i];
+    if (live != PENDING_ENTRIES)
+      fail($sformatf("bank %0d snooped %0d written lines at once, expected %0d", stalled, live, PENDING_ENTRIES));
+
+    // Each round sends one waiting entry to each other bank, so each is the
+    // head of its bank queue, and moves the stalled queue on by three slots.
+    for (int round = 0; round < 4; round++) begin
+      for (int j = 0; j < 3; j++) begin
+        post_one(j, queues[3 * round + j]);
+        post_one(j, queues[3 * round + j]);
+      end
+      core_cycles(80);
+      for (int j = 0; j < 3; j++) begin
+        int k = 3 * round + j;
+        read_and_wait(40 + j, b_lines[k], REQ_READ_ONCE, 0, 0, 1, request);
+        if (request != null && request.version_high >= reference.last_version(b_lines[k]))
+          fail($sformatf("queue %0d: line %0d took its entry while the older entry waits for bank %0d",
+                         queues[k], b_lines[k], stalled));
+      end
+      for (int j = 0; j < 3; j++)
+        if (!host.release_line(holder, f_lines[3 * round + j], j))
+          fail($sformatf("no held SnpResp for line %0d", f_lines[3 * round + j]));
+      core_cycles(120);
+    end
+    host.release_spread(holder, 2);
+    wait_posts();
+    drain(4000);
+  endtask
+
+  // post arbitration, queue state and the bank queues' order fence
+  task automatic test_posts();
+    start();
+    reg_write(REG_WINBASE, 32'h0000_0C0D);
+    post_fairness();
+
+    // drop counters past 1,024
+    for (int i = 0; i < 1030; i++) begin
+      post_one(i % 4, 250);
+      host.inject_response(i % CORES, 8'hA8, RSP_COMP_ACK);
+      reference.count_drop(DROP_COMPACK, 1);
+    end
+    wait_posts(3000);
+    drain(3000);
+    check_drops();
+
+    for (int p = 0; p < 4; p++) begin
+      init_hold(8'hFF, 700, p);
+      init_hold(8'h80, 704, p);
+    end
+
+    // clears that cross a 128-line boundary and wrap past line 1,023
+    enable_queue(251, 10'h37D, 8);
+    enable_queue(252, 10'h3FE, 4);
+    for (int i = 0; i < 40; i++) begin
+      post_one(3, 251);
+      post_one(0, 252);
+    end
+    wait_posts();
+
+    enable_line_queues(256, 128, 0);
+    for (int s = 0; s < 4; s++)
+      fence_stall(s);
+    drain();
+    final_reads();
+    check_drops();
+    check_credits_full();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": test_smoke();
@@ -1515,6 +2021,8 @@ module visalia_tb;
       "errors": test_errors();
       "review": test_review();
       "cases": test_cases();
+      "tables": test_tables();
+      "posts": test_posts();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1549,6 +2057,8 @@ module visalia_tb;
     limit_us = 80;
     if ($value$plusargs("test=%s", name) && name == "workload")
       limit_us = 120;
+    if (name == "tables" || name == "posts")
+      limit_us = 150;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: the run did not end within %0d us", limit_us);
     $finish;

@@ -5,6 +5,7 @@ package visalia_tb_pkg;
   import visalia_ref_pkg::*;
 
   localparam int CORES = 64;
+  localparam int PENDING_ENTRIES = 32;
   localparam int CHANNEL_SNP = 0;
   localparam int CHANNEL_RSP = 1;
   localparam int CHANNEL_DAT = 2;
@@ -274,6 +275,30 @@ package visalia_tb_pkg;
         hold_snpresp[core] = 0;
       else
         hold_compack[core] = 0;
+    endfunction
+
+    // Lets the held SnpResps of one core go one after another, 'step' cycles apart.
+    function void release_spread(int core, int step);
+      int count = 0;
+      foreach (response_queue[i])
+        if (response_queue[i].held && response_queue[i].core == core && response_queue[i].kind == SEND_SNP_RESP) begin
+          response_queue[i].held = 0;
+          response_queue[i].due = cycle + count * step;
+          count++;
+        end
+      hold_snpresp[core] = 0;
+    endfunction
+
+    // Lets the held SnpResp of one core for one line go, and keeps the rest.
+    function bit release_line(int core, int g, int delay = 0);
+      foreach (response_queue[i])
+        if (response_queue[i].held && response_queue[i].core == core && response_queue[i].kind == SEND_SNP_RESP &&
+            response_queue[i].g == g) begin
+          response_queue[i].held = 0;
+          response_queue[i].due = cycle + delay;
+          return 1;
+        end
+      return 0;
     endfunction
 
     function int held_responses(int core, bit snpresp);

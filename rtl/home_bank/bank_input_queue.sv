@@ -87,9 +87,9 @@ module bank_input_queue #(
     end
 
     // The sender holds one credit per slot, so the queue cannot overflow.
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-    assert property (@(posedge clk) disable iff (!rst_n) queue_empty || queue_head == storage[read_pointer]);
-    assert property (@(posedge clk) disable iff (!rst_n) queue_empty == (count == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_empty || queue_head == storage[read_pointer]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_empty == (count == '0));
 
 endmodule

@@ -32,6 +32,6 @@ module bank_pulse_backlog #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(&(backlog + COUNT_BITS'(late_count))));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&(backlog + COUNT_BITS'(late_count))));
 
 endmodule

@@ -121,7 +121,7 @@ module bank_read_tracker
     // a CompAck for a sharing read of that line.
     assign blocked = blocked_base | (taken_blocks ? taken_mask : '0);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(take && !any_free));
-    assert property (@(posedge clk) disable iff (!rst_n) !(take && release_request));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && !any_free));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_request));
 
 endmodule

@@ -104,7 +104,7 @@ module bank_return_buffer #(
         assign queue_data[slot] = data;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-    assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 2'd2));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && queue_count == 2'd2));
 
 endmodule

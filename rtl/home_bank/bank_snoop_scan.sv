@@ -169,9 +169,9 @@ module bank_snoop_scan
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && waiting_count == COUNT_BITS'(PENDING_ENTRIES)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(credit_return && credit == CREDIT_BITS'(SNP_SLOTS)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(loading && scan_active && !scan_empty));
-    assert property (@(posedge clk) disable iff (!rst_n) scan_empty == (scan_remaining == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid && waiting_count == COUNT_BITS'(PENDING_ENTRIES)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return && credit == CREDIT_BITS'(SNP_SLOTS)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loading && scan_active && !scan_empty));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) scan_empty == (scan_remaining == '0));
 
 endmodule

@@ -922,17 +922,17 @@ module home_bank
 
     // checks
 
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(allocating && !alloc_found));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(hold_valid && ack_clear_needed));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && link_valid));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && !park_slot_found));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(grant_taken && buffer_occupancy == 2'd0));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(write_valid && sharer_clear && write_line == sharer_update_line && !write_hit));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (read_match & (read_match - 1'b1)) == '0);
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (list_valid & ~entry_allocated) == '0);
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && fetch_go && b2_read_entry == ENTRY_BITS'(fetch_pick)));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) (write_match & (write_match - 1'b1)) == '0);
-    assert property (@(posedge core_clk) disable iff (!bank_rst_n) !(scan_load_request && snpresp_go));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(allocating && !alloc_found));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(hold_valid && ack_clear_needed));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && link_valid));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && !park_slot_found));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(grant_taken && buffer_occupancy == 2'd0));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(write_valid && sharer_clear && write_line == sharer_update_line && !write_hit));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (read_match & (read_match - 1'b1)) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (list_valid & ~entry_allocated) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && fetch_go && b2_read_entry == ENTRY_BITS'(fetch_pick)));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (write_match & (write_match - 1'b1)) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(scan_load_request && snpresp_go));
 
 endmodule
