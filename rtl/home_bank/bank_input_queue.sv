@@ -5,6 +5,9 @@ module bank_input_queue #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic             check_rst_n,
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
     output logic             head_valid,
@@ -87,9 +90,9 @@ module bank_input_queue #(
     end
 
     // The sender holds one credit per slot, so the queue cannot overflow.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_empty || queue_head == storage[read_pointer]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_empty == (count == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(push && !queue_pop && count == (POINTER_BITS+1)'(SLOTS)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) queue_empty || queue_head == storage[read_pointer]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) queue_empty == (count == '0));
 
 endmodule

@@ -4,6 +4,9 @@ module bank_pulse_backlog #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic       check_rst_n,
     input  logic [2:0] returns,
     output logic       pulse
 );
@@ -32,6 +35,6 @@ module bank_pulse_backlog #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&(backlog + COUNT_BITS'(late_count))));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(&(backlog + COUNT_BITS'(late_count))));
 
 endmodule

@@ -4,6 +4,9 @@ module bank_read_tracker
 (
     input  logic                               clk,
     input  logic                               rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic                               check_rst_n,
     input  logic                               take,
     input  logic [$clog2(CORES)-1:0]           take_core,
     input  logic [$clog2(BANK_LINES)-1:0]      take_line,
@@ -121,7 +124,7 @@ module bank_read_tracker
     // a CompAck for a sharing read of that line.
     assign blocked = blocked_base | (taken_blocks ? taken_mask : '0);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && !any_free));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_request));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(take && !any_free));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(take && release_request));
 
 endmodule

@@ -5,6 +5,9 @@ module bank_return_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic             check_rst_n,
     input  logic             scan_en,
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
@@ -104,7 +107,7 @@ module bank_return_buffer #(
         assign queue_data[slot] = data;
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && queue_count == 2'd2));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(queue_push && !queue_pop && queue_count == 2'd2));
 
 endmodule

@@ -6,6 +6,9 @@ module bank_snoop_scan
 (
     input  logic                              clk,
     input  logic                              rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic                              check_rst_n,
     input  logic                              push_valid,
     input  logic [PENDING_INDEX_BITS-1:0]     push_entry,
     output logic                              load_request,
@@ -169,9 +172,9 @@ module bank_snoop_scan
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid && waiting_count == COUNT_BITS'(PENDING_ENTRIES)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return && credit == CREDIT_BITS'(SNP_SLOTS)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loading && scan_active && !scan_empty));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) scan_empty == (scan_remaining == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(push_valid && waiting_count == COUNT_BITS'(PENDING_ENTRIES)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(credit_return && credit == CREDIT_BITS'(SNP_SLOTS)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(loading && scan_active && !scan_empty));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) scan_empty == (scan_remaining == '0));
 
 endmodule

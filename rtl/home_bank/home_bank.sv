@@ -121,6 +121,7 @@ module home_bank
     ) u_request_queue (
         .clk        (core_clk),
         .rst_n      (bank_rst_n),
+        .check_rst_n (rst_n),
         .in_valid   (req_valid),
         .in_data    ({req_expack, req_once, req_txnid, req_core, req_line}),
         .head_valid (request_head_valid),
@@ -135,6 +136,7 @@ module home_bank
     ) u_ack_queue (
         .clk        (core_clk),
         .rst_n      (bank_rst_n),
+        .check_rst_n (rst_n),
         .in_valid   (ack_valid),
         .in_data    ({ack_compack, ack_core, ack_id}),
         .head_valid (ack_head_valid),
@@ -446,6 +448,7 @@ module home_bank
     bank_read_tracker u_tracker (
         .clk             (core_clk),
         .rst_n           (bank_rst_n),
+        .check_rst_n     (rst_n),
         .take            (read_served && read_header.expack),
         .take_core       (read_header.core),
         .take_line       (read_header.line),
@@ -853,6 +856,7 @@ module home_bank
     ) u_credit_backlog (
         .clk     (core_clk),
         .rst_n   (bank_rst_n),
+        .check_rst_n (rst_n),
         .returns (credit_returns),
         .pulse   (wr_credit)
     );
@@ -862,6 +866,7 @@ module home_bank
     ) u_done_backlog (
         .clk     (core_clk),
         .rst_n   (bank_rst_n),
+        .check_rst_n (rst_n),
         .returns (done_returns),
         .pulse   (wr_done)
     );
@@ -886,6 +891,7 @@ module home_bank
     ) u_return_buffer (
         .clk       (core_clk),
         .rst_n     (bank_rst_n),
+        .check_rst_n (rst_n),
         .scan_en   (scan_en),
         .push      (b2_serve),
         .push_data ({b2_read_header.core, b2_read_header.txnid, b2_dbid, !b2_read_header.once,
@@ -900,6 +906,7 @@ module home_bank
     bank_snoop_scan u_snoop_scan (
         .clk            (core_clk),
         .rst_n          (bank_rst_n),
+        .check_rst_n    (rst_n),
         .push_valid     (allocating),
         .push_entry     (alloc_entry),
         .load_request   (scan_load_request),
@@ -922,17 +929,17 @@ module home_bank
 
     // checks
 
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(allocating && !alloc_found));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(hold_valid && ack_clear_needed));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && link_valid));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && !park_slot_found));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(grant_taken && buffer_occupancy == 2'd0));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(write_valid && sharer_clear && write_line == sharer_update_line && !write_hit));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (read_match & (read_match - 1'b1)) == '0);
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (list_valid & ~entry_allocated) == '0);
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && fetch_go && b2_read_entry == ENTRY_BITS'(fetch_pick)));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) (write_match & (write_match - 1'b1)) == '0);
-    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1) !(scan_load_request && snpresp_go));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(allocating && !alloc_found));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(hold_valid && ack_clear_needed));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(b2_park && link_valid));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(b2_park && !park_slot_found));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(grant_taken && buffer_occupancy == 2'd0));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(write_valid && sharer_clear && write_line == sharer_update_line && !write_hit));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) (read_match & (read_match - 1'b1)) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) (list_valid & ~entry_allocated) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(b2_park && fetch_go && b2_read_entry == ENTRY_BITS'(fetch_pick)));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) (write_match & (write_match - 1'b1)) == '0);
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(scan_load_request && snpresp_go));
 
 endmodule

@@ -10,6 +10,9 @@ module post_bank_queues
 (
     input  logic                  clk,
     input  logic                  rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic                  check_rst_n,
     input  logic                  scan_en,
 
     input  logic                  insert_valid,
@@ -222,7 +225,7 @@ module post_bank_queues
     );
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_rst_n) begin
             assert (!insert_valid || queue_not_full[insert_bank]);
             for (int b = 0; b < BANKS; b++) begin
                 assert (credit[b] <= CREDIT_BITS'(PENDING_ENTRIES));

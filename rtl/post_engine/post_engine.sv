@@ -98,6 +98,7 @@ module post_engine
         post_skid_buffer u_skid (
             .clk        (core_clk),
             .rst_n      (reset_n),
+            .check_rst_n (rst_n),
             .scan_en    (scan_en),
             .port_open  (swept),
             .post_valid (post_valid[n]),
@@ -114,6 +115,7 @@ module post_engine
     post_queue_state u_state (
         .clk            (core_clk),
         .rst_n          (reset_n),
+        .check_rst_n    (rst_n),
         .swept          (swept),
         .cfg_ready      (cfg_ready),
         .head_valid     (head_valid),
@@ -141,6 +143,7 @@ module post_engine
     post_bank_queues u_queues (
         .clk            (core_clk),
         .rst_n          (reset_n),
+        .check_rst_n    (rst_n),
         .scan_en        (scan_en),
         .insert_valid   (insert_valid),
         .insert_bank    (insert_bank),

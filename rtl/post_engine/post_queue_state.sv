@@ -11,6 +11,9 @@ module post_queue_state
 (
     input  logic                    clk,
     input  logic                    rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic                    check_rst_n,
     output logic                    swept,
     output logic                    cfg_ready,
 
@@ -540,7 +543,7 @@ module post_queue_state
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_rst_n) begin
             assert (!(grant_bridge && grant_clear));
             assert (!(clear_op && init_qid != update_qid));
             assert (!post_write || slot_line[1:0] == target_bank);

@@ -2,6 +2,9 @@
 module post_skid_buffer (
     input  logic         clk,
     input  logic         rst_n,
+    // The partition's pin reset, for the assertions alone: the local reset
+    // flop holds no known value before the first clock edge.
+    input  logic         check_rst_n,
     input  logic         scan_en,
     input  logic         port_open,
     input  logic         post_valid,
@@ -78,7 +81,7 @@ module post_skid_buffer (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_rst_n) begin
             assert (!head_pop || head_full);
             assert (!take || !second_full || head_pop);
         end
