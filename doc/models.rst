@@ -168,8 +168,11 @@ Draining entries
   After its last SnpResp an entry with parked reads is draining. The
   CAM check ignores draining entries, so a write to the line allocates a
   new entry when the line has sharers, and a new read of the line is
-  served. The entry becomes free in the B2 cycle after its last parked
-  read has left B1.
+  served. In the model the entry becomes free in the B2 cycle after its
+  last parked read has left B1. The RTL frees it one cycle sooner, when
+  its last parked read is taken off the list into the replay register,
+  which is safe because that replay makes the full CAM check again and
+  no longer needs the entry.
 
 Replay check
   A replayed read makes the same CAM check as a new read. If its line

@@ -1418,7 +1418,8 @@ module visalia_tb;
   endtask
 
   // further cases: a stale holder across a core reset, parked reads during
-  // entry reuse, and a re-enabled queue over a line a core still holds
+  // entry reuse, a re-enabled queue over a line a core still holds, and the
+  // six counterexamples of the protocol models
   task automatic test_cases();
     bit [31:0] value;
     host_request request;
@@ -1503,9 +1504,432 @@ module visalia_tb;
     wait_posts();
     drain();
     wait_line(8, 300);
+
+    case_final_snpresp_and_read();
+    case_replay_meets_new_entry();
+    case_credit_after_drain();
+    case_readshared_without_compack();
+    case_error_dbid_zero();
+    final_reads();
+    check_drops();
+    case_reset_with_write_in_flight();
     final_reads();
     check_drops();
     check_credits_full();
+  endtask
+
+  // directed cases from the protocol models' counterexamples
+
+  int case_errors;
+
+  task automatic case_start();
+    case_errors = host.errors + bench_errors;
+  endtask
+
+  function automatic void case_passed(string name);
+    if (host.errors + bench_errors == case_errors)
+      $display("case %s passed (tests/cases/%s.txt)", name, name);
+  endfunction
+
+  task automatic wait_held_snoop(int core, int g, int limit = 400);
+    int tries = 0;
+    while (!host.snpresp_held(core, g) && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (!host.snpresp_held(core, g))
+      fail($sformatf("no snoop of core %0d for line %0d arrived", core, g));
+  endtask
+
+  task automatic wait_answered(host_request request, string what, int limit = 400);
+    int tries = 0;
+    while (request != null && !request.answered && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (request == null || !request.answered)
+      fail($sformatf("%s is never answered", what));
+  endtask
+
+  task automatic wait_follow(string what, output host_request request, input int limit = 400);
+    int tries = 0;
+    while ((host.follow_request == null || !host.follow_request.answered) && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    request = host.follow_request;
+    if (request == null || !request.answered)
+      fail($sformatf("%s is never answered", what));
+  endtask
+
+  task automatic wait_snoops(int g, int count, int limit = 400);
+    int tries = 0;
+    while (host.snoops_to_line[g] < count && tries < limit) begin
+      @(negedge core_clk);
+      tries++;
+    end
+  endtask
+
+  // Sixteen ReadOnce with ExpCompAck whose CompAcks are kept back take every
+  // tracker entry of the line's bank.
+  task automatic fill_tracker(int g, output host_request fill[$]);
+    fill.delete();
+    for (int c = 10; c < 26; c++) begin
+      host.hold_compack[c] = 1;
+      fill.push_back(host.read(c, g, REQ_READ_ONCE, 1, 0));
+    end
+    wait_answers(fill, $sformatf("reads that fill the tracker of bank %0d", bank_of(g)));
+  endtask
+
+  task automatic release_tracker();
+    for (int c = 10; c < 26; c++)
+      host.release_core(c, 0);
+  endtask
+
+  // Reads and SnpResps take equally long from the pins to the bank's B1
+  // stage. A SnpResp in B1 in cycle t releases its entry in B2 in cycle t+1,
+  // so a read sent one cycle behind it at the pins meets the release, and a
+  // read sent one cycle ahead of it reaches B1 in cycle t-1.
+  task automatic case_final_snpresp_and_read();
+    int g = 400;
+    int q = 60;
+    int snoops;
+    int snpresp_cycle;
+    host_request request;
+    case_start();
+    enable_queue(q, g, 1);
+    make_sharer(0, g, 1);
+
+    // core 0 reads again right behind its own final SnpResp, so its read
+    // meets the release and must be served, not parked
+    for (int gap = 1; gap <= 3; gap++) begin
+      snoops = host.snoops_to_line[g];
+      post_one(q % 4, q);
+      wait_held_snoop(0, g);
+      if (host.snoops_to_line[g] - snoops != 1)
+        fail($sformatf("a post to line %0d held by core 0 alone sent %0d snoops", g, host.snoops_to_line[g] - snoops));
+      host.read_after_snpresp(0, g, REQ_READ_SHARED, 1, gap);
+      void'(host.release_line(0, g));
+      wait_follow($sformatf("read of line %0d sent %0d cycles after the last SnpResp", g, gap), request);
+      if (request != null && request.answered) begin
+        if (request.version_high != reference.last_version(g))
+          fail($sformatf("read of line %0d sent %0d cycles after the last SnpResp returns version %0d, expected %0d",
+                         g, gap, request.version_high, reference.last_version(g)));
+        wait_delivered(request);
+      end
+      core_cycles(12);
+    end
+
+    // the entry and its credit are free again, so the next write allocates
+    snoops = host.snoops_to_line[g];
+    post_one(q % 4, q);
+    wait_held_snoop(0, g);
+    if (host.snoops_to_line[g] - snoops != 1)
+      fail($sformatf("a write after the released entry sent %0d snoops of line %0d", host.snoops_to_line[g] - snoops, g));
+
+    // other order: another core reads just before the SnpResp, parks and is replayed
+    for (int lead = 1; lead <= 3; lead++) begin
+      if (lead > 1) begin
+        make_sharer(0, g, 1);
+        post_one(q % 4, q);
+        wait_held_snoop(0, g);
+      end
+      void'(host.release_line(0, g, 4));
+      snpresp_cycle = cycle + 4;
+      request = host.read(20 + lead, g, REQ_READ_SHARED, 1, 4 - lead);
+      wait_answered(request, $sformatf("read of line %0d sent %0d cycles before the last SnpResp", g, lead));
+      if (request != null && request.answered) begin
+        if (request.answer_cycle <= snpresp_cycle || request.version_high != reference.last_version(g))
+          fail($sformatf("read of line %0d sent %0d cycles before the last SnpResp is answered in cycle %0d with version %0d",
+                         g, lead, request.answer_cycle, request.version_high));
+        wait_delivered(request);
+      end
+      core_cycles(12);
+    end
+    host.hold_snpresp[0] = 0;
+    drain();
+    case_passed("model_final_snpresp_and_read");
+  endtask
+
+  task automatic case_replay_meets_new_entry();
+    int g = 401;
+    int q = 61;
+    host_request parked;
+    host_request again;
+    host_request fill[$];
+    case_start();
+    enable_queue(q, g, 1);
+    make_sharer(1, g, 1);
+
+    // entry E0 snoops core 1, and core 0's read parks on it
+    post_one(q % 4, q);
+    wait_held_snoop(1, g);
+    read_and_wait(0, g, REQ_READ_SHARED, 1, 0, 0, parked);
+    fill_tracker(301, fill);
+    if (parked == null || parked.answered)
+      fail($sformatf("read of line %0d is answered while core 1 still holds the line", g));
+
+    // Core 1's read meets the release and is served, and sets its sharer
+    // bit again. Core 0's replay needs a tracker entry, so it stays in place
+    // and E0 drains.
+    host.read_after_snpresp(1, g, REQ_READ_SHARED, 0, 1);
+    void'(host.release_line(1, g));
+    wait_follow($sformatf("core 1's read of line %0d after its SnpResp", g), again);
+    if (again != null && again.answered && again.version_high != reference.last_version(g))
+      fail($sformatf("core 1's read of line %0d returns version %0d, expected %0d", g, again.version_high, reference.last_version(g)));
+    core_cycles(12);
+    if (parked != null && parked.answered)
+      fail("core 0's replay went ahead with every tracker entry live");
+
+    // the second write finds E0 draining and allocates E1 for core 1
+    post_one(q % 4, q);
+    wait_held_snoop(1, g);
+    release_tracker();
+    core_cycles(100);
+    if (parked != null && parked.answered)
+      fail($sformatf("core 0's replay of line %0d is served while core 1 may hold the line without the second entry", g));
+    void'(host.release_line(1, g));
+    host.hold_snpresp[1] = 0;
+    if (parked != null) begin
+      wait_delivered(parked);
+      if (parked.version_high != reference.last_version(g))
+        fail($sformatf("core 0's replay of line %0d returns version %0d, expected %0d with both entries",
+                       g, parked.version_high, reference.last_version(g)));
+    end
+    drain();
+    case_passed("model_replay_meets_new_entry");
+  endtask
+
+  // Thirty-two lines of bank 2 (queues 9 to 40) take every pending entry.
+  // An entry returns its credit once its parked list is empty, and a read
+  // that waits in the replay register no longer counts, so a third read is
+  // parked to keep E0's list from emptying while the tracker is full.
+  task automatic case_credit_after_drain();
+    int a_line = 206;
+    int a_queue = 9;
+    int lines[$];
+    int snoops_before[32];
+    int live = 0;
+    int version_one;
+    int snoops;
+    host_request first;
+    host_request second;
+    host_request third;
+    host_request fill[$];
+    case_start();
+    for (int i = 0; i < 32; i++)
+      lines.push_back(a_line + 4 * i);
+    share_lines(0, lines, 1);
+    foreach (lines[i])
+      snoops_before[i] = host.snoops_to_line[lines[i]];
+
+    // E0 on line A with three parked reads, then every other entry taken
+    post_one(a_queue % 4, a_queue);
+    wait_held_snoop(0, a_line);
+    version_one = reference.last_version(a_line);
+    first = host.read(1, a_line, REQ_READ_SHARED, 0, 0);
+    second = host.read(2, a_line, REQ_READ_SHARED, 1, 0);
+    third = host.read(3, a_line, REQ_READ_ONCE, 0, 0);
+    for (int i = 1; i < 32; i++)
+      post_one((a_queue + i) % 4, a_queue + i);
+    wait_posts();
+    core_cycles(150);
+    foreach (lines[i])
+      live += host.snoops_to_line[lines[i]] > snoops_before[i];
+    if (live != PENDING_ENTRIES)
+      fail($sformatf("bank 2 snooped %0d written lines at once, expected %0d", live, PENDING_ENTRIES));
+    fill_tracker(358, fill);
+    if (first.answered || second.answered || third.answered)
+      fail($sformatf("a read of line %0d is answered while its entry awaits a SnpResp", a_line));
+
+    // The last SnpResp of E0 replays core 1's read. Core 2's replay waits for
+    // a tracker entry and core 3's read stays parked behind it, so E0 drains
+    // and still holds its credit.
+    void'(host.release_line(0, a_line));
+    wait_answered(first, $sformatf("core 1's parked read of line %0d", a_line));
+    if (first.version_high != version_one)
+      fail($sformatf("core 1's replay of line %0d returns version %0d, expected %0d", a_line, first.version_high, version_one));
+    core_cycles(12);
+    snoops = host.snoops_to_line[a_line];
+    post_one(a_queue % 4, a_queue);
+    core_cycles(100);
+    if (host.snoops_to_line[a_line] != snoops)
+      fail($sformatf("a write of line %0d left the post engine while every entry of bank 2 was live or draining", a_line));
+    if (second.answered || third.answered)
+      fail("a replay went ahead with every tracker entry live");
+
+    // E0 frees with its last parked read, and only then does the write go
+    release_tracker();
+    wait_answered(second, $sformatf("core 2's parked read of line %0d", a_line));
+    if (second.version_high != version_one)
+      fail($sformatf("core 2's replay of line %0d returns version %0d, expected %0d before the waiting write",
+                     a_line, second.version_high, version_one));
+    wait_answered(third, $sformatf("core 3's parked read of line %0d", a_line));
+    if (third.version_high != version_one && third.version_high != reference.last_version(a_line))
+      fail($sformatf("core 3's replay of line %0d returns version %0d", a_line, third.version_high));
+    wait_snoops(a_line, snoops + 2);
+    core_cycles(20);
+    if (host.snoops_to_line[a_line] - snoops != 2)
+      fail($sformatf("the waiting write of line %0d sent %0d snoops, expected 2 (cores 1 and 2)",
+                     a_line, host.snoops_to_line[a_line] - snoops));
+    host.release_core(0, 1);
+    drain();
+    case_passed("model_credit_after_drain");
+  endtask
+
+  task automatic case_readshared_without_compack();
+    int g = 403;
+    int q = 62;
+    int tries = 0;
+    int snoops;
+    host_request raced;
+    host_request fresh;
+    case_start();
+    enable_queue(q, g, 1);
+
+    // the link holds core 1's CompData back, so the snoop overtakes it
+    host.data_delay[1] = 80;
+    raced = host.read(1, g, REQ_READ_SHARED, 0, 0);
+    wait_answered(raced, "core 1's ReadShared without ExpCompAck");
+    post_one(q % 4, q);
+    while (raced != null && !raced.poisoned && tries < 60) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    if (raced == null || !raced.poisoned)
+      fail($sformatf("the snoop of line %0d did not reach core 1 ahead of its CompData", g));
+    read_and_wait(0, g, REQ_READ_SHARED, 1, 0, 1, fresh);
+    if (fresh != null) begin
+      wait_delivered(fresh);
+      if (fresh.version_high != reference.last_version(g))
+        fail($sformatf("core 0 reads version %0d of line %0d, expected %0d", fresh.version_high, g, reference.last_version(g)));
+    end
+    if (raced != null && raced.delivered)
+      fail("core 1's CompData arrived before core 0's, so the case did not race");
+
+    // core 1 uses the old data once and keeps no copy
+    if (raced != null) begin
+      wait_delivered(raced, 200);
+      if (raced.version_high >= reference.last_version(g))
+        fail($sformatf("core 1's raced CompData holds version %0d, expected the line before the post", raced.version_high));
+      if (host.hold[1][g] != 0)
+        fail($sformatf("core 1 keeps the raced copy of line %0d", g));
+    end
+    host.data_delay[1] = 0;
+
+    // core 1's SnpResp cleared its sharer bit, so only core 0 is snooped now
+    snoops = host.snoops_to_line[g];
+    post_one(q % 4, q);
+    wait_posts();
+    drain();
+    if (host.snoops_to_line[g] - snoops != 1)
+      fail($sformatf("a post to line %0d held by core 0 alone sent %0d snoops", g, host.snoops_to_line[g] - snoops));
+    read_line(1, g, REQ_READ_SHARED, 0);
+    drain();
+    case_passed("model_readshared_without_compack");
+  endtask
+
+  task automatic case_error_dbid_zero();
+    int g = 404;
+    int q = 63;
+    int snoops;
+    int answered = 0;
+    bit [47:0] outside;
+    host_request holder;
+    host_request responses[$];
+    host_request pool[$];
+    case_start();
+    enable_queue(q, g, 1);
+    outside = {reference.winbase + 32'd1, 10'(g), 6'b0};
+
+    // core 2's sharing read keeps a bank 0 tracker entry live
+    host.hold_compack[2] = 1;
+    read_and_wait(2, g, REQ_READ_SHARED, 1, 0, 1, holder);
+    if (holder != null)
+      wait_delivered(holder);
+
+    // error responses with and without ExpCompAck, each CompAck sent at once
+    responses.push_back(host.issue(1, REQ_READ_SHARED, outside, 1));
+    responses.push_back(host.issue(3, 6'h07, reference.line_address(g), 1));
+    responses.push_back(host.issue(4, REQ_READ_SHARED, outside, 0));
+    responses.push_back(host.issue(5, 6'h07, reference.line_address(g), 0));
+    wait_answers(responses, "error responses");
+    foreach (responses[i])
+      if (responses[i] != null && responses[i].expack && (responses[i].dbid[7] != 1 || responses[i].dbid[6:3] != 0))
+        fail($sformatf("error response to core %0d carries DBID %h, not a pool entry", responses[i].core, responses[i].dbid));
+    core_cycles(30);
+    check_drops();
+
+    // the tracker entry still blocks the snoop of core 2
+    snoops = host.snoops_to_line[g];
+    post_one(q % 4, q);
+    core_cycles(100);
+    if (host.snoops_to_line[g] != snoops)
+      fail($sformatf("line %0d was snooped while core 2 still owes its CompAck", g));
+    host.release_core(2, 0);
+    wait_snoops(g, snoops + 1);
+    if (host.snoops_to_line[g] != snoops + 1)
+      fail($sformatf("the write of line %0d sent %0d snoops after core 2's CompAck, expected 1", g, host.snoops_to_line[g] - snoops));
+
+    // both CompAcks freed their pool entries, so all eight are free
+    for (int c = 30; c < 38; c++) begin
+      host.hold_compack[c] = 1;
+      pool.push_back(host.issue(c, 6'h07, reference.line_address(g), 1));
+    end
+    core_cycles(150);
+    foreach (pool[i])
+      answered += pool[i] != null && pool[i].answered;
+    if (answered != 8)
+      fail($sformatf("%0d of 8 error responses with ExpCompAck answered, so the pool was not all free", answered));
+    for (int c = 30; c < 38; c++)
+      host.release_core(c, 0);
+    drain();
+    check_drops();
+    case_passed("model_error_dbid_zero");
+  endtask
+
+  // The write of line 413 still waits for core 1's SnpResp when the core
+  // domain is reset. Software then enables the queue again and reads only
+  // after INIT has fallen.
+  task automatic case_reset_with_write_in_flight();
+    int g = 413;
+    int q = 64;
+    int snoops;
+    host_request request;
+    case_start();
+    enable_queue(q, g, 1);
+    post_one(q % 4, q);
+    wait_posts();
+    drain();
+    make_sharer(1, g, 1);
+    post_one(q % 4, q);
+    wait_held_snoop(1, g);
+
+    pulse_core_reset(12);
+    active_list.delete();
+    foreach (active[i])
+      active[i] = 0;
+    wait_core_ready();
+    reg_write(REG_WINBASE, 32'h0000_0321);
+    if (host.hold[1][g] == 0 || host.hold_version[1][g] >= reference.last_version(g))
+      fail($sformatf("core 1 does not hold the old line %0d across the core reset", g));
+
+    host.hold_snpresp[1] = 0;
+    snoops = host.snoops_to_line[g];
+    enable_queue(q, g, 1);
+    if (host.snoops_to_line[g] - snoops != CORES)
+      fail($sformatf("the clear of line %0d after the core reset sent %0d snoops, expected %0d",
+                     g, host.snoops_to_line[g] - snoops, CORES));
+    if (host.hold[1][g] != 0)
+      fail($sformatf("core 1 still holds line %0d after INIT fell", g));
+    read_and_wait(0, g, REQ_READ_SHARED, 1, 0, 1, request);
+    if (request != null) begin
+      wait_delivered(request);
+      if (request.version_high != reference.last_version(g))
+        fail($sformatf("core 0 reads version %0d of line %0d after the enable, expected the cleared line", request.version_high, g));
+    end
+    drain();
+    case_passed("model_reset_with_write_in_flight");
   endtask
 
   // helpers for the table and post engine runs

@@ -94,6 +94,15 @@ package visalia_tb_pkg;
     bit link_up;
     bit hold_snpresp[CORES];
     bit hold_compack[CORES];
+    int data_delay[CORES];
+
+    // one read sent a fixed number of cycles after a core's SnpResp for its line
+    int follow_core = -1;
+    int follow_line;
+    int follow_gap;
+    bit [5:0] follow_opcode;
+    bit follow_expack;
+    host_request follow_request;
 
     // link state
     int rx_credit[2];
@@ -301,6 +310,14 @@ package visalia_tb_pkg;
       return 0;
     endfunction
 
+    function bit snpresp_held(int core, int g);
+      foreach (response_queue[i])
+        if (response_queue[i].held && response_queue[i].core == core && response_queue[i].kind == SEND_SNP_RESP &&
+            response_queue[i].g == g)
+          return 1;
+      return 0;
+    endfunction
+
     function int held_responses(int core, bit snpresp);
       int count = 0;
       foreach (response_queue[i])
@@ -308,6 +325,18 @@ package visalia_tb_pkg;
             response_queue[i].kind == (snpresp ? SEND_SNP_RESP : SEND_COMP_ACK))
           count++;
       return count;
+    endfunction
+
+    // The host lets a core read a line only after it has answered the line's
+    // snoops, so the read is issued when the SnpResp leaves and goes out 'gap'
+    // cycles later (at least one).
+    function void read_after_snpresp(int core, int g, bit [5:0] opcode, bit expack, int gap);
+      follow_core = core;
+      follow_line = g;
+      follow_opcode = opcode;
+      follow_expack = expack;
+      follow_gap = gap;
+      follow_request = null;
     endfunction
 
     function void evict(int core, int g);
@@ -364,7 +393,7 @@ package visalia_tb_pkg;
 
     function void schedule(int channel, int core, int g, bit [7:0] snoop_id, host_request request);
       delivery item = new();
-      item.due = cycle + 1 + random_below(delivery_delay_max + 1);
+      item.due = cycle + 1 + random_below(delivery_delay_max + 1) + (channel == CHANNEL_DAT ? data_delay[core] : 0);
       item.channel = channel;
       item.core = core;
       item.g = g;
@@ -581,6 +610,12 @@ package visalia_tb_pkg;
           request = line_request[flit.core][flit.g];
           if (request != null && request.sent && !request.answered)
             request.snooped_outstanding = 1;
+          if (follow_core == flit.core && follow_line == flit.g) begin
+            follow_core = -1;
+            follow_request = read(flit.core, flit.g, follow_opcode, follow_expack, follow_gap);
+            if (follow_request == null)
+              fail($sformatf("core %0d could not read line %0d after its SnpResp", flit.core, flit.g));
+          end
         end
         SEND_COMP_ACK: begin
           dbid_live[flit.bits[13:6]] = 0;
