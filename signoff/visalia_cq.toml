@@ -52,3 +52,17 @@ reason = "scan chains are stitched after placement"
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "asserted asynchronously, released through the reset synchronizers of each clock domain"
+
+# Ports that the specification gives no func budget: hresetn is released in
+# step with hclk, as an AHB input, and the scan ports carry nothing in func
+# but keep the budgets of "Constraints and budgets" so their paths stay timed.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.15]
