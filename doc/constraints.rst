@@ -69,7 +69,8 @@ Top ports
 ---------
 
 The budgets at the top come from the specification's limits. Every
-input also has ``-min 0``, and every output ``-min 0``.
+input also has ``-min 0``, and every output ``-min 0``. The partitions'
+ports take a hold window of their own, derived below.
 
 =================================  ========  ==============  ==============
 Ports                              Clock     func            scan_shift
@@ -190,9 +191,52 @@ Outputs                       150 + 666 + 60 = 876 ps            2726 ps
 ``post*`` (post engine)       610 + 100 + 60 = 770 ps            2160 ps
 ============================  =================================  =========
 
-All have ``-min 0``. The partition inside then has 1111 - 35 - 926 =
-150 ps from an input pin to its flop, and 200 ps from a flop to an output
-pin, which is the room that the table above gives it. ``core_clk`` and
+The partition inside then has 1111 - 35 - 926 = 150 ps from an input
+pin to its flop, and 200 ps from a flop to an output pin, which is the
+room that the table above gives it.
+
+The hold side of a crossing is split in the same way. Data leaves the
+far end no sooner than its fastest launch allows, and we budget that at
+the FF corner with the 5% early derate:
+
+==============================================  ======
+Item                                            ps
+==============================================  ======
+``SDFHx1_ASAP7_75t_L`` clock to ``QN``          23
+``BUFx2_ASAP7_75t_L`` behind it, into 5 fF      16
+Wire in the top                                 0
+Far port register ahead of its level's mean     -30
+Earliest arrival after our mean                 9
+==============================================  ======
+
+The LVT ``SDFHx1`` is the fastest scan flop that any level uses, since
+no level puts SLVT cells on its flops. Every partition output has a port
+buffer behind its pin flop, and the top drives each crossing net from a
+buffer or gate after its own flop, so we count one ``BUFx2``. The wire
+gets no credit, because the shortest crossing is only a channel wide.
+Sign-off holds each level's port registers within 30 ps of that level's
+mean arrival, and the top's tree is balanced against the partitions'
+latencies, so the far register may be clocked up to 30 ps before our
+mean. Our own capturing register's offset is the other half of the
+60 ps skew share, and the timer sees that one itself.
+
+Every crossing input therefore gets ``-min 9``, and every crossing
+output gets ``-min -9``, in both modes, because the far register and its
+clock are the same in scan shift. The output figure is the same promise seen from
+the launching side: the data must not leave the pin before 9 ps after
+the level's mean arrival, which is what the far end's ``-min 9`` takes
+for granted. For example, a pin flop of the bank clocked 23 ps after the
+mean at FF, whose data comes 28 ps after the mean through the port
+buffer, had 6 ps too little hold with ``-min 0`` and would have 3 ps to
+spare with ``-min 9``. The scan inputs keep ``-min 0``, because they come
+from the top's scan ports, whose own ``-min`` is 0. The ``post*`` ports
+keep ``-min 0`` as at the top. The sign-off configurations state the
+same figures as the first values of each level's port budgets (0.009 ns
+in, -0.009 ns out).
+
+These figures hold only while the top keeps its side, and the proof is
+the top's flat timing across the crossings, which reads the real clock
+arrivals at both registers. ``core_clk`` and
 ``scan_en`` take no delay, and ``scan_en`` is held as at the top.
 
 In scan shift the far end of a partition port is either a pin flop or a

@@ -32,6 +32,10 @@ bank-route-pins         2026-12-20  home_bank    sign-off      +1.6             
 post-route-ports        2026-12-20  post_engine  sign-off      -6.9              -33.1          -10.9   0         0    2,409.4     routed repair, 3 ports meet logic
 bank-route-final        2026-12-20  home_bank    sign-off      -0.8              -0.9           -6.2    0         0    3,025.0     OPEN: port hold, IR 3.9%, gatesim
 post-route-final        2026-12-20  post_engine  sign-off      -20.4             -198.3         +0.2    0         0    2,409.7     OPEN: port setup, gatesim
+bank-grid-bands         2026-12-20  home_bank    route         -11.8             -186.0         -1.1    0         1    3,011.1     grid between the bands, IR 0.39%, one V5 marker
+bank-port-window        2026-12-20  home_bank    sign-off      +0.2              0              +0.7    0         0    3,049.1     crossing -min 9, VSS straps at band tops missing
+post-port-window        2026-12-20  post_engine  sign-off      -18.5             -90.3          -1.4    0         0    2,404.1     OPEN: bridge flops clocked late, ICG enable path
+bank-grid-final         2026-12-20  home_bank    sign-off      +1.3              0              +2.1    0         0    3,056.7     grid with 0.3 um clearance, IR 0.39%
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ===  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -39,6 +43,7 @@ top-merge-stages), *Top placement: merge muxes at the return pins*
 (top-mux-rows-index, top-muxes-at-pins, top-margin-closed), *Top
 placement: chain repeaters* (top-repeater-beside to top-rebuild)
 *Top placement: repair after setup repair*, *Partitions: first
-placement of the real netlists* (bank-first-place to post-outline) and
+placement of the real netlists* (bank-first-place to post-outline),
 *Partitions: routing and the first sign-off runs* (bank-route-first to
-post-route-final).
+post-route-final) and *Partitions: bank grid between the bands, crossing
+hold window, chain check* (bank-grid-bands to bank-grid-final).

@@ -119,6 +119,7 @@ set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -225,8 +226,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend faults "net [$net getName] runs on [$layer getName]"
             break
@@ -370,6 +373,108 @@ proc excluded {name} {
     }
     return 0
 }
+
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|HB|CKINV)} $master]
+}
+
+proc pin_of {inst direction} {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} continue
+        if {[[$iterm getMTerm] getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Clock domain of a net: back through clock gates, buffers and inverters to a port. Anything
+# else that drives a clock (a flop, a mux) names the domain by its own pin.
+set domains [dict create]
+proc clock_domain {net} {
+    set seen {}
+    set domain "no clock"
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[dict exists $::domains $name]} {
+            set domain [dict get $::domains $name]
+            break
+        }
+        lappend seen $name
+        set domain ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set domain [$bterm getName]
+            }
+        }
+        if {$domain ne ""} break
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            set domain "undriven net $name"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_repeater $master]} {
+            set net [[pin_of $inst INPUT] getNet]
+        } else {
+            set domain "[$inst getName]/[[$driver getMTerm] getName]"
+            break
+        }
+        if {$net eq "NULL"} {
+            set domain "[$inst getName] with an open input"
+        }
+    }
+    foreach name $seen {
+        dict set ::domains $name $domain
+    }
+    return $domain
+}
+
+# Scan loads of a net: the SI pins and scan_out ports that it reaches through buffers and
+# inverters. Functional loads of the same net are passed by.
+proc scan_loads {net} {
+    set inputs {}
+    set outputs {}
+    set front [list $net]
+    set seen [dict create]
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend outputs [$bterm getName]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [string match SDF* $master]} {
+                    lappend inputs $inst
+                } elseif {[is_repeater $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                    set out [pin_of $inst OUTPUT]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [list $inputs $outputs]
+}
+
 set faults {}
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -391,6 +496,7 @@ if {[llength $stitched] == 0} {
     set summary "[llength $scan_flops] scan flops, no chain stitched yet"
 } else {
     set visited [dict create]
+    set lengths {}
     foreach term [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
         if {![regexp {^scan_in\[?([0-9]*)\]?$} $term -> index]} continue
         set net [[$block findBTerm $term] getNet]
@@ -398,40 +504,31 @@ if {[llength $stitched] == 0} {
         set length 0
         set end ""
         while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SI" && [string match SDF* $master]} {
-                    if {[dict exists $visited [$inst getName]]} {
-                        lappend faults "[$inst getName] is on more than one chain"
-                        break
-                    }
-                    dict set visited [$inst getName] 1
-                    incr length
-                    set clock [[$inst findITerm CLK] getNet]
-                    if {$clock ne "NULL" && [$clock getName] ni $clocks} {
-                        lappend clocks [$clock getName]
-                    }
-                    set next [[$inst findITerm QN] getNet]
-                } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-                    foreach out [$inst getITerms] {
-                        if {[[$out getMTerm] getIoType] eq "OUTPUT"} {
-                            set next [$out getNet]
-                        }
-                    }
-                }
+            lassign [scan_loads $net] inputs outputs
+            if {[llength $inputs] + [llength $outputs] > 1} {
+                lappend faults "the chain from $term forks after $length flops, to [join [concat [lmap inst $inputs {$inst getName}] $outputs] {, }]"
+                break
             }
-            foreach bterm [$net getBTerms] {
-                if {[string match scan_out* [$bterm getName]]} {
-                    set end [$bterm getName]
-                }
+            if {[llength $outputs]} {
+                set end [lindex $outputs 0]
+                break
             }
-            if {$next eq "NULL" || $end ne ""} break
-            set net $next
+            if {![llength $inputs]} break
+            set flop [lindex $inputs 0]
+            if {[dict exists $visited [$flop getName]]} {
+                lappend faults "[$flop getName] is on more than one chain"
+                break
+            }
+            dict set visited [$flop getName] 1
+            incr length
+            set domain [clock_domain [[$flop findITerm CLK] getNet]]
+            if {$domain ni $clocks} {
+                lappend clocks $domain
+            }
+            set net [[$flop findITerm QN] getNet]
         }
         incr chains
+        lappend lengths $length
         if {$length == 0} continue
         if {$end eq ""} {
             lappend faults "the chain from $term ends without reaching a scan_out port"
@@ -447,7 +544,7 @@ if {[llength $stitched] == 0} {
             lappend faults "[$flop getName] is on no chain"
         }
     }
-    set summary "[llength $scan_flops] scan flops on $chains chains"
+    set summary "[llength $scan_flops] scan flops on $chains chains of [join $lengths {, }] flops"
 }
 verdict scan $faults $summary
 

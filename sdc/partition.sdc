@@ -58,13 +58,26 @@ if {$mode eq "func"} {
     set far_capture 2000
 }
 
+# Crossing hold window
+# The fastest launch is an LVT SDFHx1 pin flop at FF (23 ps with the early derate) and the
+# BUFx2 behind it (16 ps), with no credit for the wire. The far level's port registers may be
+# clocked up to 30 ps before its mean arrival, which the top's tree aligns with ours, so data
+# from a pin flop arrives no earlier than 9 ps after our mean. Outputs promise the same 9 ps
+# to the far end, so the two budgets add up to the crossing's own hold window.
+set launch_min 39
+set far_register_early 30
+set crossing_hold_min [expr {$launch_min - $far_register_early}]
+
 # Partition ports
+# Scan inputs come from the top's scan ports, whose own -min is 0, so they keep 0.
 set crossing_inputs [get_ports -filter "direction == input && name != core_clk && name != scan_en && name !~ post*" *]
 set crossing_outputs [get_ports -filter "direction == output && name !~ post*" *]
+set flop_inputs [get_ports -filter "direction == input && name != core_clk && name != scan_en && name !~ post* && name !~ scan_in*" *]
 set_input_delay {*}$outside -max [expr {$far_launch + $wire_share + $skew_share}] $crossing_inputs
-set_input_delay {*}$outside -min 0 $crossing_inputs
+set_input_delay {*}$outside -min 0 [get_ports -quiet scan_in*]
+set_input_delay {*}$outside -min $crossing_hold_min $flop_inputs
 set_output_delay {*}$outside -max [expr {$far_capture + $wire_share + $skew_share}] $crossing_outputs
-set_output_delay {*}$outside -min 0 $crossing_outputs
+set_output_delay {*}$outside -min [expr {-$crossing_hold_min}] $crossing_outputs
 
 # Post ports, which run straight to the top's north pins
 set post_ports [get_ports -quiet post*]
