@@ -76,7 +76,7 @@ Causes and fixes
 Results
 -------
 
-The final runs are partition-route-final, with the laypnr lines in
+The final runs are partition-route-final, with the router's report lines in
 ``tools/log-excerpts/partition-route-final.txt``. Slack, hold, area and
 drop are the sign-off run's (setup at SS, hold at its worst corner).
 
