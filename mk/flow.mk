@@ -17,23 +17,27 @@ pnr_dir = $(BUILD)/$(1)/pnr
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 func_sdc = sdc/$(1).func.sdc
 
-# The top places the partitions as hardened blocks, by their abstracts
+# The top places the partitions as hardened blocks, by their routed hand-off views. The placed
+# abstracts (views abstract) let the top start before the partitions are routed.
 partitions.visalia_cq := $(PNR_PARTITIONS)
+views.visalia_cq := handoff
 abstract_dir = $(BUILD)/$(1)/abstract
 abstract_views = $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(1).SS.lib $(call abstract_dir,$(1))/$(1).FF.lib
-partition_views = $(foreach partition,$(partitions.$(1)),$(call abstract_views,$(partition)))
-partition_lefs = $(foreach partition,$(partitions.$(1)),$(abspath $(call abstract_dir,$(partition))/$(partition).lef))
+view_files = $(addprefix $(BUILD)/$(1)/$(2)/$(1),.lef .SS.lib .FF.lib)
+partition_views = $(foreach partition,$(partitions.$(1)),$(call view_files,$(partition),$(views.$(1))))
+partition_lefs = $(foreach partition,$(partitions.$(1)),$(abspath $(BUILD)/$(partition)/$(views.$(1))/$(partition).lef))
+partition_gds = $(foreach partition,$(partitions.$(1)),$(BUILD)/$(partition)/handoff/$(partition).gds)
 
 # Files whose content each stage depends on, beyond the common library
 stage_inputs.floorplan = flow/$(1)/floorplan.tcl $(call netlist,$(1)) $(call partition_views,$(1))
 stage_inputs.pdn = flow/$(1)/pdn.tcl
 stage_inputs.scan = flow/lib/scan.tcl
 stage_inputs.place = flow/$(1)/place.tcl flow/lib/place.tcl flow/lib/report.tcl
-stage_inputs.stitch = flow/lib/stitch.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.stitch = flow/lib/stitch.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/stitch.tcl)
 stage_inputs.clock = flow/$(1)/clock.tcl flow/lib/clock.tcl flow/lib/stages.tcl flow/lib/report.tcl
-stage_inputs.groute = flow/lib/groute.tcl flow/lib/stages.tcl flow/lib/report.tcl
-stage_inputs.route = flow/lib/route.tcl flow/lib/stages.tcl flow/lib/report.tcl
-stage_inputs.final = flow/lib/final.tcl flow/lib/stages.tcl flow/lib/report.tcl
+stage_inputs.groute = flow/lib/groute.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/groute.tcl)
+stage_inputs.route = flow/lib/route.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/route.tcl)
+stage_inputs.final = flow/lib/final.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/final.tcl)
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules
@@ -48,7 +52,7 @@ $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).hash $(if $(3),| $(call
 	@start=$$$$(date +%s); \
 	FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) STAGE=$(2) \
 	NETLIST=$$(abspath $(call netlist,$(1))) SDC=$$(CURDIR)/$(call func_sdc,$(1)) \
-	PARTITIONS="$(partitions.$(1))" BUILD_DIR=$$(abspath $(BUILD)) \
+	PARTITIONS="$(partitions.$(1))" $(if $(views.$(1)),PARTITION_VIEWS=$(views.$(1))) BUILD_DIR=$$(abspath $(BUILD)) \
 	$$(call pnr_run,flow/lib/run.tcl,$$(@D)/logs/$(2).log) \
 	|| { tail -n 40 $$(@D)/logs/$(2).log; rm -f $$@; exit 1; }; \
 	echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"
@@ -59,12 +63,12 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),scan,pdn)))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),place,scan)))
 
-# Partitions go on to routed GDS
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),stitch,place)))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),clock,stitch)))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),groute,clock)))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),route,groute)))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),final,route)))
+# Every level goes on to routed GDS
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),stitch,place)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),clock,stitch)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),groute,clock)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),route,groute)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),final,route)))
 
 # Partition views for the top: the LEF abstract and a Liberty view per corner
 # Each corner runs in a session of its own, from a copy of the constraints without the
@@ -89,16 +93,9 @@ endef
 
 $(foreach partition,$(PNR_PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
-# Global route of the placed top, judged for overflow by region and for timing on the routes
-$(call pnr_dir,visalia_cq)/reports/groute.metrics: $(call pnr_dir,visalia_cq)/place.odb flow/visalia_cq/groute.tcl flow/lib/report.tcl
-	@echo "visalia_cq: global route"
-	@FLOW_DIR=$(CURDIR)/flow PNR_DIR=$(CURDIR)/$(call pnr_dir,visalia_cq) LEVEL=visalia_cq \
-	SDC=$(CURDIR)/$(call func_sdc,visalia_cq) PARTITIONS="$(partitions.visalia_cq)" BUILD_DIR=$(abspath $(BUILD)) \
-	$(call pnr_run,flow/visalia_cq/groute.tcl,$(call pnr_dir,visalia_cq)/logs/groute.log) \
-	|| { tail -n 40 $(call pnr_dir,visalia_cq)/logs/groute.log; exit 1; }
-	@cat $(call pnr_dir,visalia_cq)/reports/groute.metrics
-
-groute-visalia_cq: $(call pnr_dir,visalia_cq)/reports/groute.metrics ;
+# Global route of the top, with its overflow by region
+groute-visalia_cq: $(call pnr_dir,visalia_cq)/groute.odb
+	@cat $(call pnr_dir,visalia_cq)/reports/groute_overflow.rpt $(call pnr_dir,visalia_cq)/reports/groute.metrics
 .PHONY: groute-visalia_cq
 
 # Layout picture, drawn by OpenROAD from the placed DEF
@@ -195,3 +192,39 @@ handoff: $(addprefix handoff-,$(PNR_PARTITIONS))
 check-stitched-%: $(BUILD)/%/pnr/stitch.odb
 	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/pnr/stitch.def \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# GDS of the routed top
+# The DEF is streamed as for a partition, with the partitions' LEF views, and each partition's
+# cell is then replaced by the layout of its own hand-off GDS.
+$(BUILD)/visalia_cq/pnr/final.gds: $(BUILD)/visalia_cq/pnr/final.odb flow/lib/gds.py flow/visalia_cq/merge_gds.py $(call partition_gds,visalia_cq) $(call partition_views,visalia_cq)
+	@echo "visalia_cq: GDS"
+	@klayout -zz -r flow/lib/gds.py -rd design=$(BUILD)/visalia_cq/pnr/final.def -rd out=$(BUILD)/visalia_cq/pnr/blocks.gds \
+	    -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(call partition_lefs,visalia_cq)" \
+	    -rd cells="$(GDS_CELLS)" -rd allow_empty="fake.*" > $(BUILD)/visalia_cq/pnr/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/visalia_cq/pnr/logs/gds.log; rm -f $@; exit 1; }
+	@klayout -zz -r flow/visalia_cq/merge_gds.py -rd design=$(BUILD)/visalia_cq/pnr/blocks.gds -rd out=$@ \
+	    -rd blocks="$(call partition_gds,visalia_cq)" >> $(BUILD)/visalia_cq/pnr/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/visalia_cq/pnr/logs/gds.log; rm -f $@; exit 1; }
+	@rm -f $(BUILD)/visalia_cq/pnr/blocks.gds
+	@tail -n 3 $(BUILD)/visalia_cq/pnr/logs/gds.log
+
+# Typical views of the partitions
+# Sign-off also times the top at the typical corner and takes its power there, so each
+# partition gets a typical timing view beside its hand-off, written from its final database in
+# a session of its own.
+typical_views = $(foreach partition,$(partitions.visalia_cq),$(BUILD)/visalia_cq/views/$(partition).TT.lib)
+
+define typical_rules
+$(BUILD)/visalia_cq/views/$(1).TT.lib: $(call handoff_dir,$(1))/$(1).lef flow/lib/abstract.tcl
+	@mkdir -p $$(@D)/logs
+	@echo "$(1): TT view"
+	@FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) CORNERS=TT ABSTRACT_STAGE=final \
+	ABSTRACT_DIR=$$(abspath $$(@D)) SDC=$$(abspath $(call handoff_dir,$(1)))/sdc/$(1).func.sdc \
+	$$(call pnr_run,flow/lib/abstract.tcl,$$(@D)/logs/$(1).TT.log) \
+	|| { tail -n 40 $$(@D)/logs/$(1).TT.log; rm -f $$@; exit 1; }
+endef
+
+$(foreach partition,$(partitions.visalia_cq),$(eval $(call typical_rules,$(partition))))
+
+route-visalia_cq: $(call pnr_dir,visalia_cq)/final.odb $(call pnr_dir,visalia_cq)/final.gds $(typical_views) ;
+.PHONY: route-visalia_cq

@@ -8,35 +8,38 @@ placement or global route. Rows at the sign-off stage give the sign-off
 run's setup WNS and TNS at SS, its worst hold at any corner, and the
 router's markers and the DRC deck's together.
 
-======================  ==========  ===========  ============  ================  =============  ======  ========  ===  ==========  ============================================
-Run                     Date        Level        Stage         WNS (ps)          TNS (ps)       Hold    Overflow  DRC  Area (um2)  Note
-======================  ==========  ===========  ============  ================  =============  ======  ========  ===  ==========  ============================================
-top-baseline            2026-12-20  visalia_cq   global route  -1495.6 / --      -212,113 / --  --      151,581   --   4,020.1     first placement
-top-merge-stages        2026-12-20  visalia_cq   global route  +107.1 / -211.4   0 / -12,631    --      0         --   2,354.9     merge stages kept apart, M6 and M7 estimates
-top-mux-rows-index      2026-12-20  visalia_cq   global route  +125.1 / -1124.2  0 / -50,803    --      9,186     --   2,396.2     failed: muxes in the wrong rows
-top-muxes-at-pins       2026-12-20  visalia_cq   global route  +68.2 / -69.7     0 / -79.5      --      0         --   --          muxes in the rows of their pins
-top-margin-closed       2026-12-20  visalia_cq   global route  +112.1 / -58.3    0 / -226.1     --      0         --   --          core margin under the banks closed
-top-repair-after-setup  2026-12-20  visalia_cq   global route  -410.3 / -1560.0  -- / -95,667   --      0         --   --          failed: second design repair, not adopted
-top-repeater-beside     2026-12-20  visalia_cq   global route  +119.1 / +2.4     0 / 0          --      0         --   1,913.7     chain repeaters beside the muxes
-top-mux-in-band         2026-12-20  visalia_cq   global route  +98.8 / -77.0     0 / -657.4     --      0         --   --          failed: muxes moved into the bands
-top-repeater-in-band    2026-12-20  visalia_cq   global route  +124.9 / +19.0    0 / 0          --      0         --   --          muxes at pins, repeaters dealt out to bands
-top-and-stage           2026-12-20  visalia_cq   global route  +108.3 / +29.4    0 / 0          --      0         --   --          stage 3 as AND gates
-top-repeaters-fixed     2026-12-20  visalia_cq   global route  +133.3 / -0.5     0 / -0.5       --      0         --   1,874.3     repeaters fixed, post engine 65 x 82.6 um
-top-rebuild             2026-12-20  visalia_cq   global route  +120.4 / +9.0     0 / 0          --      0         --   1,896.8     every level synthesized again from the RTL
-bank-first-place        2026-12-20  home_bank    placement     +82.7             0              --      --        --   3,004       real netlist, 32 entries, 52.4%
-post-first-place        2026-12-20  post_engine  placement     +77.7             0              --      --        --   2,213       65 x 91 um gave 49.7%
-post-outline            2026-12-20  post_engine  placement     +77.6             0              --      --        --   2,212       65 x 82.6 um gives 55.1%
-bank-route-first        2026-12-20  home_bank    sign-off      -1.9              -1.9           -28.8   0         62   3,045.8     first route, FAIL
-post-route-first        2026-12-20  post_engine  sign-off      -0.5              -0.7           -29.2   0         40   2,360.4     first route, FAIL
-bank-route-pins         2026-12-20  home_bank    sign-off      +1.6              0              -11.1   0         0    3,067.7     scan-in buffers, pin blockages, empty macros
-post-route-ports        2026-12-20  post_engine  sign-off      -6.9              -33.1          -10.9   0         0    2,409.4     routed repair, 3 ports meet logic
-bank-route-final        2026-12-20  home_bank    sign-off      -0.8              -0.9           -6.2    0         0    3,025.0     OPEN: port hold, IR 3.9%, gatesim
-post-route-final        2026-12-20  post_engine  sign-off      -20.4             -198.3         +0.2    0         0    2,409.7     OPEN: port setup, gatesim
-bank-grid-bands         2026-12-20  home_bank    route         -11.8             -186.0         -1.1    0         1    3,011.1     grid between the bands, IR 0.39%, one V5 marker
-bank-port-window        2026-12-20  home_bank    sign-off      +0.2              0              +0.7    0         0    3,049.1     crossing -min 9, VSS straps at band tops missing
-post-port-window        2026-12-20  post_engine  sign-off      -18.5             -90.3          -1.4    0         0    2,404.1     OPEN: bridge flops clocked late, ICG enable path
-bank-grid-final         2026-12-20  home_bank    sign-off      +1.3              0              +2.1    0         0    3,056.7     grid with 0.3 um clearance, IR 0.39%
-======================  ==========  ===========  ============  ================  =============  ======  ========  ===  ==========  ============================================
+======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
+Run                     Date        Level        Stage         WNS (ps)          TNS (ps)       Hold    Overflow  DRC     Area (um2)  Note
+======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
+top-baseline            2026-12-20  visalia_cq   global route  -1495.6 / --      -212,113 / --  --      151,581   --      4,020.1     first placement
+top-merge-stages        2026-12-20  visalia_cq   global route  +107.1 / -211.4   0 / -12,631    --      0         --      2,354.9     merge stages kept apart, M6 and M7 estimates
+top-mux-rows-index      2026-12-20  visalia_cq   global route  +125.1 / -1124.2  0 / -50,803    --      9,186     --      2,396.2     failed: muxes in the wrong rows
+top-muxes-at-pins       2026-12-20  visalia_cq   global route  +68.2 / -69.7     0 / -79.5      --      0         --      --          muxes in the rows of their pins
+top-margin-closed       2026-12-20  visalia_cq   global route  +112.1 / -58.3    0 / -226.1     --      0         --      --          core margin under the banks closed
+top-repair-after-setup  2026-12-20  visalia_cq   global route  -410.3 / -1560.0  -- / -95,667   --      0         --      --          failed: second design repair, not adopted
+top-repeater-beside     2026-12-20  visalia_cq   global route  +119.1 / +2.4     0 / 0          --      0         --      1,913.7     chain repeaters beside the muxes
+top-mux-in-band         2026-12-20  visalia_cq   global route  +98.8 / -77.0     0 / -657.4     --      0         --      --          failed: muxes moved into the bands
+top-repeater-in-band    2026-12-20  visalia_cq   global route  +124.9 / +19.0    0 / 0          --      0         --      --          muxes at pins, repeaters dealt out to bands
+top-and-stage           2026-12-20  visalia_cq   global route  +108.3 / +29.4    0 / 0          --      0         --      --          stage 3 as AND gates
+top-repeaters-fixed     2026-12-20  visalia_cq   global route  +133.3 / -0.5     0 / -0.5       --      0         --      1,874.3     repeaters fixed, post engine 65 x 82.6 um
+top-rebuild             2026-12-20  visalia_cq   global route  +120.4 / +9.0     0 / 0          --      0         --      1,896.8     every level synthesized again from the RTL
+bank-first-place        2026-12-20  home_bank    placement     +82.7             0              --      --        --      3,004       real netlist, 32 entries, 52.4%
+post-first-place        2026-12-20  post_engine  placement     +77.7             0              --      --        --      2,213       65 x 91 um gave 49.7%
+post-outline            2026-12-20  post_engine  placement     +77.6             0              --      --        --      2,212       65 x 82.6 um gives 55.1%
+bank-route-first        2026-12-20  home_bank    sign-off      -1.9              -1.9           -28.8   0         62      3,045.8     first route, FAIL
+post-route-first        2026-12-20  post_engine  sign-off      -0.5              -0.7           -29.2   0         40      2,360.4     first route, FAIL
+bank-route-pins         2026-12-20  home_bank    sign-off      +1.6              0              -11.1   0         0       3,067.7     scan-in buffers, pin blockages, empty macros
+post-route-ports        2026-12-20  post_engine  sign-off      -6.9              -33.1          -10.9   0         0       2,409.4     routed repair, 3 ports meet logic
+bank-route-final        2026-12-20  home_bank    sign-off      -0.8              -0.9           -6.2    0         0       3,025.0     OPEN: port hold, IR 3.9%, gatesim
+post-route-final        2026-12-20  post_engine  sign-off      -20.4             -198.3         +0.2    0         0       2,409.7     OPEN: port setup, gatesim
+bank-grid-bands         2026-12-20  home_bank    route         -11.8             -186.0         -1.1    0         1       3,011.1     grid between the bands, IR 0.39%, one V5 marker
+bank-port-window        2026-12-20  home_bank    sign-off      +0.2              0              +0.7    0         0       3,049.1     crossing -min 9, VSS straps at band tops missing
+post-port-window        2026-12-20  post_engine  sign-off      -18.5             -90.3          -1.4    0         0       2,404.1     OPEN: bridge flops clocked late, ICG enable path
+bank-grid-final         2026-12-20  home_bank    sign-off      +1.3              0              +2.1    0         0       3,056.7     grid with 0.3 um clearance, IR 0.39%
+top-handoff-place       2026-12-20  visalia_cq   placement     +125.9            0              --      --        --      1,891.3     placed on the partitions' hand-off views
+top-route-first         2026-12-20  visalia_cq   sign-off      +72.5             0              -18.0   0         4,020   2,126.9     FAIL: post port hold, slew, pin markers
+top-post-clock          2026-12-20  visalia_cq   sign-off      +34.0             0              -11.0   0         16,050  2,059.6     FAIL: post engine clocked early, M4.W.3 in banks
+======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
 top-merge-stages), *Top placement: merge muxes at the return pins*
@@ -45,5 +48,7 @@ placement: chain repeaters* (top-repeater-beside to top-rebuild)
 *Top placement: repair after setup repair*, *Partitions: first
 placement of the real netlists* (bank-first-place to post-outline),
 *Partitions: routing and the first sign-off runs* (bank-route-first to
-post-route-final) and *Partitions: bank grid between the bands, crossing
-hold window, chain check* (bank-grid-bands to bank-grid-final).
+post-route-final), *Partitions: bank grid between the bands, crossing
+hold window, chain check* (bank-grid-bands to bank-grid-final) and *Top
+level: first routes and sign-off runs* (top-handoff-place to
+top-post-clock).

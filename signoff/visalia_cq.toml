@@ -1,5 +1,6 @@
 include = "signoff/visalia_cq.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/visalia_cq/synth/visalia_cq.v"
@@ -16,15 +17,15 @@ sdc = ["sdc/visalia_cq.scan_shift.sdc"]
 
 [[macro]]
 name = "home_bank"
-lef = "build/home_bank/abstract/home_bank.lef"
-gds = "build/home_bank/pnr/final.gds"
-lib = { slow = "build/home_bank/abstract/home_bank_ss.lib", fast = "build/home_bank/abstract/home_bank_ff.lib" }
+lef = "build/home_bank/handoff/home_bank.lef"
+gds = "build/home_bank/handoff/home_bank.gds"
+lib = { slow = "build/home_bank/handoff/home_bank.SS.lib", typical = "build/visalia_cq/views/home_bank.TT.lib", fast = "build/home_bank/handoff/home_bank.FF.lib" }
 
 [[macro]]
 name = "post_engine"
-lef = "build/post_engine/abstract/post_engine.lef"
-gds = "build/post_engine/pnr/final.gds"
-lib = { slow = "build/post_engine/abstract/post_engine_ss.lib", fast = "build/post_engine/abstract/post_engine_ff.lib" }
+lef = "build/post_engine/handoff/post_engine.lef"
+gds = "build/post_engine/handoff/post_engine.gds"
+lib = { slow = "build/post_engine/handoff/post_engine.SS.lib", typical = "build/visalia_cq/views/post_engine.TT.lib", fast = "build/post_engine/handoff/post_engine.FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -20,13 +20,19 @@ foreach master $macro_masters {
     read_lef $lef_dir/$master.lef
 }
 
-# Hardened partitions of the level, by their abstracts
+# Hardened partitions of the level
+# Their views come from the placed abstracts, or from the routed hand-off once it exists
+# (PARTITION_VIEWS=handoff).
 set partitions {}
 if {[info exists ::env(PARTITIONS)]} {
     set partitions $::env(PARTITIONS)
 }
+set partition_views abstract
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
 proc abstract_path {partition file} {
-    return $::env(BUILD_DIR)/$partition/abstract/$file
+    return $::env(BUILD_DIR)/$partition/$::partition_views/$file
 }
 foreach partition $partitions {
     read_lef [abstract_path $partition $partition.lef]

@@ -1,12 +1,6 @@
-# visalia_cq global route of the placed design, to judge congestion and timing on routes
+# visalia_cq global route, its overflow by region, and repair on its parasitics
 
-source $::env(FLOW_DIR)/lib/common.tcl
-source $::env(FLOW_DIR)/lib/checks.tcl
-source [level_script setup]
-source $::env(FLOW_DIR)/lib/report.tcl
-
-load_design place
-read_sdc_strict $::env(SDC)
+source $::env(FLOW_DIR)/lib/stages.tcl
 set reports $pnr_dir/reports
 file mkdir $reports
 set congestion $reports/groute_congestion.rpt
@@ -14,7 +8,6 @@ file delete -force $congestion
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 global_route -allow_congestion -congestion_report_file $congestion -verbose
-estimate_parasitics -global_routing
 
 # Overflow by region
 # Each marker of the congestion report is counted in the region that holds its middle: the
@@ -66,32 +59,51 @@ if {[file exists $congestion]} {
     }
     close $in
 }
-
-# Reports at SS on the global routes
-with_output_to_variable summary {
-    report_tns -max
-    report_wns -max
-    report_worst_slack -max
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-set out [open $reports/groute_summary.rpt w]
+set out [open $reports/groute_overflow.rpt w]
 puts $out "overflow by region (tracks)"
-if {[dict size $overflow] == 0} {
-    puts $out "  none"
+set regions [list "west column"]
+foreach bank $banks {
+    lappend regions "channel west of [lindex $bank 0]" "over [lindex $bank 0]"
 }
-dict for {where amount} $overflow {
-    puts $out [format "  %-40s %d" $where $amount]
+lappend regions "north strip" "core margin"
+foreach region $regions {
+    set total 0
+    dict for {where amount} $overflow {
+        if {[string match "$region,*" $where]} {
+            incr total $amount
+        }
+    }
+    puts $out [format "  %-32s %d" $region $total]
 }
-puts $out $summary
 close $out
-report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/groute_setup_ss.rpt
-worst_paths SS 50 $reports/groute_worst_ss.rpt
-
-set metrics [dict create]
-dict set metrics setup_wns_ss_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-dict set metrics setup_tns_ss_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-dict set metrics overflow_tracks [tcl::mathop::+ 0 {*}[dict values $overflow]]
-write_metrics $reports/groute.metrics $metrics
-dict for {key value} $metrics {
-    puts "$key: $value"
+set total_overflow [tcl::mathop::+ 0 {*}[dict values $overflow]]
+if {$total_overflow > 0} {
+    error "global route overflows on $total_overflow tracks, see $reports/groute_overflow.rpt"
 }
+
+# Repair
+# As after the tree, no design repair runs behind setup repair. Shift paths are released for
+# hold repair.
+estimate_parasitics -global_routing
+read_constraints_after_tree
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# Ports whose buffer setup repair took out get it back, and keep it through later repairs
+set bare [bare_ports]
+foreach term $bare {
+    [buffer_port $term $port_buffer] setDoNotTouch 1
+}
+puts "ports: [llength $bare] buffers put back"
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+read_constraints_after_tree
+stage_reports groute

@@ -43,3 +43,31 @@ set place_density 0.55
 # Synthesis flattens the hierarchy, so the synchronizers are found by their instance names:
 # the bridge's sync_2ff stages and the two reset synchronizers (u_core_reset, u_bridge_reset).
 set scan_exclude {*sync.stage1* *sync.stage2* *_reset.stage1* *_reset.stage2*}
+
+# Scan chains and port buffers
+# Chains 20 and 21 hold the top's core_clk flops and chain 22 its hclk flops. Chains 0 to 19
+# belong to the partitions and run straight from their ports.
+set port_buffer BUFx2_ASAP7_75t_R
+set core_chains {20 21}
+set ahb_chain 22
+
+# Clock tree and repair
+# The tree builder reads each partition's clock latency from its timing view and balances the
+# top's registers against the partitions' flops behind it.
+set clock_max_skew 40
+set macro_hold_uncertainty 10
+
+# The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
+# the area of buffers, so hold repair alone may use them (RVT and LVT).
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set hold_buffer_percent 30
+
+# The routed stage's last hold pads are left out at the top. Every hold miss that repair leaves
+# here is a post port into the post engine, whose net is kept as plain wire, and a pad there
+# could only stand far from the pin.
+set hold_pad_cell HB1xp67_ASAP7_75t_R
+set hold_pad_setup_cost 1e9
+
+# Routing and fill
+set route_time_limit 3600
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
