@@ -9,5 +9,5 @@ BUILD := build
 -include mk/*.mk
 
 help:
-	@echo "targets: model test synth place signoff"
+	@echo "targets: ci (the test command), model, synth, place, route-LEVEL, handoff, checks, signoff"
 .PHONY: help
