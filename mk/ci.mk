@@ -25,7 +25,7 @@ ci-early-visalia_cq: synth-visalia_cq
 
 ci: $(addprefix ci-function-,$(LEVELS)) \
     place-home_bank equiv-placed-home_bank \
-    check-floorplan-home_bank check-floorplan-cases \
+    check-floorplan-home_bank check-floorplan-cases check-flow-cases \
     $(addprefix ci-early-,$(LEVELS))
 	@echo "CI: every check passed"
 
@@ -40,3 +40,13 @@ doc/images/visalia_cq_placed.png: $(BUILD)/visalia_cq/pnr/place.odb flow/lib/ima
 
 readme-picture: doc/images/visalia_cq_placed.png
 .PHONY: readme-picture
+
+# The flow's macro and supply checks must stop on bad layouts
+check-flow-cases: $(BUILD)/home_bank/pnr/place.odb tests/cases/flow_checks_bad.tcl
+	@mkdir -p $(BUILD)/flow_cases
+	FLOW_DIR=$(CURDIR)/flow PNR_DIR=$(CURDIR)/$(BUILD)/home_bank/pnr LEVEL=home_bank \
+	$(call pnr_run,tests/cases/flow_checks_bad.tcl,$(BUILD)/flow_cases/home_bank.log) \
+	|| { tail -n 20 $(BUILD)/flow_cases/home_bank.log; exit 1; }
+	@grep -E "^(detected|every)" $(BUILD)/flow_cases/home_bank.log
+
+.PHONY: check-flow-cases
