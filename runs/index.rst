@@ -39,6 +39,7 @@ bank-grid-final         2026-12-20  home_bank    sign-off      +1.3             
 top-handoff-place       2026-12-20  visalia_cq   placement     +125.9            0              --      --        --      1,891.3     placed on the partitions' hand-off views
 top-route-first         2026-12-20  visalia_cq   sign-off      +72.5             0              -18.0   0         4,020   2,126.9     FAIL: post port hold, slew, pin markers
 top-post-clock          2026-12-20  visalia_cq   sign-off      +34.0             0              -11.0   0         16,050  2,059.6     FAIL: post engine clocked early, M4.W.3 in banks
+bank-macro-vias         2026-12-20  home_bank    sign-off      -4.7              -113.0         -1.9    0         0       3,010.3     FAIL: single-row macro vias, IR 0.52%, port paths
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -49,6 +50,7 @@ placement: chain repeaters* (top-repeater-beside to top-rebuild)
 placement of the real netlists* (bank-first-place to post-outline),
 *Partitions: routing and the first sign-off runs* (bank-route-first to
 post-route-final), *Partitions: bank grid between the bands, crossing
-hold window, chain check* (bank-grid-bands to bank-grid-final) and *Top
+hold window, chain check* (bank-grid-bands to bank-grid-final), *Top
 level: first routes and sign-off runs* (top-handoff-place to
-top-post-clock).
+top-post-clock) and *Bank: single-row vias onto the macros' supply
+strips* (bank-macro-vias).

@@ -57,7 +57,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # every strip they cross and onto every M6 strap above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.864 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
+# The macros have no layout, so the M4 of a via onto a strip stands alone in the GDS. The wide
+# via rule fills the 96 nm strip, and M4 may not be an even multiple of 24 nm tall, so these
+# vias are kept to one row of two cuts, whose M4 is 24 nm tall.
+add_pdn_connect -grid macros -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 2
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
