@@ -24,6 +24,8 @@ module post_skid_buffer (
     logic         second_full;
     logic         head_load;
     logic         second_load;
+    logic         head_capture;
+    logic         second_capture;
     logic [1:0]   count;
     logic [1:0]   count_bound;
     logic [134:0] head_next;
@@ -36,13 +38,20 @@ module post_skid_buffer (
     assign second_load = take && head_full && !head_pop;
     assign head_next = second_full ? second_stored : {post_qid, post_entry};
 
+    // The registers load whenever a post could be taken, valid or not, and
+    // only the full flags look at the pin's valid. Valid then reaches flops
+    // alone and not the clock gates, whose enable is due well before the
+    // edge. An entry loaded without valid lands in an empty register.
+    assign head_capture = (head_pop && second_full) || (post_ready && (!head_full || head_pop));
+    assign second_capture = post_ready && head_full && !head_pop;
+
     post_data_register #(
         .WIDTH (135)
     ) u_head (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .load     (head_load),
+        .load     (head_capture),
         .data_in  (head_next),
         .data_out (head_stored)
     );
@@ -53,7 +62,7 @@ module post_skid_buffer (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .load     (second_load),
+        .load     (second_capture),
         .data_in  ({post_qid, post_entry}),
         .data_out (second_stored)
     );
@@ -84,6 +93,7 @@ module post_skid_buffer (
         if (rst_n && check_rst_n) begin
             assert (!head_pop || head_full);
             assert (!take || !second_full || head_pop);
+            assert (!post_ready || !second_full);
         end
     end
 
