@@ -97,6 +97,21 @@ pin flop sat outside (200 ps in, 150 ps out, see below). That keeps the
 partitions' scan ports within the same crossing budget as their other
 ports.
 
+In func, ``scan_en`` is held at 0 by case analysis, and every scan flop
+then takes its ``D`` input. The value on a scan input reaches no
+register in that mode, so its setup check means nothing there, and at a
+chain head clocked late it made the hold padding cost setup (the post
+engine's ``scan_in[3]`` missed setup by 18.5 ps through three hold
+cells). Each level therefore has ``set_false_path -setup`` from its
+``scan_in`` ports in func only. The hold check stays, and scan shift
+times the same paths for setup with the tester's 2000 ps. The proof is
+the case analysis itself: the only path from a scan input is into the
+``SI`` pin of the chain's first flop, whose mux selects ``D`` while
+``SE`` is 0, and ``SE`` of every scan flop is driven from ``scan_en``
+through buffers alone (``make check-scan-LEVEL`` shifts through every
+chain with ``scan_en`` at 1 and would fail if a chain's ``SE`` came from
+elsewhere).
+
 Asynchronous inputs and crossings
 ---------------------------------
 
@@ -132,6 +147,8 @@ Exception                                       Reason
                                                 synchronized crossings
 ``set_false_path -hold`` hclk to core_clk       no hold relation between
 and back                                        asynchronous clocks
+``set_false_path -setup`` from ``scan_in*``     ``SI`` is not selected
+(func only, every level)                        while ``scan_en`` is 0
 ==============================================  ==========================
 
 Partition crossings
@@ -147,9 +164,9 @@ another, and we share its 1111 ps as follows:
 Share                                             ps       Estimate at SS
 ================================================  =======  ===============
 Setup uncertainty                                 35       given
-Launch: pin flop clock to output, port buffer     200      about 180
-Top: wire, repeaters, merge muxes                 666      about 330
-Capture: port buffer, wire to the flop, setup     150      about 110
+Launch: pin flop clock to output, port buffer     220      about 180
+Top: wire, repeaters, merge muxes                 616      about 330
+Capture: port buffer, wire to the flop, setup     180      about 110
 Skew between the two levels' port registers       60       given
 Total                                             1111
 ================================================  =======  ===============
@@ -186,14 +203,24 @@ capture share, the wire and the skew:
 ============================  =================================  =========
 Ports                         func                               scan_shift
 ============================  =================================  =========
-Inputs                        200 + 666 + 60 = 926 ps            2726 ps
-Outputs                       150 + 666 + 60 = 876 ps            2726 ps
+Inputs                        220 + 616 + 60 = 896 ps            2676 ps
+Outputs                       180 + 616 + 60 = 856 ps            2676 ps
 ``post*`` (post engine)       610 + 100 + 60 = 770 ps            2160 ps
 ============================  =================================  =========
 
-The partition inside then has 1111 - 35 - 926 = 150 ps from an input
-pin to its flop, and 200 ps from a flop to an output pin, which is the
+The partition inside then has 1111 - 35 - 896 = 180 ps from an input
+pin to its flop, and 220 ps from a flop to an output pin, which is the
 room that the table above gives it.
+
+The first shares were 200 ps to launch, 150 ps to capture and 666 ps
+for the top. On the routed partitions the capture share was the tight
+one: the tree balances at SS, and at FF a port register could sit 20 ps
+behind the mean arrival, so the hold padding that it needed took the
+last of the 150 ps (the bank's write data and the post engine's bridge
+registers missed setup or hold by up to 6 ps). The routed top had at
+least 216 ps of setup slack at SS on every crossing between two
+partitions, so 50 ps moved from the top's share to the partitions'
+(run partitions-port-shares).
 
 The hold side of a crossing is split in the same way. Data leaves the
 far end no sooner than its fastest launch allows, and we budget that at
@@ -241,7 +268,7 @@ arrivals at both registers. ``core_clk`` and
 
 In scan shift the far end of a partition port is either a pin flop or a
 top scan port with its 2000 ps budget. We time every partition port as
-the second case (2000 + 666 + 60), which leaves more than 7 ns inside.
+the second case (2000 + 616 + 60), which leaves more than 7 ns inside.
 
 The post engine's ``postN_valid``, ``postN_qid``, ``postN_entry`` and
 ``postN_ready`` run straight to the top's north pins. There the far end

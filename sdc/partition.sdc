@@ -46,8 +46,8 @@ set outside [at_mean_arrival core_clk]
 # repeaters, to a flop at another pin, and the shares split the functional
 # period. In scan_shift the wire stays the same and only the far end
 # changes, from a pin flop to the tester's 2000 ps.
-set launch_share 200
-set capture_share 150
+set launch_share 220
+set capture_share 180
 set skew_share 60
 set wire_share [expr {1111 - $setup_uncertainty - $launch_share - $capture_share - $skew_share}]
 if {$mode eq "func"} {
@@ -94,4 +94,12 @@ if {[llength $post_ports]} {
     set_input_delay {*}$outside -min 0 $post_inputs
     set_output_delay {*}$outside -max [expr {$post_budget + $post_wire_share + $skew_share}] $post_outputs
     set_output_delay {*}$outside -min 0 $post_outputs
+}
+
+# Scan inputs in func
+# scan_en is held at 0 here, so every scan flop takes D and none takes SI. A scan input's setup
+# check has no meaning in this mode and only made hold padding at the chain heads cost setup.
+# Hold stays checked, and scan_shift times the same paths for setup.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports -quiet scan_in*]
 }

@@ -18,14 +18,14 @@ sdc = ["sdc/home_bank.scan_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.009, 0.926]
-output_ns = [-0.009, 0.876]
+input_ns = [0.009, 0.896]
+output_ns = [-0.009, 0.856]
 
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.009, 2.726]
-output_ns = [-0.009, 2.726]
+input_ns = [0.009, 2.676]
+output_ns = [-0.009, 2.676]
 
 [[timing.port]]
 name = "*"
