@@ -130,11 +130,28 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$core_area > 0 ? 100 * ($cell_area + $macro_area) / $core_area : 0}]
-set faults {}
-if {$wanted ne "" && abs($utilization - $wanted) > $tolerance_pct} {
-    lappend faults [format "%.1f%% of the core, target %s%% within %.1f points" $utilization $wanted $tolerance_pct]
+
+# The target holds for the routed level. The clock tree, repair and hold padding add cells after
+# placement (1.0 points in the bank and 4.7 in the post engine on the first routes), so a placed
+# level may lie up to growth_pct under the target, and never over it.
+set growth_pct 6.0
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
 }
-verdict utilization $faults [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set low [expr {$wanted eq "" ? 0 : $wanted - $tolerance_pct - ($routed ? 0 : $growth_pct)}]
+set high [expr {$wanted eq "" ? 0 : $wanted + $tolerance_pct}]
+set stage [expr {$routed ? "routed" : "placed"}]
+set faults {}
+if {$wanted ne "" && ($utilization < $low || $utilization > $high)} {
+    lappend faults [format "%.1f%% of the %s core, target %s%% (%.1f to %.1f%% at this stage)" \
+        $utilization $stage $wanted $low $high]
+}
+verdict utilization $faults [format "%.1f%% of the %s core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $utilization $stage $cell_area $macro_area $core_area]
 
 # Keep-outs around macros
 set keepout [expr {round([dict get $target keepout] * $dbu) - 1}]

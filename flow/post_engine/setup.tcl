@@ -2,10 +2,11 @@
 
 # Outline
 # The engine fills the north part of the top's west column. The width follows the column. The
-# height gives 55% utilization: the first placement used 2,775 um2 of cells and macros, and
-# 2,775 / 0.55 over a 62.84 um wide core is 80.4 um of core height.
+# height gives 55% utilization once routed: the tree, repair and hold padding add about 4.7
+# points after placement, and the routed engine of the 82.6 um outline held 3,023 um2 of cells
+# and macros. 3,023 / 0.55 over a 62.84 um wide core is 87.48 um of core height (324 rows).
 set die_width 65.0
-set die_height 82.6
+set die_height 89.64
 set core_margin 1.08
 set target_utilization 0.55
 
