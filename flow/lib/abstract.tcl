@@ -81,6 +81,10 @@ proc write_partition_lef {file} {
         odb::dbObstruction_destroy $obstruction
     }
 
+    # A top wire that ends on a pin keeps the end-of-line zone ahead of its tip free (48 nm on
+    # M4 to M7), so the blockage behind each pin stands that far back and not one spacing.
+    set dbu [$block getDbUnitsPerMicron]
+    set eol_clearance [expr {round(0.048 * $dbu)}]
     set insets [dict create]
     foreach term [$block getBTerms] {
         set supply [expr {[$term getSigType] in {POWER GROUND}}]
@@ -93,7 +97,7 @@ proc write_partition_lef {file} {
                     dict lappend open_spans $name [across $box $horizontal]
                     continue
                 }
-                set clearance [$layer getSpacing]
+                set clearance [expr {max([$layer getSpacing], $eol_clearance)}]
                 foreach {edge depth} [list \
                     left [expr {[$box xMin] <= [$die xMin] ? [$box xMax] - [$die xMin] : 0}] \
                     right [expr {[$box xMax] >= [$die xMax] ? [$die xMax] - [$box xMin] : 0}] \
