@@ -64,8 +64,8 @@ foreach inst [$block getInsts] {
 
 # Pins
 # Post ports on the north edge under the top's north pins, the write bus on the east edge
-# toward the bank row, register bridge, clock, reset and scan on the south edge toward the
-# top's logic.
+# toward the bank row's north strip, register bridge, clock, reset and scan on the south edge
+# toward the top's logic.
 set north_ports {}
 set east_ports {}
 set south_ports {}
@@ -80,6 +80,9 @@ foreach term [$block getBTerms] {
     }
 }
 set_io_pin_constraint -pin_names [lsort -dictionary $north_ports] -region top:*
-set_io_pin_constraint -pin_names [lsort -dictionary $east_ports] -region right:*
+# The write bus leaves from the top of the east edge, next to the top's north strip where it runs.
+set east_low [expr {$die_height - $core_margin - 28.0}]
+set east_high [expr {$die_height - $core_margin}]
+set_io_pin_constraint -pin_names [lsort -dictionary $east_ports] -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names [lsort -dictionary $south_ports] -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
