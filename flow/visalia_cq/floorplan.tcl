@@ -88,7 +88,7 @@ set post_name [lindex $post_names 0]
 
 # place_macro lines the pins up with the tracks and may move the block up by a fraction of a
 # row, so it goes one row lower where that would leave the core.
-set post_bottom [expr {floor(($core_top - $post_height) / 0.27) * 0.27}]
+set post_bottom [expr {floor(($core_top - $post_height - $macro_halo - $post_buffer_rows * 0.27) / 0.27) * 0.27}]
 place_macro -macro_name $post_name -location [list [snap $core_left] $post_bottom] -orientation R0
 if {[[[$block findInst $post_name] getBBox] yMax] > [$core yMax]} {
     [$block findInst $post_name] setPlacementStatus PLACED
@@ -195,8 +195,82 @@ puts "pins: $aligned post pins above the post engine's own"
 
 set column_right [expr {$core_left + $column}]
 set_io_pin_constraint -pin_names [lsort -dictionary $west_ports] -region left:$core_bottom-$chi_edge_height
-set_io_pin_constraint -pin_names [lsort -dictionary $south_ports] -region bottom:$core_left-$column_right
+# The south pins stop 2 um short of the closed margin under the bank row, whose edge left the
+# last pins' routes no track.
+set south_right [expr {$column_right - 2.0}]
+set_io_pin_constraint -pin_names [lsort -dictionary $south_ports] -region bottom:$core_left-$south_right
 if {[llength $north_ports]} {
     set_io_pin_constraint -pin_names [lsort -dictionary $north_ports] -region top:$core_left-$column_right
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+
+# Post port buffers
+source $::env(FLOW_DIR)/lib/stages.tcl
+# Every post port that runs straight into the post engine gets a buffer in the free rows above
+# the engine, right under its pin, so that the port's outside load meets a known cell and the
+# route drops straight from the die edge through the buffer to the engine's pin. The buffers
+# are dealt out over the rows from the west, each into the first row with room at its pin.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_width [$buffer_master getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set post_top [[$post_inst getBBox] yMax]
+set buffer_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $post_top && [$box xMax] > [[$post_inst getBBox] xMin] && [$box xMin] < [[$post_inst getBBox] xMax]} {
+        lappend buffer_rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
+    }
+}
+set buffer_rows [lsort -integer -index 0 $buffer_rows]
+if {[llength $buffer_rows] < $post_buffer_rows} {
+    error "[llength $buffer_rows] rows above the post engine, $post_buffer_rows wanted"
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set feeds {}
+foreach term [$block getBTerms] {
+    if {![string match post* [$term getName]] || [$term getIoType] ne "INPUT"} continue
+    set net [$term getNet]
+    set cells [$net getITerms]
+    if {[llength $cells] != 1 || [[lindex $cells 0] getInst] ne $post_inst} continue
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    lappend feeds [list [expr {([$box xMin] + [$box xMax]) / 2}] $term]
+}
+set placed_buffers 0
+foreach feed [lsort -integer -index 0 $feeds] {
+    lassign $feed pin_x term
+    set x [expr {$pin_x - $buffer_width / 2}]
+    set x [expr {$x - ($x % $site_width)}]
+    set spot ""
+    foreach row $buffer_rows {
+        lassign $row y orient row_left row_right
+        set at [expr {max($x, $row_left)}]
+        set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+        foreach span $spans {
+            lassign $span low high
+            if {$at < $high && $at + $buffer_width > $low} {
+                set at [expr {$high + ($site_width - $high % $site_width) % $site_width}]
+            }
+        }
+        if {$at - $x <= 4 * $buffer_width && $at + $buffer_width <= $row_right} {
+            set spot [list $at $y $orient]
+            break
+        }
+    }
+    if {$spot eq ""} {
+        error "no room above the post engine for the buffer of [$term getName]"
+    }
+    lassign $spot at y orient
+    set buffer [buffer_port $term $port_buffer]
+    $buffer setOrient $orient
+    $buffer setLocation $at $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    dict lappend taken $y [list $at [expr {$at + $buffer_width}]]
+    incr placed_buffers
+}
+puts "post ports: $placed_buffers buffers in [llength $buffer_rows] rows above the post engine"

@@ -22,7 +22,8 @@ foreach group [$block getGroups] {
 #
 # The output of every mux but the last stage's crosses a bank on its way to the next stage.
 # It gets a repeater of its own in the channel, sized for the whole crossing (about 110 um of
-# M6 and M7), kept as it is and fixed. Repair could otherwise only cut the crossing with
+# M6 and up to 47 um of jog to the next mux), kept as it is and fixed. A BUFx6f there left
+# 171 ps of slew at SS, a BUFx12f 146 ps. Repair could otherwise only cut the crossing with
 # buffers over the bank, which legalization then moved into the north strip. The repeaters
 # are dealt out to the six M6 bands in the order of their pins, an equal share to each, and
 # stand in their band's rows, so the mux drives the jog to the band and the repeater drives
@@ -79,7 +80,11 @@ proc occupied_spans {left right} {
 proc hold_in_channel {inst wanted right left {release 1}} {
     global spans row_heights row_orients site_width held_cells
     set width [[$inst getMaster] getWidth]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set steps {0}
+    for {set step 1} {$step <= 16} {incr step} {
+        lappend steps $step -$step
+    }
+    foreach step $steps {
         set y [lindex $row_heights [expr {$wanted + $step}]]
         if {$y eq ""} continue
         set x [expr {$right - $width}]
@@ -105,20 +110,27 @@ proc hold_in_channel {inst wanted right left {release 1}} {
     error "no room in the channel for [$inst getName]"
 }
 
-set repeater_cell BUFx6f_ASAP7_75t_R
+set repeater_cell BUFx12f_ASAP7_75t_R
 
 set held_cells {}
+set return_nets {}
+set chain_crossings {}
+set channels [dict create]
+set bank_insts [dict create]
 foreach bank [$block getInsts] {
     if {[[$bank getMaster] getName] ne "home_bank"} continue
     set index [regsub {^.*?([0-9]+)$} [$bank getName] {\1}]
     set channel_right [expr {[[$bank getBBox] xMin] - round($macro_halo * $dbu)}]
     set channel_left [expr {[[$bank getBBox] xMin] - round(($channel_width - $macro_halo) * $dbu)}]
+    dict set channels $index [list $channel_left $channel_right]
+    dict set bank_insts $index $bank
     set spans [occupied_spans $channel_left $channel_right]
     set placed 0
     set repeaters 0
     set pin_heights [dict create]
     foreach iterm [$bank getITerms] {
         if {![regexp {^ret_(data|core|txnid|dbid|shared)} [[$iterm getMTerm] getName]]} continue
+        lappend return_nets [[$iterm getNet] getName]
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isInputSignal] && ![dict exists $pin_heights [$load getInst]]} {
                 set box [$iterm getBBox]
@@ -164,10 +176,308 @@ foreach bank [$block getInsts] {
         [$block findGroup merge_stage_$index] addInst $repeater
         hold_in_channel $repeater $band_row $channel_right $channel_left 0
         set_dont_touch [get_cells [$repeater getName]]
-        set_dont_touch [get_nets [$crossing getName]]
+        lappend chain_crossings [list [expr {$index - 1}] $band_row $next]
         incr repeaters
     }
     puts "merge stage $index: $placed muxes over [llength $bands] bands of [$bank getName], $repeaters chain repeaters"
 }
+
+# Chain receivers
+# A repeater in its band row and the next stage's mux in its pin row leave a jog of up to 47 um
+# at the far end of each crossing, and with that no repeater size brought the slew under
+# 137 ps at SS. Each crossing ends in a receiver in the same band row of the next channel, so
+# it runs straight along its band, and the receiver drives the jog to the mux.
+set receiver_cell BUFx4f_ASAP7_75t_R
+set receivers 0
+foreach channel [lsort -integer [dict keys $channels]] {
+    lassign [dict get $channels $channel] channel_left channel_right
+    set spans [occupied_spans $channel_left $channel_right]
+    foreach entry $chain_crossings {
+        lassign $entry target band_row load
+        if {$target != $channel} continue
+        set crossing [$load getNet]
+        insert_buffer -buffer_cell $receiver_cell -load_pins [list [sta::db_to_sta_pin $load]] \
+            -buffer_name u_merge$channel.receiver -net_name u_merge$channel.from_receiver
+        set receiver [[[$load getNet] getFirstOutput] getInst]
+        [$block findGroup merge_stage_$channel] addInst $receiver
+        hold_in_channel $receiver $band_row $channel_right $channel_left 0
+        set_dont_touch [get_cells [$receiver getName]]
+        set_dont_touch [get_nets [$crossing getName]]
+        set_dont_touch [get_nets [[[$receiver findITerm Y] getNet] getName]]
+        incr receivers
+    }
+}
+# Each return pin's net to its mux is a short jog in the channel and stays as it is
+foreach name $return_nets {
+    set_dont_touch [get_nets $name]
+}
+puts "response chain: $receivers receivers"
+
+# Bus crossings
+# Every other net between the west column and the banks that passes a bank gets a repeater at
+# each bank on its way. For a bank's west pins the repeater stands in the channel, in the band
+# row nearest the pin, so that each crossing is one straight run in a band. For the north pins
+# (write bus, snoop buses) it stands in the north strip right above the pin. Left to repair,
+# these nets were cut over the banks, and legalization moved the buffers up to 180 um into the
+# channels and the strip, or strung twenty small buffers along the write bus.
+set bus_repeater_cell BUFx12f_ASAP7_75t_R
+set bank_bottom [[[dict get $bank_insts 0] getBBox] yMin]
+set bank_height [[[dict get $bank_insts 0] getBBox] dy]
+set band_rows {}
+foreach band $bands {
+    lassign $band low high
+    set first [expr {int(ceil(($bank_bottom + $low - $row_bottom) / double($row_height))) + 1}]
+    set last [expr {int(floor(($bank_bottom + $high - $row_bottom) / double($row_height))) - 2}]
+    lappend band_rows [list $first $last]
+}
+
+proc nearest_band_row {y} {
+    global band_rows row_bottom row_height
+    set row [expr {int(($y - $row_bottom) / $row_height)}]
+    set best ""
+    foreach span $band_rows {
+        lassign $span first last
+        set candidate [expr {min(max($row, $first), $last)}]
+        if {$best eq "" || abs($candidate - $row) < abs($best - $row)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# North strip rows, lowest first, and the cells already in them
+set strip_bottom [expr {[[[dict get $bank_insts 0] getBBox] yMax] + round($macro_halo * $dbu)}]
+set strip_left [lindex [dict get $channels 0] 0]
+set strip_right [[$block getCoreArea] xMax]
+set strip_rows {}
+foreach y $row_heights {
+    if {$y >= $strip_bottom} {
+        lappend strip_rows $y
+    }
+}
+set strip_spans [occupied_spans $strip_left $strip_right]
+
+# Puts a cell into the free sites nearest x in a strip row that has room within 30 um. Each
+# cell starts its search one row further up than the last, so that the repeaters over one bank
+# spread over the whole strip and their pins do not crowd the same few rows.
+set strip_turn 0
+proc hold_in_strip {inst x} {
+    global strip_rows strip_spans strip_left strip_right row_orients site_width dbu strip_turn
+    set width [[$inst getMaster] getWidth]
+    set count [llength $strip_rows]
+    set first [expr {$strip_turn % $count}]
+    incr strip_turn
+    foreach y [concat [lrange $strip_rows $first end] [lrange $strip_rows 0 [expr {$first - 1}]]] {
+        set spans [expr {[dict exists $strip_spans $y] ? [lsort -integer -index 0 [dict get $strip_spans $y]] : {}}]
+        set gaps {}
+        set from $strip_left
+        foreach span $spans {
+            lassign $span low high
+            if {$low > $from} {
+                lappend gaps [list $from $low]
+            }
+            set from [expr {max($from, $high)}]
+        }
+        lappend gaps [list $from $strip_right]
+        set best ""
+        foreach gap $gaps {
+            lassign $gap low high
+            set low [expr {$low + ($site_width - $low % $site_width) % $site_width}]
+            if {$high - $low < $width} continue
+            set at [expr {min(max($x, $low), $high - $width)}]
+            set at [expr {$at - ($at % $site_width)}]
+            if {$at < $low} continue
+            if {$best eq "" || abs($at - $x) < abs($best - $x)} {
+                set best $at
+            }
+        }
+        if {$best ne "" && abs($best - $x) <= 30 * $dbu} {
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $best $y
+            $inst setPlacementStatus FIRM
+            dict lappend strip_spans $y [list $best [expr {$best + $width}]]
+            return
+        }
+    }
+    error "no room in the north strip for [$inst getName] near x [expr {$x / double($dbu)}] um"
+}
+
+# Bank of a pin: a bank's own pin, or a merge stage's cell in the channel west of that bank,
+# and -1 for anything in the west column
+proc pin_bank {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "home_bank"} {
+        return [regsub {^.*?([0-9]+)$} [$inst getName] {\1}]
+    }
+    if {[regexp {^u_merge([0-9]+)\.} [$inst getName] -> index]} {
+        return $index
+    }
+    return -1
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock nets are still plain signals here and get their trees later.
+set clock_ports {core_clk hclk}
+set bus_nets {}
+set skipped {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] in $clock_ports} continue
+    set sides {}
+    set stations [dict create]
+    set far -1
+    set chain 0
+    foreach iterm [$net getITerms] {
+        set bank [pin_bank $iterm]
+        set far [expr {max($far, $bank)}]
+        if {[[[$iterm getInst] getMaster] getName] ne "home_bank"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^ret_(data|core|txnid|dbid|shared)} $pin]} {
+            set chain 1
+        }
+        set side [expr {[regexp {^(wr_|snp_)} $pin] ? "north" : "west"}]
+        if {$side ni $sides} {
+            lappend sides $side
+        }
+        dict set stations $bank [pin_center $iterm]
+    }
+    if {$chain || $far < 1} continue
+    set driver [$net getFirstOutput]
+    set driver_bank [expr {$driver eq "NULL" ? -1 : [pin_bank $driver]}]
+    if {[llength $sides] > 1 || ($driver_bank != -1 && $driver_bank != $far)} {
+        lappend skipped [$net getName]
+        continue
+    }
+    if {[llength $sides] == 0} {
+        set sides west
+    }
+    lappend bus_nets [list $net $driver_bank $far [lindex $sides 0] $stations]
+}
+if {[llength $skipped]} {
+    error "nets over the bank row that fit no repeater scheme: [lrange $skipped 0 9]"
+}
+
+set spans_of [dict create]
+foreach channel [dict keys $channels] {
+    lassign [dict get $channels $channel] channel_left channel_right
+    dict set spans_of $channel [occupied_spans $channel_left $channel_right]
+}
+
+# Places a repeater at the station of a bank: in the channel at the band row of the pin, or in
+# the strip above the pin
+proc place_bus_repeater {inst bank side stations} {
+    global spans spans_of channels bank_bottom bank_height
+    if {$side eq "north"} {
+        lassign [dict get $stations [lindex [dict keys $stations] 0]] pin_x pin_y
+        if {[dict exists $stations $bank]} {
+            lassign [dict get $stations $bank] pin_x pin_y
+        } else {
+            set offset [expr {$pin_x - [[[dict get $::bank_insts [lindex [dict keys $stations] 0]] getBBox] xMin]}]
+            set pin_x [expr {[[[dict get $::bank_insts $bank] getBBox] xMin] + $offset}]
+        }
+        hold_in_strip $inst $pin_x
+    } else {
+        if {[dict size $stations]} {
+            lassign [dict get $stations [lindex [dict keys $stations] 0]] pin_x pin_y
+        } else {
+            set pin_y [expr {$bank_bottom + $bank_height / 2}]
+        }
+        lassign [dict get $channels $bank] channel_left channel_right
+        set spans [dict get $spans_of $bank]
+        hold_in_channel $inst [nearest_band_row $pin_y] $channel_right $channel_left 0
+        dict set spans_of $bank $spans
+    }
+    lappend ::kept_cells [$inst getName]
+}
+
+set bus_repeaters 0
+set kept_nets {}
+set kept_cells {}
+foreach entry $bus_nets {
+    lassign $entry net driver_bank far side stations
+    if {$driver_bank == -1} {
+        # Eastward: one repeater per bank from the far one back to bank 0, each driving the pins
+        # at its bank and the next repeater
+        set next_input ""
+        for {set bank $far} {$bank >= 0} {incr bank -1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [pin_bank $iterm] == $bank} {
+                    lappend loads [sta::db_to_sta_pin $iterm]
+                }
+            }
+            if {$next_input ne ""} {
+                lappend loads $next_input
+            }
+            if {[llength $loads] == 0} continue
+            insert_buffer -buffer_cell $bus_repeater_cell -load_pins $loads -load_pins_on_diff_nets \
+                -buffer_name bus_repeater -net_name bus_crossing
+            set repeater [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+            place_bus_repeater $repeater $bank $side $stations
+            lappend kept_nets [[[$repeater findITerm Y] getNet] getName]
+            set next_input [sta::db_to_sta_pin [$repeater findITerm A]]
+            incr bus_repeaters
+        }
+    } else {
+        # Westward: a repeater at the driving bank, then one per bank down to bank 0, each
+        # driving everything further west
+        set current $net
+        for {set bank $far} {$bank >= 0} {incr bank -1} {
+            set loads {}
+            set stay 0
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[pin_bank $iterm] < $bank} {
+                    lappend loads [sta::db_to_sta_pin $iterm]
+                } else {
+                    incr stay
+                }
+            }
+            set ports [llength [$current getBTerms]]
+            if {[llength $loads] == 0 && $ports == 0} break
+            if {$stay == 0} {
+                set driver [$current getFirstOutput]
+                insert_buffer -buffer_cell $bus_repeater_cell -net [$current getName] \
+                    -buffer_name bus_repeater -net_name bus_crossing
+                set repeater ""
+                foreach iterm [[$driver getNet] getITerms] {
+                    if {[$iterm isInputSignal] && [string match bus_repeater* [[$iterm getInst] getName]]} {
+                        set repeater [$iterm getInst]
+                    }
+                }
+            } elseif {$ports == 0} {
+                insert_buffer -buffer_cell $bus_repeater_cell -load_pins $loads \
+                    -buffer_name bus_repeater -net_name bus_crossing
+                set repeater [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+            } else {
+                error "[$current getName] drives a port and pins at bank $bank or east of it"
+            }
+            place_bus_repeater $repeater $bank $side $stations
+            if {$bank == $far} {
+                lappend kept_nets [$net getName]
+            }
+            set current [[$repeater findITerm Y] getNet]
+            if {$bank > 0} {
+                lappend kept_nets [$current getName]
+            }
+            incr bus_repeaters
+        }
+    }
+}
+
+# Repair keeps its hands off the repeaters, the crossings they drive and the short nets between
+# a repeater and the bank's pin. Buffers that repair put on those short nets were legalized
+# up to 190 um away where the channel was crowded.
+foreach name $kept_cells {
+    set_dont_touch [get_cells $name]
+}
+foreach name $kept_nets {
+    set_dont_touch [get_nets $name]
+}
+puts "bus crossings: [llength $bus_nets] nets past a bank, $bus_repeaters repeaters"
 
 source $::env(FLOW_DIR)/lib/place.tcl

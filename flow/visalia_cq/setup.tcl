@@ -44,6 +44,9 @@ set place_density 0.55
 # the bridge's sync_2ff stages and the two reset synchronizers (u_core_reset, u_bridge_reset).
 set scan_exclude {*sync.stage1* *sync.stage2* *_reset.stage1* *_reset.stage2*}
 
+# Rows kept free for the post ports' buffers above the post engine's keep-out
+set post_buffer_rows 8
+
 # Scan chains and port buffers
 # Chains 20 and 21 hold the top's core_clk flops and chain 22 its hclk flops. Chains 0 to 19
 # belong to the partitions and run straight from their ports.

@@ -223,22 +223,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Post ports that run straight into the post engine
-# The port sits right above the engine's own pin, and the engine covers the rows around it. A
-# hold buffer on such a net can only stand far off, and on the routes it cost 200 ps of setup,
-# so these nets are kept as plain wire.
-set feedthroughs 0
-foreach term [$block getBTerms] {
-    if {![string match post* [$term getName]]} continue
-    set net [$term getNet]
-    set cells [$net getITerms]
-    if {[llength $cells] == 1 && [[[[lindex $cells 0] getInst] getMaster] isBlock]} {
-        $net setDoNotTouch 1
-        incr feedthroughs
-    }
-}
-puts "ports: $feedthroughs post ports kept as plain wire into the post engine"
-
 # Legal again with the new buffers
 global_connect
 detailed_placement
