@@ -24,25 +24,24 @@ module txdat_register
 
     clock_gate u_flit_gate (
         .clk       (clk),
-        .enable    (send || !rst_n),
+        .enable    (send),
         .scan_en   (scan_en),
         .gated_clk (flit_clk)
     );
 
+    // The flit is read only with flitv, so it has no reset. A reset gate ahead of each of
+    // its 543 flops would sit on the end of the response chain, where hold padding against
+    // the reset synchronizer's short path costs the chain its setup.
     always_ff @(posedge flit_clk) begin
-        if (!rst_n) begin
-            chi_txdat_flit <= '0;
-        end else begin
-            chi_txdat_flit <= {
-                chain_data,
-                dbid,
-                chain_shared ? RESP_SC : RESP_I,
-                RESP_ERR_OK,
-                OP_COMP_DATA,
-                chain_txnid,
-                chain_core
-            };
-        end
+        chi_txdat_flit <= {
+            chain_data,
+            dbid,
+            chain_shared ? RESP_SC : RESP_I,
+            RESP_ERR_OK,
+            OP_COMP_DATA,
+            chain_txnid,
+            chain_core
+        };
     end
 
     always_ff @(posedge clk) begin
