@@ -102,8 +102,11 @@ then takes its ``D`` input. The value on a scan input reaches no
 register in that mode, so its setup check means nothing there, and at a
 chain head clocked late it made the hold padding cost setup (the post
 engine's ``scan_in[3]`` missed setup by 18.5 ps through three hold
-cells). Each level therefore has ``set_false_path -setup`` from its
-``scan_in`` ports in func only. The hold check stays, and scan shift
+cells). Each partition therefore has ``set_false_path -setup`` from its
+``scan_in`` ports in func only. The top keeps the check, because its
+scan inputs meet the partitions' scan pins, which sign-off's crossing
+search would then read as asynchronous inputs, and its own chain heads
+have the setup to spare. The hold check stays, and scan shift
 times the same paths for setup with the tester's 2000 ps. The proof is
 the case analysis itself: the only path from a scan input is into the
 ``SI`` pin of the chain's first flop, whose mux selects ``D`` while
@@ -148,7 +151,7 @@ Exception                                       Reason
 ``set_false_path -hold`` hclk to core_clk       no hold relation between
 and back                                        asynchronous clocks
 ``set_false_path -setup`` from ``scan_in*``     ``SI`` is not selected
-(func only, every level)                        while ``scan_en`` is 0
+(func only, partitions)                         while ``scan_en`` is 0
 ==============================================  ==========================
 
 Partition crossings

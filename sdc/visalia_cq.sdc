@@ -100,12 +100,6 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_scan_inputs
 set_output_delay {*}$ahb_outside -max $scan_out_budget $ahb_scan_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_scan_outputs
 
-# With scan_en at 0 no scan flop takes SI, so in func a scan input keeps its hold check only, as
-# in the partitions. scan_shift times these paths for setup.
-if {$mode eq "func"} {
-    set_false_path -setup -from [get_ports scan_in*]
-}
-
 # Asynchronous inputs and crossings
 # core_rst_n is asserted without a clock and also forces the credit, flit
 # valid and ready outputs low at once. Bound it by one core period, as for

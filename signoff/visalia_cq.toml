@@ -54,6 +54,43 @@ scheme = "reset"
 from = ["core_rst_n"]
 reason = "asserted asynchronously, released through the reset synchronizers of each clock domain"
 
+# Register bridge between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "u_bridge_core.bridge_ack", "u_bridge_hclk.bridge_req"]
+reason = "the bridge's request and acknowledge toggles and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_hclk.command_data", "u_bridge_hclk.command_address", "u_bridge_hclk.command_write", "u_bridge_hclk.command_post"]
+reason = "the command is held from the request toggle until its acknowledge, and the core side takes it only once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.bridge_rdata"]
+reason = "read data is held from the acknowledge toggle until the next command, and the AHB side takes it only once the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_post.cfg_rdata"]
+reason = "bits 30 to 18 of the post engine's read data are tied low inside the engine, so its timing view has no arc for them"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxreq_flit[20]", "chi_rxreq_flit[21]", "chi_rxreq_flit[22]", "chi_rxreq_flit[23]", "chi_rxreq_flit[24]", "chi_rxreq_flit[25]"]
+reason = "address bits 5 to 0 select a byte within the line, and every read returns the whole 64-byte line"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxrsp_flit[18]", "chi_rxrsp_flit[19]", "chi_rxrsp_flit[20]", "chi_rxrsp_flit[21]", "chi_rxrsp_flit[22]"]
+reason = "RespErr and Resp of a received response are ignored, since a SnpResp to SnpMakeInvalid always answers I"
+
 # Ports that the specification gives no func budget: hresetn is released in
 # step with hclk, as an AHB input, and the scan ports carry nothing in func
 # but keep the budgets of "Constraints and budgets" so their paths stay timed.
