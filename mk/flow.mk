@@ -161,7 +161,7 @@ handoff_dir = $(BUILD)/$(1)/handoff
 handoff_views = $(addprefix $(call handoff_dir,$(1))/$(1),.lef .v .gds .sdc .SS.lib .FF.lib .SS.spef .FF.spef)
 
 define handoff_rules
-$(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds flow/lib/abstract.tcl flow/lib/stages.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc)
+$(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds flow/lib/abstract.tcl flow/lib/stages.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc) $(call partition_views,$(1))
 	@mkdir -p $(call handoff_dir,$(1))/sdc $(call handoff_dir,$(1))/logs
 	@for file in sdc/*.sdc; do \
 	    sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $(call handoff_dir,$(1))/sdc/$$$$(basename $$$$file); \
@@ -170,7 +170,8 @@ $(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1)
 	    echo "$(1): $$$$corner hand-off views"; \
 	    FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(CURDIR)/$(call pnr_dir,$(1)) LEVEL=$(1) CORNERS=$$$$corner ABSTRACT_STAGE=final \
 	    ABSTRACT_DIR=$$(abspath $(call handoff_dir,$(1))) SDC=$$(abspath $(call handoff_dir,$(1)))/sdc/$(1).func.sdc \
-	    HANDOFF_SDC=$$(CURDIR)/$(call func_sdc,$(1)) \
+	    HANDOFF_SDC=$$(CURDIR)/$(call func_sdc,$(1)) PARTITIONS="$(partitions.$(1))" \
+	    $(if $(views.$(1)),PARTITION_VIEWS=$(views.$(1))) BUILD_DIR=$$(abspath $(BUILD)) \
 	    $$(call pnr_run,flow/lib/abstract.tcl,$(call handoff_dir,$(1))/logs/$$$$corner.log) \
 	    || { tail -n 40 $(call handoff_dir,$(1))/logs/$$$$corner.log; rm -f $(call handoff_views,$(1)); exit 1; }; \
 	done
@@ -179,11 +180,13 @@ $(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1)
 	@ls $(call handoff_dir,$(1))
 
 handoff-$(1): $(call handoff_views,$(1)) ;
-route-$(1): $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds ;
-.PHONY: handoff-$(1) route-$(1)
+.PHONY: handoff-$(1)
 endef
 
-$(foreach partition,$(PNR_PARTITIONS),$(eval $(call handoff_rules,$(partition))))
+$(foreach partition,$(PNR_PARTITIONS),$(eval route-$(partition): $(call pnr_dir,$(partition))/final.odb $(call pnr_dir,$(partition))/final.gds ;))
+.PHONY: $(addprefix route-,$(PNR_PARTITIONS))
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 handoff: $(addprefix handoff-,$(PNR_PARTITIONS))
 .PHONY: handoff

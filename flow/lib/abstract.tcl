@@ -1,4 +1,4 @@
-# Views of a placed partition for the top: the timing view of one corner, and the LEF at SS
+# Views of a level for the level above: the timing view of one corner, and the LEF at SS
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
@@ -167,10 +167,93 @@ proc write_partition_lef {file} {
     }
 
     write_abstract_lef -bloat_factor 0 $file
+    merge_pin_wires $file
+}
+
+# Pin wires into the pins
+# The abstract writes the partition's own wire where it meets a pin as a blockage, and a top
+# wire that ends on the pin then breaks the end-of-line keep-out against it (3,584 markers at
+# the post engine), although both are one net. Every small blockage on a pin's layer that
+# touches the pin becomes part of that pin.
+proc merge_pin_wires {file} {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+
+    set rect {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;}
+    set pins {}
+    set pin ""
+    set in_obs 0
+    set layer ""
+    set obstructions {}
+    set index 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
+            set pin ""
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        } elseif {[regexp $rect $line -> x0 y0 x1 y1]} {
+            if {$pin ne ""} {
+                lappend pins [list $pin $layer $x0 $y0 $x1 $y1]
+            } elseif {$in_obs && ($x1 - $x0) * ($y1 - $y0) < 1.0} {
+                lappend obstructions [list $index $layer $x0 $y0 $x1 $y1]
+            }
+        }
+        incr index
+    }
+
+    set moved [dict create]
+    set dropped [dict create]
+    foreach obstruction $obstructions {
+        lassign $obstruction line_index layer x0 y0 x1 y1
+        foreach entry $pins {
+            lassign $entry name pin_layer px0 py0 px1 py1
+            if {$pin_layer ne $layer} continue
+            if {$x0 > $px1 || $px0 > $x1 || $y0 > $py1 || $py0 > $y1} continue
+            dict lappend moved $name "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+            dict set dropped $line_index 1
+            break
+        }
+    }
+
+    set out [open $file w]
+    set pin ""
+    set index 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        }
+        if {$pin ne "" && [string trim $line] eq "END" && [dict exists $moved $pin]} {
+            puts $out [join [dict get $moved $pin] "\n"]
+            dict unset moved $pin
+        }
+        if {$pin ne "" && [string trim $line] eq "END $pin"} {
+            set pin ""
+        }
+        if {![dict exists $dropped $index]} {
+            puts -nonewline $out $line
+            if {$index < [llength $lines] - 1} {
+                puts $out ""
+            }
+        }
+        incr index
+    }
+    close $out
+    puts "abstract: [dict size $dropped] wire shapes merged into their pins"
 }
 
 # Layout view, once
+# The top's own view is the stock abstract: it has no parent level that routes over it.
 if {$corner eq "SS"} {
-    write_partition_lef $abstract_dir/$level.lef
+    if {[llength $partitions]} {
+        write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+    } else {
+        write_partition_lef $abstract_dir/$level.lef
+    }
     puts "layout view: $abstract_dir/$level.lef"
 }
