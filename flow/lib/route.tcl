@@ -76,6 +76,20 @@ repair_routed_timing \
     -hold_args [list -max_buffer_percent $hold_buffer_percent] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
+# Hold cells that setup pays for, on the extracted routes, at the levels that ask for it
+if {[info exists hold_trim_setup]} {
+    set trimmed [trim_hold_cells $hold_trim_setup $hold_trim_margin]
+    if {[llength $trimmed]} {
+        global_route -start_incremental
+        remove_buffers {*}$trimmed
+        global_connect
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    }
+    puts "hold cells: [llength $trimmed] taken out ahead of ends short of setup"
+}
+
 # Hold ends and bare ports that repair left
 # Repair takes back a whole round of hold buffers when some of them cost setup elsewhere, which
 # also drops the ones at ends with room to spare. Those ends get a delay cell each here, up to

@@ -88,11 +88,12 @@ proc buffer_port {term master} {
 }
 
 # Ports that meet logic
-# A port must see a buffer or an inverter first, not a gate or a flop, so that its outside load
-# and drive are a known cell's. Where none stands there, the port gets a buffer at its pin.
+# A port must see a buffer or an inverter first, not a gate, a flop or a block's pin, so that
+# its outside load and drive are a known cell's. Where none stands there, the port gets a
+# buffer at its pin.
 proc meets_logic {iterm} {
     set master [[$iterm getInst] getMaster]
-    return [expr {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]}]
+    return [expr {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]}]
 }
 
 proc bare_ports {} {
@@ -130,4 +131,38 @@ proc hold_guard_at_macros {uncertainty} {
         }
     }
     set_clock_uncertainty -hold $uncertainty $pins
+}
+
+# Hold cells that setup pays for
+# Hold repair on the tree stage's estimates put up to three delay cells ahead of TXDAT register
+# inputs of the top that keep 56 ps of hold at FF on the routes, while the response chain
+# missed setup at sign-off by 63 to 89 ps through the same cells. Each delay cell that alone
+# drives an end with less than the given setup slack is listed, nearest the end first, while
+# the end keeps the given margin of hold without it. The caller removes them.
+proc trim_hold_cells {setup margin} {
+    set trimmed {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack -slack_max $setup] {
+        set end [sta::sta_to_db_pin [$path endpoint]]
+        if {$end eq "NULL"} continue
+        set hold [get_property [$path endpoint] slack_min]
+        set load $end
+        while {1} {
+            set driver [[$load getNet] getFirstOutput]
+            if {$driver eq "NULL" || [llength [[$load getNet] getITerms]] != 2} break
+            set cell [$driver getInst]
+            if {![string match HB* [[$cell getMaster] getName]] || [$cell isDoNotTouch]} break
+            if {[$cell getName] in $trimmed} break
+            set input [sta::db_to_sta_pin [$cell findITerm A]]
+            set output [sta::db_to_sta_pin $driver]
+            set delay 0.0
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+                set delay [expr {max($delay, [get_property $output $property] - [get_property $input $property])}]
+            }
+            if {$hold - $delay < $margin} break
+            set hold [expr {$hold - $delay}]
+            lappend trimmed [$cell getName]
+            set load [$cell findITerm A]
+        }
+    }
+    return $trimmed
 }

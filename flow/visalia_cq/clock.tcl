@@ -16,31 +16,67 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Post engine clocked one stage early
-# The post ports run from the north pins straight into the post engine's pin flops (see the
-# stitch stage). With those flops at the mean arrival, the ports' zero minimum input delay
-# left them short of hold at FF and TT, while their setup had slack to spare at SS. The
-# engine's clock pin therefore moves from its leaf buffer onto the net that feeds the leaf.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "post_engine"} continue
-    set clock_pin [$inst findITerm core_clk]
-    set leaf [[$clock_pin getNet] getFirstOutput]
-    if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
-        error "the clock pin of [$inst getName] is not driven by a tree buffer"
-    }
-    set leaf_buffer [$leaf getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    puts "clock tree: [$inst getName]/core_clk moved ahead of [$leaf_buffer getName] onto [$parent getName]"
-    set leaf_net [$leaf getNet]
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf_buffer
-        odb::dbNet_destroy $leaf_net
-    }
-    break
+estimate_parasitics -placement
+
+proc arrival_at {iterm} {
+    return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
+
+# Net one tree stage nearer the root: the input net of the buffer that drives this one
+proc parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return "NULL"
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Tree buffers left with no load go, up to the first one that still drives something
+proc prune {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set parent [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        set net $parent
+    }
+}
+
+proc move_up {iterm} {
+    set net [$iterm getNet]
+    set parent [parent_net $net]
+    if {$parent eq "NULL"} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    prune $net
+    return 1
+}
+
+# Bank clock pins in step
+# The four banks are the same block with the same view, so their clock pins should see the
+# same arrival, and the tree builder left them up to 108 ps apart at SS. The flat timing
+# found the earliest bank's crossings within the skew budget and the later banks' up to
+# 106 ps apart. Each bank pin more than half a buffer stage behind the earliest moves up
+# the tree, a stage at a time.
+set bank_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "home_bank"} {
+        lappend bank_pins [$inst findITerm core_clk]
+    }
+}
+set earliest [tcl::mathfunc::min {*}[lmap pin $bank_pins {arrival_at $pin}]]
+foreach pin $bank_pins {
+    set before [arrival_at $pin]
+    while {[arrival_at $pin] - $earliest > $clock_stage_ps / 2 && [move_up $pin]} {}
+    puts [format "clock tree: %s/core_clk %+.1f ps from the earliest bank, %+.1f ps after the moves" \
+        [[$pin getInst] getName] [expr {$before - $earliest}] [expr {[arrival_at $pin] - $earliest}]]
+}
+
+global_connect
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -93,6 +93,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
+# Hold cells that setup pays for (see trim_hold_cells)
+set trimmed [trim_hold_cells $hold_trim_setup $hold_trim_margin]
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+}
+puts "hold cells: [llength $trimmed] taken out ahead of ends short of setup"
+
 # Ports whose buffer setup repair took out get it back, and keep it through later repairs
 set bare [bare_ports]
 foreach term $bare {

@@ -220,7 +220,7 @@ puts "response chain: $receivers receivers"
 # (write bus, snoop buses) it stands in the north strip right above the pin. Left to repair,
 # these nets were cut over the banks, and legalization moved the buffers up to 180 um into the
 # channels and the strip, or strung twenty small buffers along the write bus.
-set bus_repeater_cell BUFx12f_ASAP7_75t_R
+set bus_repeater_cell BUFx16f_ASAP7_75t_R
 set bank_bottom [[[dict get $bank_insts 0] getBBox] yMin]
 set bank_height [[[dict get $bank_insts 0] getBBox] dy]
 set band_rows {}
@@ -426,6 +426,7 @@ foreach entry $bus_nets {
         # Westward: a repeater at the driving bank, then one per bank down to bank 0, each
         # driving everything further west
         set current $net
+        set chain {}
         for {set bank $far} {$bank >= 0} {incr bank -1} {
             set loads {}
             set stay 0
@@ -457,14 +458,21 @@ foreach entry $bus_nets {
                 error "[$current getName] drives a port and pins at bank $bank or east of it"
             }
             place_bus_repeater $repeater $bank $side $stations
-            if {$bank == $far} {
-                lappend kept_nets [$net getName]
-            }
+            lappend chain [list $repeater $bank]
             set current [[$repeater findITerm Y] getNet]
-            if {$bank > 0} {
-                lappend kept_nets [$current getName]
-            }
             incr bus_repeaters
+        }
+        # An insertion after a driver moves the driver onto a new net, so the nets are named
+        # once the chain is complete: the bank pin's net to the first repeater, and each
+        # crossing out of a repeater east of bank 0.
+        if {[llength $chain]} {
+            lappend kept_nets [[[[lindex $chain 0 0] findITerm A] getNet] getName]
+        }
+        foreach link $chain {
+            lassign $link repeater bank
+            if {$bank > 0} {
+                lappend kept_nets [[[$repeater findITerm Y] getNet] getName]
+            }
         }
     }
 }

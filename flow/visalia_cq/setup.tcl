@@ -58,12 +58,16 @@ set ahb_chain 22
 # The tree builder reads each partition's clock latency from its timing view and balances the
 # top's registers against the partitions' flops behind it.
 set clock_max_skew 40
+# One BUFx8 stage of the tree at SS, about 50 ps
+set clock_stage_ps 50
 set macro_hold_uncertainty 10
 
 # The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
 # the area of buffers, so hold repair alone may use them (RVT and LVT).
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
+set hold_trim_margin 10
+set hold_trim_setup 100
 
 # The routed stage's last hold pads are left out at the top. Every hold miss that repair leaves
 # here is a post port into the post engine, whose net is kept as plain wire, and a pad there
