@@ -418,7 +418,11 @@ between the SRAMs and the logic, in the west part of the bank.
 The post engine holds 562 um2 of macros and about 2,700 um2 of cells.
 In 65 x 91 = 5,915 um2 that is 55.1%. The first plan of 65 x 100 gave
 50.2%, so the region was cut to 91 um and the top's logic below it
-grew to match.
+grew to match. The utilization targets hold for the routed level, whose
+clock tree, repair and hold padding add about 1 point in the bank and
+4.7 points in the post engine after placement. The post engine was
+first placed at 55.1% in 65 x 82.6 um and came out at 59.8% once
+routed, so its outline is 65 x 89.64 um (see "RTL freeze" below).
 
 Channels and north strip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,7 +675,10 @@ visalia_cq   7,643               13,352        (top)         1
 ===========  ==================  ============  ============  ============
 
 That is 4 x 19,209 + 10,943 + 13,352 = 101,131 placed standard cells
-without taps, 7% under the plan's estimate of about 109,000. The
+without taps, 7% under the plan's estimate of about 109,000. The frozen
+RTL places at 4 x 19,206 + 10,941 + 14,349 = 102,114 cells, the top's
+count now with its bus repeaters and post port buffers, and routes at
+4 x 21,147 + 13,839 + 15,760 = 114,187 cells, fill and taps left out. The
 shortfall comes from the plan's estimates per unit rather than from any
 missing function. The bank has 3,973 flip-flops, about 1,600 of them the
 return buffer, and its line data, sharer vectors, pending table and
@@ -679,3 +686,30 @@ parked reads live in the macros, so its logic is smaller than the
 20,000 cells the plan assumed. The top's placed count includes 1,596
 repeaters that hold the response chain's bank crossings. Nothing was
 added to reach the estimate, and no function was cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 769aeb8 ("Top: the TXDAT flit register has
+no reset"). The first full pass called for two changes, each for a
+timing report: the post engine's skid registers load whenever the port
+is ready, so that a port's valid reaches flops alone (it missed setup
+into the skid clock gates by 18.5 ps), and the TXDAT flit register lost
+its reset, whose gate put hold padding on the response chain (-63 to
+-89 ps of setup). From here on a change of function goes through the
+ECO rules of the specification.
+
+The outlines below give the required utilization once routed. Die and
+core are in um and um2, and the utilization is that of the final
+database of the run named.
+
+===========  ===============  ===========  ===========  ===========  ======================
+Level        Die (um)         Die (um2)    Core (um2)   Routed       Run
+===========  ===============  ===========  ===========  ===========  ======================
+home_bank    100 x 190        19,000       18,351       53.4%        partitions-port-shares
+post_engine  65 x 89.64       5,826.6      5,493.9      55.0%        post-write-pins
+visalia_cq   507.2 x 204.0    103,469      101,855      (top)        top-final
+===========  ===============  ===========  ===========  ===========  ======================
+
+The top's ratio is 2.49:1 and its widest channel 10.02 um. The top's
+own utilization of 83% counts the partitions as macros.

@@ -1,7 +1,7 @@
 # Continuous integration: the checks that run on every landing
 
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 12
 
 # function checks on the RTL, each level in a folder of its own

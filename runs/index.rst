@@ -40,6 +40,22 @@ top-handoff-place       2026-12-20  visalia_cq   placement     +125.9           
 top-route-first         2026-12-20  visalia_cq   sign-off      +72.5             0              -18.0   0         4,020   2,126.9     FAIL: post port hold, slew, pin markers
 top-post-clock          2026-12-20  visalia_cq   sign-off      +34.0             0              -11.0   0         16,050  2,059.6     FAIL: post engine clocked early, M4.W.3 in banks
 bank-macro-vias         2026-12-20  home_bank    sign-off      -4.7              -113.0         -1.9    0         0       3,010.3     FAIL: single-row macro vias, IR 0.52%, port paths
+post-skid-outline       2026-12-20  post_engine  route         +0.7              0              -11.6   0         --      2,427.6     skid enables, 65 x 89.64 um, 55.3% routed
+partitions-scan-setup   2026-12-20  home_bank    route         -1.7              -3.6           -5.1    0         --      --          scan inputs without func setup
+partitions-scan-setup   2026-12-20  post_engine  route         +5.4              0              -2.6    0         --      --          scan inputs without func setup
+partitions-port-shares  2026-12-20  home_bank    sign-off      +0.7              0              +9.5    0         0       3,057.8     PASS: crossing shares 220/180 ps
+partitions-port-shares  2026-12-20  post_engine  sign-off      +17.3             0              +5.3    0         0       2,408.2     PASS: crossing shares 220/180 ps
+post-write-pins         2026-12-20  post_engine  sign-off      +10.3             0              +7.1    0         0       2,416.7     PASS: write bus pins next to the strip
+top-receivers-first     2026-12-20  visalia_cq   route         -40.3             -734.2         +6.8    0         --      2,454.7     failed: bus repeaters on the clock nets
+top-chain-x12f          2026-12-20  visalia_cq   route         +6.1              -6.1           +5.8    0         --      --          BUFx12f chain repeaters, no receivers
+top-strip-repeaters     2026-12-20  visalia_cq   route         +35.8             0              +9.4    0         --      --          strip repeaters packed, 97 nets over 150 ps
+top-strip-spread        2026-12-20  visalia_cq   route         +3.2              0              +7.5    0         --      --          strip repeaters over every row
+top-write-pins          2026-12-20  visalia_cq   route         +40.3             0              +8.9    0         --      --          no net over 150 ps, 8 over 100 ps
+top-pin-wires           2026-12-20  visalia_cq   sign-off      -62.6             -1,527         +5.0    0         --      --          partial: chain setup; routing passes
+top-select-rehang       2026-12-20  visalia_cq   sign-off      -88.8             -22,260        +5.7    0         --      --          failed: select clock slew 562 ps
+top-txdat-noreset       2026-12-20  visalia_cq   sign-off      -19.1             -51.0          +4.9    0         --      --          partial: ret_valid of bank 3
+top-westward-nets       2026-12-20  visalia_cq   sign-off      +42.1             0              +7.4    0         --      --          partial: slack passes
+top-bus-x16f            2026-12-20  visalia_cq   sign-off      +60.6             0              +2.9    0         --      --          partial: one port buffer missing
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -52,5 +68,8 @@ placement of the real netlists* (bank-first-place to post-outline),
 post-route-final), *Partitions: bank grid between the bands, crossing
 hold window, chain check* (bank-grid-bands to bank-grid-final), *Top
 level: first routes and sign-off runs* (top-handoff-place to
-top-post-clock) and *Bank: single-row vias onto the macros' supply
-strips* (bank-macro-vias).
+top-post-clock), *Bank: single-row vias onto the macros' supply
+strips* (bank-macro-vias), *Partitions: skid enables, post engine
+outline and the crossing shares* (post-skid-outline to post-write-pins)
+and *Top level: repeaters at every bank, post port buffers and the
+clock tree* (top-receivers-first to top-final).
