@@ -2250,21 +2250,19 @@ module visalia_tb;
 
   // post engine
 
-  // With all four ports loaded, every port gets a post at least once in every
-  // five cycles.
-  task automatic post_fairness();
+  // longest wait of a loaded port
+  task automatic loaded_ports(int first_qid, int cycles, output int worst);
     int last_taken[4];
     int waiting_cycles[4];
-    int worst = 0;
+    worst = 0;
     for (int p = 0; p < 4; p++) begin
-      enable_queue(240 + p, 960 + p, 1);
       last_taken[p] = port[p].taken;
       waiting_cycles[p] = 0;
     end
-    for (int t = 0; t < 400; t++) begin
+    for (int t = 0; t < cycles; t++) begin
       for (int p = 0; p < 4; p++)
         while (port[p].waiting() < 3)
-          post_one(p, 240 + p);
+          post_one(p, first_qid + p);
       @(negedge core_clk);
       if (t < 20)
         continue;
@@ -2280,9 +2278,33 @@ module visalia_tb;
       end
     end
     wait_posts();
+  endtask
+
+  // With all four ports loaded, every port gets a post at least once in every
+  // five cycles.
+  task automatic post_fairness();
+    int worst;
+    for (int p = 0; p < 4; p++)
+      enable_queue(240 + p, 960 + p, 1);
+    loaded_ports(240, 400, worst);
     $display("longest run of cycles without a post on a loaded port: %0d", worst);
     if (worst > 4)
       fail($sformatf("a loaded post port waited %0d cycles for a post", worst));
+  endtask
+
+  // The same while the line clears of an initialization keep the register
+  // side of the arbiter requesting in every cycle. The clears of 32 lines take
+  // 160 cycles at one in five, so they last the whole run.
+  task automatic post_fairness_beside_clears();
+    int worst;
+    fork
+      enable_queue(244, 800, 32, 0);
+      loaded_ports(240, 160, worst);
+    join
+    $display("longest run of cycles without a post on a loaded port beside line clears: %0d", worst);
+    if (worst > 4)
+      fail($sformatf("a loaded post port waited %0d cycles for a post while line clears were under way", worst));
+    wait_init(244);
   endtask
 
   // Posts to a queue that initializes wait until its INIT bit clears.
@@ -2400,6 +2422,7 @@ module visalia_tb;
     start();
     reg_write(REG_WINBASE, 32'h0000_0C0D);
     post_fairness();
+    post_fairness_beside_clears();
 
     // drop counters past 1,024
     for (int i = 0; i < 1030; i++) begin

@@ -1,0 +1,67 @@
+Bench: mutant survivors at RTL freeze
+=====================================
+
+The mutants check of the sign-off command passed on every level, with
+seven survivors between them. Each was read in the mutated source and
+the check's logs, and either met by a new directed test or shown to be
+invisible at the ports. The RTL and the draw were not changed.
+
+==============  =======  ==========================================  ======================
+Level           Mutant   Change                                      Outcome
+==============  =======  ==========================================  ======================
+post_engine     3        ``grant[0]`` stuck at 1 in the arbiter's    caught by a new test
+                         next-after mask
+post_engine     9        reset value of one ``older`` bit of bank    equivalent
+                         3, slot 2
+post_engine     29       reset value of ``update_qid`` bit 4         equivalent
+post_engine     103      bank-queue pick restarts from bank 0 after  not caught, order free
+                         an idle cycle
+visalia_cq      24       bridge reset left out of                    equivalent
+                         ``command_post``
+visalia_cq      100      bank 2's acknowledge queue reads empty      not caught, timing only
+                         with one entry
+home_bank       10       first sharer register file written on the   equivalent
+                         falling edge
+==============  =======  ==========================================  ======================
+
+Mutant 3 moves port 3 ahead of ports 0 to 2 after the register side of
+the post arbiter wins. While line clears keep the register side
+requesting, the arbiter then alternates between it and port 3, and the
+other ports starve. The existing fairness test never had the register
+side busy. The new test ``post_fairness_beside_clears`` (in
+``+test=posts``) enables a queue of 32 lines while all four ports stay
+loaded and requires, as the interface does, that no loaded port waits
+more than four cycles. The unmutated RTL waits at most 4 cycles in both
+simulators. Mutant 3 waited 61 and failed. The run grew from 40 to
+43 us of simulation.
+
+Mutants 9 and 29 change reset values that are overwritten before any
+use. A slot's ``older`` bits are read only while the slot is occupied,
+and the edge that fills it also loads them. ``update_qid`` is masked by
+its valid bits while reset is held and in the first cycle after it, and
+is reloaded from the grant every cycle. Mutant 24 is of the same kind:
+the core half reads ``command_post`` only with the request toggle high,
+which the same reset clears and whose rising edge reloads the command.
+Mutant 10 makes one register file write at the falling clock edge
+inside the cycle. Its address, data and mask come from flops and are the
+same at both edges, and the only read that could see the early write is
+one of the same row in that cycle, which the model returns as unknown
+either way and the bank ignores.
+
+Mutant 103 changes which bank's write goes first after a cycle in which
+no bank queue could send. The order of writes to different banks is
+free by the interface, each queue's own order is kept by the order
+fence, and a bank that keeps requesting never sees the idle cycle, so
+no bank starves. Mutant 100 makes bank 2's acknowledge queue look empty
+for one cycle after one of two or more entries leaves, which delays an
+acknowledge or lets a newer one go first. Nothing is lost or repeated,
+and every outcome that depends on acknowledge timing is the same in
+either order by the interface. The bench reaches the condition (10 times
+in ``+test=tables`` and 6 in ``+test=cases`` in bank 2), and the
+queue's own assertion would catch it, but the mutated netlist carries no
+assertions. Both are listed as weaknesses of the bench.
+
+Runs: the mutants check of each level after the new test passed (post
+engine 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 19 of
+20, bank 29 of 30 and 20 of 20). Every bench run passed on the unmutated
+RTL in both simulators.
