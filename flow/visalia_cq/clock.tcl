@@ -44,7 +44,14 @@ proc prune {net} {
     }
 }
 
-proc move_up {iterm} {
+proc slew_at {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Moves a clock pin one stage up the tree unless that takes it more than half a stage ahead of
+# the target or leaves it with a slow edge, in which case the pin goes back and stays.
+proc move_up {iterm target} {
     set net [$iterm getNet]
     set parent [parent_net $net]
     if {$parent eq "NULL"} {
@@ -52,6 +59,11 @@ proc move_up {iterm} {
     }
     $iterm disconnect
     $iterm connect $parent
+    if {$target - [arrival_at $iterm] > $::clock_stage_ps / 2 || [slew_at $iterm] > $::clock_pin_slew_ps} {
+        $iterm disconnect
+        $iterm connect $net
+        return 0
+    }
     prune $net
     return 1
 }
@@ -61,7 +73,9 @@ proc move_up {iterm} {
 # same arrival, and the tree builder left them up to 108 ps apart at SS. The flat timing
 # found the earliest bank's crossings within the skew budget and the later banks' up to
 # 106 ps apart. Each bank pin more than half a buffer stage behind the earliest moves up
-# the tree, a stage at a time.
+# the tree, a stage at a time, as long as it lands within half a stage of the earliest and
+# its edge stays fast. A move across a long clock wire once took a bank 146 ps ahead, and
+# another left a bank pin with more slew than its view allows.
 set bank_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "home_bank"} {
@@ -71,7 +85,7 @@ foreach inst [$block getInsts] {
 set earliest [tcl::mathfunc::min {*}[lmap pin $bank_pins {arrival_at $pin}]]
 foreach pin $bank_pins {
     set before [arrival_at $pin]
-    while {[arrival_at $pin] - $earliest > $clock_stage_ps / 2 && [move_up $pin]} {}
+    while {[arrival_at $pin] - $earliest > $clock_stage_ps / 2 && [move_up $pin $earliest]} {}
     puts [format "clock tree: %s/core_clk %+.1f ps from the earliest bank, %+.1f ps after the moves" \
         [[$pin getInst] getName] [expr {$before - $earliest}] [expr {[arrival_at $pin] - $earliest}]]
 }

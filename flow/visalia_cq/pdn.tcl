@@ -81,8 +81,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch $bank_per
     -offset [expr {fmod($channel_middle - 0.432 - $core_left, $bank_period)}]
 
 # M8 and M9 carry the supplies over the whole die
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m7_pitch -offset [expr {$m7_offset + 4.0}]
+# They carry nothing else, so they are dense. With M8 every 20 um and M9 every 22 um, each M7
+# strap over a bank fed its M6 crossings over 10 um on either side of an M8 strap, and the
+# partitions' 215 mW dropped 2.8% at the post engine and 2.0% at the banks. Halving both
+# pitches shortens those M7 runs and doubles the feeds.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {$m7_pitch / 2}] -offset [expr {$m7_offset + 4.0}]
 
 # Vias above M6 take the cut pitches that the kit's rules need.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -100,6 +104,15 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells {^home_bank$} -h
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name post -voltage_domains CORE -macro -cells {^post_engine$} -halo $macro_halo
 add_pdn_connect -grid post -layers {M5 M6}
+
+# The core grid's M6 straps cross the post engine only at the banks' strap heights, which
+# leave its north end and three band-wide gaps without a strap, and the engine dropped 2.1%
+# there with the denser M8 and M9. It gets M6 pairs of its own over its whole height, between
+# the core's, and each lands on the engine's M5 straps and the top's M7.
+add_pdn_stripe -grid post -layer M6 -width 0.288 -spacing 0.096 -pitch 3.24 -offset 1.62
+add_pdn_stripe -grid post -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid post -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid post -layers {M7 M8}
 
 pdngen
 

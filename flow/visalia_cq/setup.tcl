@@ -60,6 +60,8 @@ set ahb_chain 22
 set clock_max_skew 40
 # One BUFx8 stage of the tree at SS, about 50 ps
 set clock_stage_ps 50
+# A moved clock pin keeps an edge well inside the banks' own 147 ps pin limit at SS
+set clock_pin_slew_ps 100
 set macro_hold_uncertainty 10
 
 # The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
