@@ -105,8 +105,8 @@ and of the skew. For example, a flop that launches at 700 ps into one
 that captures at 740 ps gives a skew of +40 ps, which helps setup and
 costs hold.
 
-Until the top's final netlist and SPEF exist, ``check-flat-visalia_cq``
-fails on the first missing file. The scan shift mode, the SRAMs' delays
+The top's own SPEF per corner comes from ``make handoff-visalia_cq``,
+and ``check-flat-visalia_cq`` fails on the first file that is missing. The scan shift mode, the SRAMs' delays
 beyond their typical views (which make every path through them an
 estimate) and slew and capacitance are left out.
 
@@ -145,36 +145,35 @@ since that means the measurement found nothing to judge.
 Results
 -------
 
-``make checks`` on the partitions' final databases and hand-off views
-and on the top's first routed database gave the figures below. The top
-has no SPEF yet, so its flat timing and over-bank slew fail on the
-missing file. The top's column gives them from a SPEF that we extracted
-from its final DEF with the kit's rules, outside the flow, against the
-partitions' earlier hand-off views. Those figures are estimates.
+``make checks`` on the final databases and hand-off views of the
+signed-off builds (runs partitions-port-shares, post-write-pins and
+top-post-m7) gave the figures below.
 
 ==============================  ===============  ===============  ====================
 Figure                          home_bank        post_engine      visalia_cq
 ==============================  ===============  ===============  ====================
-chains (flops)                  994, 993 x 3     1,020,           16 through banks,
-                                                 1,021 x 3        4 through the post
+chains (flops)                  994, 993 x 3     1,021 x 3,       16 through banks,
+                                                 1,020            4 through the post
                                                                   engine, 879, 879,
                                                                   126 (hclk)
 scan shift, 256 bits a chain    pass             pass             pass (21,859 flops)
-setup WNS / TNS at SS (ps)      +1.1 / 0         -20.6 / -116.1   +51.9 / 0
-hold WNS / TNS at SS (ps)       +5.1 / 0         +1.5 / 0         -26.9 / -5,377
-setup WNS / TNS at FF (ps)      +69.9 / 0        +65.5 / 0        +271.1 / 0
-hold WNS / TNS at FF (ps)       +3.9 / 0         +1.2 / 0         -15.5 / -5,778
-crossing skew at SS (ps)        --               --               -76.9 to +63.5, FAIL
-crossing skew at FF (ps)        --               --               -50.9 to +53.8
-clock arrival at crossings,     --               --               673 to 760 (SS),
-both sides (ps)                                                   367 to 440 (FF)
-SLVT share                      0.0% (10)        1.0% (145)       0.0% (4)
-hold cells, share of area       3.2% (1,595)     5.0% (1,975)     5.5% (1,833)
-utilization                     53.4%            59.8%, FAIL      --
+setup WNS / TNS at SS (ps)      -0.8 / -1.4,     +9.7 / 0         +43.1 / 0
+                                FAIL
+hold WNS / TNS at SS (ps)       +13.8 / 0        +23.5 / 0        +18.6 / 0
+setup WNS / TNS at FF (ps)      +93.0 / 0        +96.1 / 0        +276.3 / 0
+hold WNS / TNS at FF (ps)       +8.8 / 0         +7.8 / 0         +5.6 / 0
+crossing skew at SS (ps)        --               --               -107.0 to +89.4,
+                                                                  FAIL
+crossing skew at FF (ps)        --               --               -80.3 to +70.2, FAIL
+clock arrival at crossings,     --               --               576 to 731 (SS),
+both sides (ps)                                                   313 to 428 (FF)
+SLVT share                      0.0% (0)         0.0% (2)         0.0% (0)
+hold cells, share of area       2.9% (1,453)     5.3% (1,982)     3.0% (1,192)
+utilization                     53.4%            55.0%            --
 aspect ratio                    --               --               2.49:1
 widest channel                  --               --               10.02 um
-over-bank slew at SS            --               --               827.5 ps, FAIL (1,131
-                                                                  of 1,698 nets over
+over-bank slew at SS            --               --               100.8 ps, FAIL (1 of
+                                                                  1,814 nets over
                                                                   100 ps)
 ==============================  ===============  ===============  ====================
 
@@ -183,8 +182,11 @@ resets and low while ``core_rst_n`` was asserted (23 samples in reset,
 676 in all), and the AHB outputs stayed known from the third ``hclk``
 edge of ``hresetn`` on.
 
-The post engine's utilization was 55.1% at placement and is 59.8% in
-its final database. The top's worst
-crossings at SS are on bank 1 (-76.9 ps, a capture flop clocked early
-against its launch flop), and its worst hold misses are on the post
-ports into the post engine's skid buffers.
+Three figures miss. The bank alone misses setup by 0.8 ps on its
+hand-off parasitics, where sign-off's slack check, on its own
+extraction, passes by 0.7 ps. The top's crossing skew exceeds the 60 ps
+share on the banks' crossings at both corners, although setup and hold
+across every crossing pass. The top's tree keeps about 170 ps between
+its own registers, and the spread moved from run to run (-64.6 to
++84.2 ps at SS on top-final-1). One net over a bank keeps 100.8 ps of
+slew at SS. Each stands in ``signoff/pending``.

@@ -35,7 +35,7 @@ ci: $(addprefix ci-function-,$(LEVELS)) \
 doc/images/visalia_cq_placed.png: $(BUILD)/visalia_cq/pnr/place.odb flow/lib/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/visalia_cq/pnr/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 \
-	IMAGE_LEFS="$(abspath $(BUILD)/home_bank/abstract/home_bank.lef $(BUILD)/post_engine/abstract/post_engine.lef)" \
+	IMAGE_LEFS="$(call partition_lefs,visalia_cq)" \
 	openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/visalia_cq/pnr/logs/readme_image.log 2>&1
 
 readme-picture: doc/images/visalia_cq_placed.png

@@ -56,6 +56,10 @@ top-select-rehang       2026-12-20  visalia_cq   sign-off      -88.8            
 top-txdat-noreset       2026-12-20  visalia_cq   sign-off      -19.1             -51.0          +4.9    0         --      --          partial: ret_valid of bank 3
 top-westward-nets       2026-12-20  visalia_cq   sign-off      +42.1             0              +7.4    0         --      --          partial: slack passes
 top-bus-x16f            2026-12-20  visalia_cq   sign-off      +60.6             0              +2.9    0         --      --          partial: one port buffer missing
+top-final-1             2026-12-20  visalia_cq   sign-off      +58.5             0              +2.8    0         0       2,568.6     FAIL: ir 2.79% at the post engine
+top-grid-m8m9           2026-12-20  visalia_cq   sign-off      +22.3             0              +9.7    0         --      --          partial: M8/M9 at 10/11 um, ir 2.13%
+top-post-m6             2026-12-20  visalia_cq   sign-off      +17.0             0              +5.6    0         --      --          partial: post engine M6 pairs, ir 2.17%
+top-post-m7             2026-12-20  visalia_cq   sign-off      +57.1             0              +5.7    0         0       2,562.5     PASS: post engine M7 pairs, ir 1.33%
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -72,4 +76,5 @@ top-post-clock), *Bank: single-row vias onto the macros' supply
 strips* (bank-macro-vias), *Partitions: skid enables, post engine
 outline and the crossing shares* (post-skid-outline to post-write-pins)
 and *Top level: repeaters at every bank, post port buffers and the
-clock tree* (top-receivers-first to top-final).
+clock tree* (top-receivers-first to top-post-m7), and *Bench: mutant
+survivors at RTL freeze*.

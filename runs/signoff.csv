@@ -32,16 +32,16 @@ post_engine,wire_length_um,76252.5
 visalia_cq,bench_post_permille,1000
 visalia_cq,bench_read_latency_cycles,7
 visalia_cq,bench_read_permille,1000
-visalia_cq,cell_area_um2,2059.59
+visalia_cq,cell_area_um2,2562.46
 visalia_cq,core_area_um2,101855
 visalia_cq,die_area_um2,103462
 visalia_cq,excepted_endpoints,480
 visalia_cq,exceptions,8
-visalia_cq,hold_slack_ns,-0.010952
+visalia_cq,hold_slack_ns,0.005656
 visalia_cq,max_delays_ns,11.111
 visalia_cq,period_ns,1.111
-visalia_cq,power_mw,1.9821
-visalia_cq,setup_slack_ns,0.03404
-visalia_cq,synth_cells,7643
-visalia_cq,timed_endpoints,11666
-visalia_cq,wire_length_um,507469
+visalia_cq,power_mw,220.341
+visalia_cq,setup_slack_ns,0.057125
+visalia_cq,synth_cells,7115
+visalia_cq,timed_endpoints,11624
+visalia_cq,wire_length_um,494919

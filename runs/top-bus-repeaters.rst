@@ -117,28 +117,104 @@ top-select-rehang    +22.1   +5.2    1       setup -88.8 ps, select clock slew 5
 top-txdat-noreset    +0.4    +5.1    1       setup -19.1 ps (``ret_valid`` of bank 3), one slew
 top-westward-nets    +31.9   +9.0    0       slack, clocks, routing, crossings and structure pass
 top-bus-x16f         +15.2   +2.6    0       slack +60.6 / +2.9 ps, clocks pass, one port buffer
-top-final            +46.6   +2.7    0       the build of the whole sign-off run below
+top-final-1          +46.6   +2.7    0       whole run: every check but ir passes
+top-post-m7          +82.3   +5.3    0       whole run: SIGNOFF PASS (see below)
 ===================  ======  ======  ======  =====================================================
 
 The bus repeaters became BUFx16f in top-bus-x16f, which left one net
 over a bank above 100 ps (105.9 ps) against three with BUFx12f
 (112.8 ps).
 
+Power grid
+----------
+
+The first whole run on these builds (top-final-1) failed only the ir
+check, with every other check passing:
+
+::
+
+   FAIL  ir           0 of 2 items passed, 454 s
+           fail drop/VDD: 2.7897 % (at most 2), 19.5 mV at u_post (32.376, 153.636)
+           fail drop/VSS: 2.927 % (at most 2), 20.5 mV at u_post (32.184, 153.636)
+
+The earlier top runs had read 1.01%, because the partitions' own runs
+had not judged their current GDS, so the top counted none of their
+power. With 215 of the 220 mW now in the partitions, the grid above them
+was too thin. M8 and M9, which carry nothing but the supplies, went from
+20 and 22 um to 10 and 11 um pitches (top-grid-m8m9). That brought the
+banks from 14.2 to 9.3 mV but the post engine only from 19.5 to
+14.9 mV. Extra M6 pairs over the post engine changed nothing
+(top-post-m6, 15.2 mV). Over the engine the top had only three M7
+pairs, every 22 um, to take the current from M6 up to M8. With M7 pairs
+every 5.4 um over the engine as well (top-post-m7) the engine dropped
+8.0 mV (1.14%) and the check passed.
+
+=================  ===============  ===============  ==============
+Run                Post engine      Banks            ir check
+=================  ===============  ===============  ==============
+top-final-1        19.5 mV, 2.79%   14.2 mV, 2.03%   fail
+top-grid-m8m9      14.9 mV, 2.13%   --               fail
+top-post-m6        15.2 mV, 2.17%   9.3 mV, 1.33%    fail
+top-post-m7        8.0 mV, 1.14%    9.3 mV, 1.33%    pass
+=================  ===============  ===============  ==============
+
+Global routing
+--------------
+
+One trial of top-chain-x12f overflowed by 3 tracks in channel 0, at
+the south-edge pins next to the closed margin under the bank row, and
+the south pins now stop 2 um short of it. Every other run routed
+globally with no overflow. In top-final, by region (tracks):
+
+==========================  ========
+Region                      Overflow
+==========================  ========
+west column                 0
+channel west of each bank   0
+over each bank              0
+north strip                 0
+core margin                 0
+==========================  ========
+
+Sign-off
+--------
+
+The whole run on top-post-m7, with ``--record``, after both partitions'
+own whole runs had passed on the GDS that the top merges:
+
+::
+
+   PASS  slack        42 of 42 items passed, 80 s
+   PASS  electrical   13 of 13 items passed, 78 s
+   PASS  clocks       16 of 16 items passed, 260 s
+   PASS  routing      6 of 6 items passed, 288 s
+   PASS  ir           2 of 2 items passed, 476 s
+   PASS  drc          3 of 3 items passed, 837 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS visalia_cq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +57.1 ps and hold +5.7 ps, 220.3 mW, 2,562.5 um2 of
+cells, 494,920 um of wire.
+
 Flat timing
 -----------
 
 ``make handoff-visalia_cq`` now writes the top's own views and SPEF per
 corner, so the flat timing check runs on the routed top with every
-partition copy. On top-final it passed setup and hold at both corners
-(SS +43.1 ps setup and +15.0 ps hold), and failed one figure: at SS the
-crossings of bank 1 spread from -64.6 to +84.2 ps of clock skew against
-the 60 ps of the budget. At FF every crossing stays within 40 ps.
+partition copy. On top-post-m7 it passed setup and hold at both corners
+(SS +43.1 ps setup and +18.6 ps hold, FF +276.3 and +5.6 ps), and failed
+the crossing skew: the clock skew between the two flops of the banks'
+crossings reaches -107.0 to +89.4 ps at SS and -80.3 to +70.2 ps at FF,
+against the 60 ps skew share. The post engine's crossings stay within
+51 ps. On top-final-1 the same figures had been -64.6 to +84.2 ps at SS
+(bank 1 only) and within 40 ps at FF, so the spread moves with each
+tree.
 
 Not run or not fixed
 --------------------
 
 * The top's tree itself keeps a skew of about 170 ps between its own
   registers, and the bank pins are only moved later, never earlier. The
-  crossing skew at SS is listed as a miss.
-* One net over a bank keeps 105.9 to 110 ps of slew at SS, against the
-  plan's 100 ps.
+  crossing skew is listed as a miss of the flat timing check.
+* One net over a bank keeps 100.8 ps of slew at SS on top-post-m7
+  (105.9 to 110 ps on earlier builds), against the plan's 100 ps.
