@@ -17,8 +17,10 @@ $(BUILD)/%/pnr/place.v: $(BUILD)/%/pnr/place.odb flow/lib/netlist.tcl
 ci-early-home_bank: place-home_bank
 	signoff run signoff/home_bank.toml -j $(CI_JOBS) --early $(BUILD)/home_bank/pnr/place.def --out $(SIGNOFF_OUT)/early_home_bank
 
-ci-early-post_engine: synth-post_engine
-	signoff run signoff/post_engine.toml -j $(CI_JOBS) --early $(BUILD)/post_engine/synth/post_engine.v --out $(SIGNOFF_OUT)/early_post_engine
+# On the synthesized netlist the post engine has no scan flops yet, so the func exception on its
+# scan inputs would match nothing. The placed design has them.
+ci-early-post_engine: place-post_engine
+	signoff run signoff/post_engine.toml -j $(CI_JOBS) --early $(BUILD)/post_engine/pnr/place.def --out $(SIGNOFF_OUT)/early_post_engine
 
 ci-early-visalia_cq: synth-visalia_cq
 	signoff run signoff/visalia_cq.toml -j $(CI_JOBS) --early $(BUILD)/visalia_cq/synth/visalia_cq.v --out $(SIGNOFF_OUT)/early_visalia_cq
