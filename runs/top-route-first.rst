@@ -142,7 +142,7 @@ second run (844 at each bank and 516 at the post engine, on M4 and M5).
 The partitions' abstracts keep one spacing (24 nm) between a pin and the
 blockage behind it, where the M4 and M5 end-of-line rules want 40 nm, so
 every pin that is reached counts. The DRC deck, which reads the merged
-GDS with the partitions' real metal, finds none. The laypnr lines are in
+GDS with the partitions' real metal, finds none. The router's lines are in
 ``tools/log-excerpts/top-route.txt``.
 
 Slew over the banks
