@@ -36,7 +36,7 @@ stage_inputs.place = flow/$(1)/place.tcl flow/lib/place.tcl flow/lib/report.tcl
 stage_inputs.stitch = flow/lib/stitch.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/stitch.tcl)
 stage_inputs.clock = flow/$(1)/clock.tcl flow/lib/clock.tcl flow/lib/stages.tcl flow/lib/report.tcl
 stage_inputs.groute = flow/lib/groute.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/groute.tcl)
-stage_inputs.route = flow/lib/route.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/route.tcl)
+stage_inputs.route = tools/pnr_hooks.tcl flow/lib/route.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/route.tcl)
 stage_inputs.final = flow/lib/final.tcl flow/lib/stages.tcl flow/lib/report.tcl $(wildcard flow/$(1)/final.tcl)
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)

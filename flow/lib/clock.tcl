@@ -122,7 +122,9 @@ estimate_parasitics -placement
 # Repair
 repair_design
 repair_timing -setup
+hold_snapshot clock before
 unset_dont_use $hold_cells
+hold_snapshot clock after
 hold_guard_at_macros $macro_hold_uncertainty
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

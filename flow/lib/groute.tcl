@@ -15,7 +15,9 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup
+hold_snapshot groute before
 unset_dont_use $hold_cells
+hold_snapshot groute after
 hold_guard_at_macros $macro_hold_uncertainty
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

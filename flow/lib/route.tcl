@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/lib/stages.tcl
 set reports $pnr_dir/reports
 
+# Repair on extracted routes and the wiring check use the layout tool's own commands, which
+# its make include names in PNR_HOOKS.
+source $::env(PNR_HOOKS)
+
 # Macro pins beside the macros' own supply strips
 # The kit's register files and SRAMs put some M4 signal pins 24 nm from a supply strip on the
 # same track, under M4's 40 nm spacing. A via dropped from M5 onto such a pin needs M4 metal
@@ -71,10 +75,9 @@ read_constraints_after_tree
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 hold_guard_at_macros $macro_hold_uncertainty
-repair_routed_timing \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -hold_args [list -max_buffer_percent $hold_buffer_percent] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+hold_snapshot route before
+repair_on_routes $hold_buffer_percent $bottom_layer $top_layer
+hold_snapshot route after
 
 # Hold cells that setup pays for, on the extracted routes, at the levels that ask for it
 if {[info exists hold_trim_setup]} {
@@ -123,6 +126,7 @@ proc setup_slack {pin} {
 }
 
 set block [ord::get_db_block]
+hold_snapshot pads before
 for {set round 1} {$round <= 3} {incr round} {
     set padded {}
     dict for {name miss} [hold_misses 0] {
@@ -156,6 +160,7 @@ for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     puts "hold pads, round $round: [llength $padded] ends, [llength $bare] port buffers"
 }
+hold_snapshot pads after
 set_dont_use $hold_cells
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
@@ -163,7 +168,7 @@ foreach blockage $pin_blockages {
     odb::dbObstruction_destroy $blockage
 }
 detailed_route -check_only
-check_wiring
+check_routes
 
 # The extractor drops the router's patches, so the database is saved before it runs.
 save_stage route

@@ -105,7 +105,9 @@ estimate_parasitics -placement
 # crossings of the banks into strings of small buffers for wire length, which legalization
 # can only put into the channels and the north strip.
 repair_timing -setup
+hold_snapshot clock before
 unset_dont_use $hold_cells
+hold_snapshot clock after
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement

@@ -89,7 +89,9 @@ read_constraints_after_tree
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_timing -setup
+hold_snapshot groute before
 unset_dont_use $hold_cells
+hold_snapshot groute after
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
