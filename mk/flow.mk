@@ -41,7 +41,7 @@ stage_inputs.final = flow/lib/final.tcl flow/lib/stages.tcl flow/lib/report.tcl 
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules
-$(call pnr_dir,$(1))/$(2).hash: $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc) $(call stage_inputs.$(2),$(1)) $(if $(3),$(call pnr_dir,$(1))/$(3).hash) FORCE
+$(call pnr_dir,$(1))/$(2).hash: $(FLOW_LIB) flow/$(1)/setup.tcl $(A0_SDC) $(call stage_inputs.$(2),$(1)) $(if $(3),$(call pnr_dir,$(1))/$(3).hash) FORCE
 	@mkdir -p $$(@D)
 	@cat $$(filter-out FORCE,$$^) | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -74,7 +74,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),final,route)))
 # Each corner runs in a session of its own, from a copy of the constraints without the
 # driving cell, which names the slow library and would add its delay to every arc.
 define abstract_rules
-$(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc)
+$(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/place.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(A0_SDC)
 	@mkdir -p $(call abstract_dir,$(1))/sdc $(call abstract_dir,$(1))/logs
 	@for file in sdc/*.sdc; do \
 	    sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $(call abstract_dir,$(1))/sdc/$$$$(basename $$$$file); \
@@ -161,7 +161,7 @@ handoff_dir = $(BUILD)/$(1)/handoff
 handoff_views = $(addprefix $(call handoff_dir,$(1))/$(1),.lef .v .gds .sdc .SS.lib .FF.lib .SS.spef .FF.spef)
 
 define handoff_rules
-$(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds flow/lib/abstract.tcl flow/lib/stages.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard sdc/*.sdc) $(call partition_views,$(1))
+$(call handoff_views,$(1)) &: $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.gds flow/lib/abstract.tcl flow/lib/stages.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(A0_SDC) $(call partition_views,$(1))
 	@mkdir -p $(call handoff_dir,$(1))/sdc $(call handoff_dir,$(1))/logs
 	@for file in sdc/*.sdc; do \
 	    sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $(call handoff_dir,$(1))/sdc/$$$$(basename $$$$file); \

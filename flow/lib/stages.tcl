@@ -120,11 +120,11 @@ proc bare_ports {} {
 }
 
 # Hold steps
-# A database is kept on each side of every hold repair, so that the own checks can count the
-# cells that hold repair added by comparing the two, whatever their names.
+# The placed design is written on each side of every hold repair, so that the own checks can
+# count the cells that hold repair added by comparing the two, whatever their names.
 proc hold_snapshot {step side} {
     file mkdir $::pnr_dir/hold
-    write_db $::pnr_dir/hold/$step.$side.odb
+    write_def $::pnr_dir/hold/$step.$side.def
 }
 
 # The later stepping's hold uncertainty at the macros' clock pins, for repair only

@@ -1,0 +1,3 @@
+# Home bank partition, functional mode, B0 stepping
+source [file join [file dirname [info script]] home_bank.func.sdc]
+source [file join [file dirname [info script]] b0.sdc]
