@@ -17,7 +17,7 @@ synth_source_dirs.home_bank := rtl/home_bank
 synth_source_dirs.post_engine := rtl/post_engine
 synth_source_dirs.visalia_cq := rtl/top rtl/home_bank rtl/post_engine
 synth_inputs = $(sort $(wildcard rtl/common/*.sv $(addsuffix /*.sv,$(synth_source_dirs.$(1))))) \
-	$(wildcard sdc/*.sdc) tools/synth.tcl tools/synth.mk
+	$(A0_SDC) tools/synth.tcl tools/synth.mk
 
 # Every view that a netlist can name: all three thresholds at SS, and the macros
 EQCHECK_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))) \
