@@ -1,0 +1,46 @@
+# Control outputs of the routed top around reset, on its netlists
+
+RESET_GATES_DIR = $(CHECKS_DIR)/visalia_cq/reset_gates
+RESET_GATES_SECONDS := 900
+top_partition_netlists = $(filter-out $(call final_netlist,visalia_cq),$(call level_netlists,visalia_cq))
+
+# The netlists run zero-delay from X, with the testbench and sequence of the RTL run.
+# $(call run_reset_gates,DIR,NETLISTS)
+define run_reset_gates
+mkdir -p $(1); \
+for netlist in $(2); do $(call need,$$netlist,reset outputs on gates); done; \
+{ cat $(CELL_MODEL_DIR)/models.f; \
+  for file in rtl/macros/*.sv $(2) scripts/reset_outputs_tb.sv; do realpath $$file; done; } > $(1)/files.f; \
+$(call simulate_netlist_within,$(RESET_GATES_SECONDS),$(1)/files.f,reset_outputs_tb,$(1)/sim.log); \
+status=$$?; grep "^RESET" $(1)/sim.log | sed 's/^RESET //' | tee $(1)/report.txt; \
+if [ $$status -eq 124 ]; then echo "FAIL reset outputs on gates: no result after $(RESET_GATES_SECONDS) s"; exit 1; fi; \
+if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(1)/sim.log; then \
+    grep -m5 -i "error" $(1)/sim.log; echo "FAIL reset outputs on gates: simulator exit $$status"; exit 1; \
+fi
+endef
+
+check-reset-gates-visalia_cq: $(CELL_MODEL_DIR)/models.f
+	@$(call run_reset_gates,$(RESET_GATES_DIR),$(call level_netlists,visalia_cq))
+
+# Bad inputs
+check-reset-gates-cases: $(CELL_MODEL_DIR)/models.f
+	@$(call need,$(call final_netlist,visalia_cq),reset gates cases)
+	@failed=0; \
+	dir=$(CASES_DIR)/reset_gates_ungated_credit; mkdir -p $$dir; \
+	sed -f tests/cases/reset_gates_ungated_credit.sed $(call final_netlist,visalia_cq) > $$dir/final.v; \
+	if cmp -s $(call final_netlist,visalia_cq) $$dir/final.v; then \
+	    echo "not detected: reset_gates_ungated_credit changed nothing in the netlist"; failed=1; \
+	else \
+	    ( $(call run_reset_gates,$$dir,$$dir/final.v $(top_partition_netlists)) ) > $$dir/check.log 2>&1 \
+	    && { echo "not detected: reset_gates_ungated_credit passed"; failed=1; } \
+	    || $(call expect_failure,reset_gates_ungated_credit,$$dir/check.log,chi_rxreq_lcrdv *[1-9]); \
+	fi; \
+	dir=$(CASES_DIR)/reset_gates_no_top; mkdir -p $$dir; \
+	( $(call run_reset_gates,$$dir,$$dir/absent/final.v $(top_partition_netlists)) ) > $$dir/check.log 2>&1 \
+	&& { echo "not detected: reset_gates_no_top passed"; failed=1; } \
+	|| $(call expect_failure,reset_gates_no_top,$$dir/check.log,absent/final.v is missing); \
+	test $$failed = 0
+
+.PHONY: check-reset-gates-visalia_cq check-reset-gates-cases
+
+CHECK_TARGETS += check-reset-gates-visalia_cq
