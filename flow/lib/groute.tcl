@@ -17,9 +17,9 @@ repair_design
 repair_timing -setup
 hold_snapshot groute before
 unset_dont_use $hold_cells
-hold_snapshot groute after
 hold_guard_at_macros $macro_hold_uncertainty
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
+hold_snapshot groute after
 set_dont_use $hold_cells
 
 # A delay cell put ahead of a wide load can break the slew limit, so the limits are repaired

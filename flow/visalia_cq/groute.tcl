@@ -91,8 +91,8 @@ global_route -start_incremental
 repair_timing -setup
 hold_snapshot groute before
 unset_dont_use $hold_cells
-hold_snapshot groute after
 repair_timing -hold -max_buffer_percent $hold_buffer_percent
+hold_snapshot groute after
 set_dont_use $hold_cells
 
 # Hold cells that setup pays for (see trim_hold_cells)
