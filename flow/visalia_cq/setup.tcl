@@ -55,13 +55,17 @@ set core_chains {20 21}
 set ahb_chain 22
 
 # Clock tree and repair
-# The tree builder reads each partition's clock latency from its timing view and balances the
-# top's registers against the partitions' flops behind it.
+# The tree builder balances the top's registers alone. The partitions take core_clk from a trunk
+# and an H of BUFx12f buffers. The register tree hangs on the H's west node, which it shares with
+# banks 0 and 1, and the post engine on the trunk's second buffer, near its pin. Their leaves are
+# delayed in BUFx4 stages of about 33 ps at SS.
 set clock_max_skew 40
-# One BUFx8 stage of the tree at SS, about 50 ps
-set clock_stage_ps 50
-# A moved clock pin keeps an edge well inside the banks' own 147 ps pin limit at SS
-set clock_pin_slew_ps 100
+set clock_buffer_cell BUFx12f_ASAP7_75t_R
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_delay_ps 33
+set clock_register_feed trunk2
+set clock_register_drop 10.0
+set clock_post_feed trunk2
 set macro_hold_uncertainty 10
 
 # The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
