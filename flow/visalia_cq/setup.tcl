@@ -55,10 +55,11 @@ set core_chains {20 21}
 set ahb_chain 22
 
 # Clock tree and repair
-# The tree builder balances the top's registers alone. The partitions take core_clk from a trunk
-# and an H of BUFx12f buffers. The register tree hangs on the H's west node, which it shares with
-# banks 0 and 1, and the post engine on the trunk's second buffer, near its pin. Their leaves are
-# delayed in BUFx4 stages of about 33 ps at SS.
+# The tree builder balances the top's registers alone. The banks take core_clk from a trunk and
+# an H of BUFx12f buffers. The register tree and the post engine hang on the trunk's second
+# buffer, the last one in the west, and their leaves are delayed in BUFx4 stages of about 33 ps
+# at SS. Fed from the H's west node instead, the register tree arrived 155 ps after the banks'
+# flops.
 set clock_max_skew 40
 set clock_buffer_cell BUFx12f_ASAP7_75t_R
 set clock_delay_cell BUFx4_ASAP7_75t_R
