@@ -60,6 +60,7 @@ top-final-1             2026-12-20  visalia_cq   sign-off      +58.5            
 top-grid-m8m9           2026-12-20  visalia_cq   sign-off      +22.3             0              +9.7    0         --      --          partial: M8/M9 at 10/11 um, ir 2.13%
 top-post-m6             2026-12-20  visalia_cq   sign-off      +17.0             0              +5.6    0         --      --          partial: post engine M6 pairs, ir 2.17%
 top-post-m7             2026-12-20  visalia_cq   sign-off      +57.1             0              +5.7    0         0       2,562.5     PASS: post engine M7 pairs, ir 1.33%
+bank-write-pins         2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         --      3,051.1     partial: hold repair keeps 20 ps of setup
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,

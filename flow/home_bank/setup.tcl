@@ -58,6 +58,13 @@ set macro_hold_uncertainty 10
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
+# Hold repair before routing works on estimated wires, which overstated the hold that the
+# write data pin paths need at FF by about 10 ps. The delay cells it chose there took all of
+# their setup at SS, so repair now keeps 20 ps of setup at every end, and aims 5 ps past the
+# hold check to make up for the smaller pads.
+set hold_setup_margin 20
+set hold_margin 5
+
 # A last hold pad is one HB1xp67, which adds about 13 ps at FF and up to 40 ps at SS behind a
 # slow edge, so it goes only where setup has that and 10 ps more.
 set hold_pad_cell HB1xp67_ASAP7_75t_R

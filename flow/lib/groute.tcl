@@ -18,7 +18,8 @@ repair_timing -setup
 hold_snapshot groute before
 unset_dont_use $hold_cells
 hold_guard_at_macros $macro_hold_uncertainty
-repair_timing -hold -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -max_buffer_percent $hold_buffer_percent \
+    -setup_margin $hold_setup_margin -hold_margin $hold_margin
 hold_snapshot groute after
 set_dont_use $hold_cells
 

@@ -2,6 +2,14 @@
 
 source $::env(FLOW_DIR)/lib/report.tcl
 
+# Hold repair margins, none unless the level sets them
+if {![info exists hold_setup_margin]} {
+    set hold_setup_margin 0
+}
+if {![info exists hold_margin]} {
+    set hold_margin 0
+}
+
 proc worst_slack_at {corner delay} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
