@@ -2,34 +2,45 @@ Own checks
 ==========
 
 Sign-off measures most of what the specification asks of a level, one
-level at a time. Four short checks of our own cover the rest: the scan
+level at a time. Short checks of our own cover the rest: the scan
 chains, the top's control outputs around reset, timing across the
-hierarchy, and the targets that sign-off has no bar for. Each is a make
+hierarchy, the targets that sign-off has no bar for, and at B0 the ECO
+rules that sign-off's frozen check does not judge. Each is a make
 target that reads a level's final files, prints its figures in a small
 table and fails when a figure misses its limit, when an input file is
 missing or when a tool stops early.
 
-==============================  ===========================================
-Target                          Checks
-==============================  ===========================================
-``check-scan-LEVEL``            scan shift through every chain
-``check-reset-visalia_cq``      control outputs of the top's RTL around
-                                reset
-``check-flat-LEVEL``            flat timing at SS and FF
-                                (``check-flat-LEVEL-SS`` for one corner)
-``check-targets-LEVEL``         SLVT share, hold cells, utilization,
-                                outline, channels and over-bank slew
-``checks``                      all of the above for every level, with a
-                                summary in ``build/checks/summary.txt``
-``check-cases``                 every check against its bad inputs in
-                                ``tests/cases``
-==============================  ===========================================
+==================================  ===========================================
+Target                              Checks
+==================================  ===========================================
+``check-scan-LEVEL``                scan shift through every chain
+``check-reset-visalia_cq``          control outputs of the top's RTL around
+                                    reset
+``check-reset-gates-visalia_cq``    the same on the routed top netlist with the
+                                    partitions' netlists
+``check-flat-LEVEL``                flat timing at SS and FF
+                                    (``check-flat-LEVEL-SS`` for one corner)
+``check-targets-LEVEL``             SLVT share, hold cells, utilization,
+                                    outline, channels and over-bank slew
+``checks``                          all of the above for every level, with a
+                                    summary in ``build/checks/summary.txt``
+``check-b0-LEVEL``                  the B0 layout against A0's
+                                    (``check-b0-layout-LEVEL``) and flat timing
+                                    with the B0 constraints
+                                    (``check-b0-flat-LEVEL-CORNER``)
+``checks-b0``                       ``check-b0-LEVEL`` for every level, with a
+                                    summary in ``build/checks/b0_summary.txt``
+``check-cases``                     every check against its bad inputs in
+                                    ``tests/cases``
+==================================  ===========================================
 
 A level's own files are ``build/LEVEL/pnr/final.v`` and ``final.def``
 and its parasitics ``build/LEVEL/handoff/LEVEL.CORNER.spef``. At the top
 the partitions stand as they were handed off, so their netlists are
-``build/PARTITION/handoff/PARTITION.v``. Results go to
-``build/checks/LEVEL/``. The simulator is named in ``tools/checks.mk``.
+``build/PARTITION/handoff/PARTITION.v``. The B0 files stand beside them
+in ``build/LEVEL/b0/`` and ``build/LEVEL/b0/handoff/``. Results go to
+``build/checks/LEVEL/`` and ``build/checks/LEVEL/b0/``. The simulator is
+named in ``tools/checks.mk``.
 
 Scan shift
 ----------
@@ -78,7 +89,24 @@ and must be 0 whenever ``core_rst_n`` is low. ``ahb_hreadyout`` and
 third rising edge with ``hresetn`` low, and must never be unknown.
 
 The check leaves out traffic during reset, which the testbench's
-``reset_core`` and ``reset_ahb`` runs cover, and the netlists.
+``reset_core`` and ``reset_ahb`` runs cover.
+
+``check-reset-gates-visalia_cq`` runs the same testbench, sequence and
+judged outputs on the routed top netlist, with the hand-off netlists of
+the four banks and the post engine beneath it. The cells run on the
+kit's models and the renamed LVT and SLVT copies of the scan check, and
+the macros on the project's own models. Every register starts unknown
+and the cell models' timing is left out, so the run is zero-delay, and
+recovery and removal stay with sign-off. The netlist has the same ports
+as the RTL, and the testbench holds ``scan_en`` and ``scan_in`` low. A
+run that has not finished after 900 s fails. Its bad input is a copy of
+the top netlist in which the gate driving ``chi_rxreq_lcrdv`` loses its
+reset input (``reset_gates_ungated_credit.sed``), and the check must
+then find that output unknown at the start of reset. Note that this is
+caught only at time 0, because all 16 RXREQ credits have been granted
+before the mid-run reset, so a start from random values rather than X
+would miss it. The sed script names the gate by its output net, so it
+must change the netlist, or the case reports that it was not applied.
 
 Flat timing
 -----------
@@ -91,7 +119,9 @@ than its level's final database belongs to an earlier layout, and the
 check then stops and asks for the hand-off views to be built again. The
 constraints are the level's ``func`` file with propagated clocks, so
 derates and uncertainties are those of sign-off. The session reports setup and hold
-WNS and TNS, which must not be negative.
+WNS and TNS, which must not be negative, and lists the ten worst setup
+and hold endpoints of the whole level with their start points and
+slack, so that a level without partitions also names its failing ends.
 
 For a level with partitions it also takes the worst path to each
 endpoint through each partition copy's pins, and lists the ten worst
@@ -105,10 +135,25 @@ and of the skew. For example, a flop that launches at 700 ps into one
 that captures at 740 ps gives a skew of +40 ps, which helps setup and
 costs hold.
 
+A crossing that ends at a clock gate's enable is left out of the skew
+figure and listed on its own line with its worst setup slack. The gate's
+clock pin stands ahead of the flops that it gates by the gate's own
+place in the tree, so its skew says nothing about the flop-to-flop
+budget, and such a path is judged by its slack alone. At the top each
+bank has four of them, with over 400 ps of setup slack at SS in the
+build that introduced this rule.
+
 The top's own SPEF per corner comes from ``make handoff-visalia_cq``,
 and ``check-flat-visalia_cq`` fails on the first file that is missing. The scan shift mode, the SRAMs' delays
 beyond their typical views (which make every path through them an
 estimate) and slew and capacitance are left out.
+
+At B0, ``check-b0-flat-LEVEL-CORNER`` runs the same script on
+``build/LEVEL/b0/final.v``, the partitions' B0 hand-off netlists and the
+B0 SPEFs, each of which must be newer than its level's
+``build/LEVEL/b0/final.odb``. The constraints are
+``sdc/LEVEL.func.b0.sdc``, which adds B0's 10 ps of hold uncertainty.
+The crossing skew limit stays at 60 ps.
 
 Targets
 -------
@@ -120,9 +165,9 @@ Fillers are left out and taps count only toward utilization.
 Target                         Measured as                                Limit
 =============================  =========================================  ==================
 SLVT share                     SLVT cells over standard cells             at most 25%
-Hold cells                     area of cells named ``holdN`` (hold        under 10% in the
-                               repair) or ``hold_padN`` (the route        bank, 8% elsewhere
-                               stage's pads) over standard-cell area
+Hold cells                     area of the cells that a hold step added   under 10% in the
+                               and the final layout keeps, over           bank, 8% elsewhere
+                               standard-cell area
 Utilization (partitions)       cells, taps and macros over the core       52% (bank), 55%
                                                                           (post engine),
                                                                           within 2 points
@@ -135,12 +180,107 @@ Over-bank slew (top)           worst slew at SS on the pins of each net   at mos
 =============================  =========================================  ==================
 
 The hold cell limit is B0's. We hold the A0 figure to it too, because the
-B0 ECO only adds hold cells. A cell that the ECO adds under another name
-would not be counted. A net counts as crossing a bank by its pins, not
+B0 ECO only adds hold cells. The flow writes the placed design before
+and after each hold repair, as ``build/LEVEL/pnr/hold/STEP.before.def``
+and ``STEP.after.def``. The steps are ``clock`` (repair after the tree),
+``groute`` (on global routes), ``route`` (the routed repair) and
+``pads`` (the route stage's delay cells and port buffers). A hold cell
+is any instance that a step's after file holds and its before file
+lacks, whatever its name, and that ``final.def`` still holds. For
+example, a delay cell added on global routes and taken out again by the
+top's trim is not counted. The routed repair also repairs setup and the
+pads step also puts back port buffers, so every cell they add is counted
+and the figure is an upper bound.
+
+Each snapshot must be newer than the stage database that its step
+starts from (``stitch.odb`` for ``clock``, ``clock.odb`` for
+``groute``, ``groute.odb`` for ``route`` and ``pads``) and not newer
+than ``final.def``. Otherwise it belongs to another build, and the check
+fails, as it does on a missing snapshot.
+
+A net counts as crossing a bank by its pins, not
 by its route, so a net whose pins lie beside a bank but whose route
 passes over it is missed. The over-bank slew uses the top's own SPEF and
 the partitions' timing views, and it fails when no net crosses a bank,
 since that means the measurement found nothing to judge.
+
+B0 layout
+---------
+
+``scripts/check_b0.tcl`` reads a level's B0 layout
+(``build/LEVEL/b0/final.def``) and its routed A0 layout
+(``build/LEVEL/pnr/final.def``) in OpenROAD. Both are read as text, with
+the kit's LEFs, and at the top the partitions' hand-off LEFs, for the
+cells' classes and sizes. Fill cells are left out everywhere, and taps
+count only as cells that must stay in place.
+
+=============================  =========================================  ==================
+Target                         Measured as                                Limit
+=============================  =========================================  ==================
+Cells added or resized         standard cells that B0 adds or gives       at most 5%
+                               another master, over A0's standard cells
+Largest move                   largest abs(dx) + abs(dy) of a cell kept   1 um
+                               from A0
+Macros                         SRAMs and partitions whose master,         none
+                               origin or orientation changed, or that
+                               one layout lacks
+Power grid                     shapes and vias of the special nets that   none
+                               only one layout holds
+Hold cells                     A0's hold cells that B0 keeps, at their    under 10% in the
+                               B0 size, and every cell that B0 adds,      bank, 8% elsewhere
+                               over B0's standard-cell area
+SLVT share                     SLVT cells over B0's standard cells        at most 25%
+=============================  =========================================  ==================
+
+The move bound is the 1 um, x and y together, that the specification
+gives a resized cell, and ``B0_MOVE_LIMIT_UM`` on make's command line
+sets another. A0's hold cells come from A0's hold snapshots as above,
+with the same date checks against A0's ``final.def``. Every cell that
+the ECO adds counts as a hold cell, so the share is an upper bound when
+the ECO also adds buffers for setup or slew.
+
+Sign-off's own B0 runs (``signoff/LEVEL_b0.toml``) compare logic, clock
+tree, pins and outline with A0's routed layout, and bound
+``cells_added`` and ``cells_resized`` by a goal of 5% of A0's standard
+cells. Our count keeps the same bound on a base that leaves out fill and
+taps, and counts every added instance, connected or not. B0's 100 ps
+transition limit is judged by sign-off's electrical check, which reads
+it from the B0 constraints.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check on inputs that must make it fail
+with the message named. The small bank in ``tests/cases/hold_steps``
+(40 standard cells, 9 of them SLVT, and a register file) comes with the
+DEFs of its four hold steps. Its five hold cells make 7.3% of its cell
+area, and an unchanged copy of it passes the B0 layout check.
+
+==============================  ==============================================  ===========================
+Case                            Input                                           Fails on
+==============================  ==============================================  ===========================
+``scan_gated_chain``,           a chain behind a gated clock, a chain           the chain trace
+``scan_tied_chain``             through a tied input
+``reset_ungated_credit``        a credit output not gated by reset              control outputs in reset
+``flat_timing_fast_clock``      the bank with 400 ps of setup uncertainty       setup, with its worst ends
+                                                                                listed
+``flat_timing_no_top``          the top without its own netlist                 a missing netlist
+``targets_slvt``                every RVT cell of the bank swapped for SLVT     SLVT share
+``targets_top_outline``         a 2.75:1 top with a 14 um channel and one       aspect ratio, channel,
+                                cell, added at the tree's hold step             hold cells
+``targets_hold_added``          four delay cells under plain names added by     hold cells (15.2%)
+                                the pads step and kept
+``targets_hold_stale``          a routed repair snapshot newer than the final   snapshot date
+                                DEF
+``targets_hold_missing``        no snapshot before the pads step                missing snapshot
+``b0_resized``                  3 of 40 cells sized up                          cells added or resized
+``b0_moved``                    an inverter moved 1.08 um                       largest move
+``b0_macro``                    the register file mirrored                      macros
+``b0_power``                    an M5 stripe moved 0.216 um                     power grid
+``b0_hold``                     2 large delay cells added                       hold cells (11.5%)
+``b0_slvt``                     2 inverters swapped for SLVT                    SLVT share (27.5%)
+``b0_flat_stale``               a B0 SPEF older than the B0 database            stale parasitics
+==============================  ==============================================  ===========================
 
 Results
 -------
@@ -168,7 +308,7 @@ crossing skew at FF (ps)        --               --               -80.3 to +70.2
 clock arrival at crossings,     --               --               576 to 731 (SS),
 both sides (ps)                                                   313 to 428 (FF)
 SLVT share                      0.0% (0)         0.0% (2)         0.0% (0)
-hold cells, share of area       2.9% (1,453)     5.3% (1,982)     3.0% (1,192)
+hold cells (by name), area      2.9% (1,453)     5.3% (1,982)     3.0% (1,192)
 utilization                     53.4%            55.0%            --
 aspect ratio                    --               --               2.49:1
 widest channel                  --               --               10.02 um
@@ -182,6 +322,11 @@ resets and low while ``core_rst_n`` was asserted (23 samples in reset,
 676 in all), and the AHB outputs stayed known from the third ``hclk``
 edge of ``hresetn`` on.
 
+The hold cells of these builds were counted by their names (``holdN``
+and ``hold_padN``), since the builds predate the hold snapshots. The
+count by comparison, and with it ``check-targets-LEVEL``, needs the next
+full build, and until then the check fails on the missing snapshots.
+
 Three figures miss. The bank alone misses setup by 0.8 ps on its
 hand-off parasitics, where sign-off's slack check, on its own
 extraction, passes by 0.7 ps. The top's crossing skew exceeds the 60 ps
@@ -190,3 +335,45 @@ across every crossing pass. The top's tree keeps about 170 ps between
 its own registers, and the spread moved from run to run (-64.6 to
 +84.2 ps at SS on top-final-1). One net over a bank keeps 100.8 ps of
 slew at SS. Each stands in ``signoff/pending``.
+
+B0 checks so far
+~~~~~~~~~~~~~~~~
+
+No B0 database exists yet. We ran the B0 checks on copies of the
+signed-off A0 builds, each level's A0 files standing in for its B0
+files, which shows the A0 layouts against B0's constraints.
+
+=========================================  ===================  ===================  ===================
+Figure (A0 layout, B0 constraints)         home_bank            post_engine          visalia_cq
+=========================================  ===================  ===================  ===================
+setup WNS / TNS at SS (ps)                 -0.8 / -1.4, FAIL    +9.7 / 0             +43.1 / 0
+hold WNS / TNS at SS (ps)                  +8.8 / 0             +18.5 / 0            +13.6 / 0
+setup WNS / TNS at FF (ps)                 +93.0 / 0            +96.1 / 0            +276.3 / 0
+hold WNS / TNS at FF (ps)                  +3.8 / 0             +2.8 / 0             +0.6 / 0
+crossing skew at SS (ps)                   --                   --                   -107.0 to +89.4,
+                                                                                     FAIL
+crossing skew at FF (ps)                   --                   --                   -80.3 to +70.2,
+                                                                                     FAIL
+pins over 100 ps at SS (sign-off)          120, worst 135.8     not run              not run
+=========================================  ===================  ===================  ===================
+
+Every hold figure is 5 ps below A0's, as the added uncertainty gives.
+The bank's worst setup ends are the write data pin flops, fed from
+``wr_data[103]`` and ``wr_data[104]``, as at A0. The tightest hold ends
+at FF are the bank's ``u_ack_queue.pin_valid`` (from ``ack_valid``),
+scan paths between the post engine's queue entries, and the top's AHB
+address registers (``ahb_haddr[6]`` into ``u_ahb.launch_address[3]``
+keeps 0.6 ps).
+
+Sign-off's electrical check (``signoff run signoff/home_bank_b0.toml
+--only electrical``) failed on the bank's A0 layout at SS with 120 pins
+over 100 ps. The worst is ``hold4371/Y`` at 135.8 ps, and 108 of the
+pins are on hold delay cells (HB1xp67 to HB4xp67). TT and FF passed.
+This is the case in which every net is left at its A0 slew, and it shows
+B0's limit reaching sign-off through the B0 constraints.
+
+``check-b0-layout-LEVEL`` was also run on each A0 final DEF edited by a
+script (300, 200 and 150 delay cells added, 200, 100 and 100 buffers
+sized up, 20 inverters moved by up to 0.216 um) and reported those
+changes and no others. The hold share there rests on the stage
+databases in place of hold snapshots, so it is no figure of the design.

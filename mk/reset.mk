@@ -44,3 +44,4 @@ check-reset-gates-cases: $(CELL_MODEL_DIR)/models.f
 .PHONY: check-reset-gates-visalia_cq check-reset-gates-cases
 
 CHECK_TARGETS += check-reset-gates-visalia_cq
+check-cases: check-reset-gates-cases

@@ -1,27 +1,23 @@
 # Targets of a routed level that sign-off does not measure, run in openroad on its final DEF
 
-proc need_file {path what} {
-    if {![file exists $path]} {
-        puts "FAIL targets: $what $path is missing"
-        exit 1
-    }
-}
+set check targets
+source [file join [file dirname [info script]] def_layout.tcl]
 
 set level $::env(TARGET_LEVEL)
 set def $::env(TARGET_DEF)
 set report $::env(TARGET_REPORT)
 set partition_lefs [expr {[info exists ::env(TARGET_LEFS)] ? $::env(TARGET_LEFS) : {}}]
+set hold_dir $::env(TARGET_HOLD_DIR)
 need_file $def "final DEF"
 foreach lef $partition_lefs {
     need_file $lef "partition abstract"
 }
 
 # Limits from the specification
-# Hold cells are those that hold repair and the route stage's padding name. Utilization counts
-# cells, taps and macros over the core and is held to the floorplan's value within 2 points.
+# Utilization counts cells, taps and macros over the core and is held to the floorplan's value
+# within 2 points.
 set slvt_limit_pct 25.0
 set hold_limit_pct [dict create home_bank 10.0 post_engine 8.0 visalia_cq 8.0]
-set hold_names {^hold[0-9]+$ ^hold_pad[0-9]*$}
 set utilization_targets [dict create home_bank 52.0 post_engine 55.0]
 set utilization_tolerance 2.0
 set channel_limit_um 12.0
@@ -66,8 +62,6 @@ set cells 0
 set slvt 0
 set cell_area 0.0
 set tap_area 0.0
-set hold_area 0.0
-set hold_cells 0
 set macro_area 0.0
 set partitions {}
 foreach inst [$block getInsts] {
@@ -91,17 +85,9 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
-    foreach pattern $hold_names {
-        if {[regexp $pattern [$inst getName]]} {
-            incr hold_cells
-            set hold_area [expr {$hold_area + $area}]
-            break
-        }
-    }
 }
 if {!$cells} {
-    puts "FAIL targets: no standard cell in $def"
-    exit 1
+    stop "no standard cell in $def"
 }
 
 say "Targets of $level from [file tail $def]"
@@ -109,9 +95,18 @@ say ""
 say [format "%-28s %14s %16s %8s" target figure limit verdict]
 set share [expr {100.0 * $slvt / $cells}]
 row "SLVT share of cells" [format "%.1f%% (%d)" $share $slvt] [format "at most %.0f%%" $slvt_limit_pct] [expr {$share <= $slvt_limit_pct}]
+
+# Hold cells, found by comparing the layouts around each hold step
+lassign [hold_cells $hold_dir $def [dict get [read_components $def] components]] hold steps
+set hold_area [tcl::mathop::+ 0.0 {*}[dict values $hold]]
 set limit [dict get $hold_limit_pct $level]
 set share [expr {100.0 * $hold_area / $cell_area}]
-row "hold cells, share of area" [format "%.1f%% (%d)" $share $hold_cells] [format "under %.0f%%" $limit] [expr {$share < $limit}]
+row "hold cells, share of area" [format "%.1f%% (%d)" $share [dict size $hold]] [format "under %.0f%%" $limit] [expr {$share < $limit}]
+foreach {step added kept} $steps {
+    say [format "  %-7s %6d added, %6d in the final layout" $step $added $kept]
+}
+say "  The routed repair also repairs setup and the pads step also puts back port buffers, so"
+say "  every cell they add is counted and the share is an upper bound."
 
 # Utilization of a partition
 if {[dict exists $utilization_targets $level]} {
@@ -190,8 +185,7 @@ if {[llength $partitions]} {
     } else {
         foreach name {TARGET_LIBS TARGET_SPEF TARGET_SDC} {
             if {![info exists ::env($name)]} {
-                puts "FAIL targets: $name is not set"
-                exit 1
+                stop "$name is not set"
             }
         }
         foreach lib $::env(TARGET_LIBS) {
@@ -200,8 +194,7 @@ if {[llength $partitions]} {
         }
         need_file $::env(TARGET_SPEF) "parasitics"
         if {[file mtime $::env(TARGET_SPEF)] < [file mtime $def]} {
-            puts "FAIL targets: $::env(TARGET_SPEF) is older than $def, so the hand-off views must be built again"
-            exit 1
+            stop "$::env(TARGET_SPEF) is older than $def, so the hand-off views must be built again"
         }
         need_file $::env(TARGET_SDC) "constraints"
         read_spef $::env(TARGET_SPEF)

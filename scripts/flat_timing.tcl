@@ -111,6 +111,38 @@ foreach {check delay} {setup max hold min} {
     say [format "%-8s %10.1f %12.1f %10s" $check $worst $total $verdict]
 }
 
+# The path's pins run from the endpoint back to the clock source. The launching clock pin is the
+# last clock pin before the data starts, and a path from a port has none.
+proc launch_pin {end} {
+    set pins [lreverse [[$end path] pins]]
+    set launch [lindex $pins 0]
+    foreach pin $pins {
+        if {![sta::is_clock $pin]} break
+        set launch $pin
+    }
+    return $launch
+}
+
+# Worst paths of the whole level, one per endpoint
+# Names are kept at once, because a new search frees the path objects of the last one.
+foreach {check delay} {setup max hold min} {
+    set rows {}
+    foreach end [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+        lappend rows [list [ps [$end slack]] [get_full_name [launch_pin $end]] [get_full_name [$end pin]]]
+    }
+    if {![llength $rows]} {
+        say "FAIL: no $check path found in $level"
+        incr failures
+    }
+    say ""
+    say "Worst $check paths of $level"
+    say [format "%9s  %s" slack_ps "startpoint -> endpoint"]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]] {
+        lassign $row slack start finish
+        say [format "%9.1f  %s -> %s" $slack $start $finish]
+    }
+}
+
 # Clock arrival at a flop's clock pin, midway between early and late, in ps
 set arrivals [dict create]
 proc clock_arrival {pin_name} {
@@ -134,6 +166,7 @@ proc clock_arrival {pin_name} {
 # endpoint is kept. An input pin meets its pin flop and an output pin a few flops or ports of the
 # top, so four paths a pin cover every endpoint.
 set crossings {}
+set gated_ends [dict create]
 foreach copy $partition_cells {
     set boundary [get_pins $copy/*]
     set count [expr {4 * [llength $boundary]}]
@@ -145,27 +178,26 @@ foreach copy $partition_cells {
             exit 1
         }
         foreach end $ends {
-            # The path's pins run from the endpoint back to the clock source. The launching
-            # clock pin is the last clock pin before the data starts, and a path from a port
-            # has none.
-            set pins [lreverse [[$end path] pins]]
-            set launch_pin [lindex $pins 0]
-            foreach pin $pins {
-                if {![sta::is_clock $pin]} break
-                set launch_pin $pin
-            }
+            set launch_pin [launch_pin $end]
             set start [get_full_name $launch_pin]
             set finish [get_full_name [$end pin]]
             set key "$check $finish"
             if {[dict exists $crossings $key]} continue
+            # A clock gate's enable is checked against the gate's own clock pin, which stands
+            # ahead of the flops that it gates by design, so only flop data pins count here and
+            # gated paths are judged by their slack alone.
             set capture_pin ""
-            if {[sta::is_clock $launch_pin] && ![$end is_output_delay] && [$end is_check]} {
+            set flop_data [expr {[get_property [$end pin] lib_pin_name] in {D SI SE}}]
+            if {[sta::is_clock $launch_pin] && ![$end is_output_delay] && [$end is_check] && $flop_data} {
                 foreach pin [get_pins -of_objects [[$end pin] instance] -filter "direction == input"] {
                     if {[sta::is_clock $pin]} {
                         set capture_pin [get_full_name $pin]
                         break
                     }
                 }
+            }
+            if {[$end is_check] && !$flop_data && $check eq "setup"} {
+                dict lappend gated_ends $copy [ps [$end slack]]
             }
             dict set crossings $key [list $check [ps [$end slack]] $start $finish \
                 [level_of $launch_pin] [level_of [$end pin]] $capture_pin $copy]
@@ -233,6 +265,10 @@ if {![llength $partition_cells]} {
             [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $verdict]
     }
     say "Skew limit: [format %.0f $crossing_skew_limit] ps either way between the two flops of a crossing."
+    dict for {copy slacks} $gated_ends {
+        say [format "%s: %d crossings end at a clock gate's enable, worst setup slack %.1f ps, judged by slack alone" \
+            $copy [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+    }
 }
 
 say ""
