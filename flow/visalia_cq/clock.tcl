@@ -23,6 +23,18 @@ foreach pin [concat $bank_pins [list $post_pin]] {
     $pin disconnect
 }
 
+# The merge stages' select flops stand in the channels, far from the top's other registers, so
+# each takes core_clk from a leaf beside it too.
+set channel_flops [dict create]
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![regexp {^merge_stage_([0-9]+)$} [$group getName] -> index]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    $pin disconnect
+    dict lappend channel_flops $index $pin
+}
+
 # Register trees
 # core_clk and hclk each get a tree from their own port, estimated on M5 as at the partitions.
 set_wire_rc -clock -layer M5
@@ -98,10 +110,20 @@ foreach {name x y channel} [list \
 }
 dict set nodes west [clock_buffer_at west $west_x $strip_y [dict get $nodes root]]
 dict set nodes east [clock_buffer_at east $east_x $strip_y [dict get $nodes root]]
+set merge_leaves {}
 foreach pin $bank_pins x $leaf_x node {west west east east} {
     set index [regsub {^.*?([0-9]+)$} [[$pin getInst] getName] {\1}]
     set leaf [clock_buffer_at [[$pin getInst] getName] $x $pin_y [dict get $nodes $node] $index]
     $pin connect $leaf
+    if {[dict exists $channel_flops $index]} {
+        set flops [dict get $channel_flops $index]
+        lassign [pin_center [lindex $flops 0]] flop_x flop_y
+        set merge_leaf [clock_buffer_at merge$index $x $flop_y [dict get $nodes $node] $index]
+        foreach flop $flops {
+            $flop connect $merge_leaf
+        }
+        lappend merge_leaves $merge_leaf
+    }
 }
 
 # Register and post engine leaves
@@ -130,8 +152,8 @@ $post_pin connect $post_leaf
 
 # Delay matching
 # The banks' flops see the leaf's arrival plus the bank's own insertion delay from its timing
-# view. The register leaf and the post engine's leaf get buffers in series until the top's
-# registers and the post engine's flops arrive with the banks' flops, at the slow corner.
+# view. The register, post engine and merge select leaves get buffers in series until the
+# flops behind them arrive with the banks' flops, at the slow corner.
 proc view_latency {partition} {
     set file [open [abstract_path $partition $partition.SS.lib]]
     set text [read $file]
@@ -157,7 +179,7 @@ proc register_arrival {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set pin [$inst findITerm CLK]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
         set clocks [get_property [sta::db_to_sta_pin $pin] clocks]
         if {[llength $clocks] != 1 || [get_property $clocks name] ne "core_clk"} continue
         set arrival [arrival_at $pin]
@@ -183,6 +205,9 @@ proc delay_leaf {leaf count} {
         [$buffer findITerm Y] connect $leaf
         $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
         $buffer setPlacementStatus PLACED
+        if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] addInst $buffer
+        }
         set driver $buffer
     }
 }
@@ -204,30 +229,42 @@ foreach name {trunk1 trunk2 trunk3 root west east registers u_post} {
         [arrival_at [$inst findITerm A]] [arrival_at [$inst findITerm Y]]]
 }
 
-# Each leaf first gets one stage, which measures a stage's delay where it stands, and then as
-# many more as the remaining difference needs.
 proc leaf_arrival {leaf} {
     if {$leaf eq $::register_leaf} {
         return [register_arrival]
     }
-    return [expr {[arrival_at $::post_pin] + $::post_latency}]
+    if {$leaf eq $::post_leaf} {
+        return [expr {[arrival_at $::post_pin] + $::post_latency}]
+    }
+    set arrivals [lmap pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} continue
+        arrival_at $pin
+    }]
+    return [tcl::mathfunc::max {*}$arrivals]
 }
-foreach leaf [list $register_leaf $post_leaf] {
+
+# Stages go in one at a time, each measured where it stands, until the leaf lies within half
+# a stage of the banks' flops.
+foreach leaf [concat [list $register_leaf $post_leaf] $merge_leaves] {
     set before [leaf_arrival $leaf]
     if {$before > $bank_flops} {
         error [format "clock tree: %s arrives %.1f ps after the banks' flops, so it needs a later feed" [$leaf getName] [expr {$before - $bank_flops}]]
     }
+    set arrival $before
+    set stage_delay $clock_delay_ps
     set stages 0
-    if {$bank_flops - $before > $clock_delay_ps / 2} {
+    while {$bank_flops - $arrival > $stage_delay / 2} {
         delay_leaf $leaf 1
+        incr stages
         estimate_parasitics -placement
-        set after [leaf_arrival $leaf]
-        set stage_delay [expr {$after - $before}]
-        set stages [expr {1 + max(0, int(round(($bank_flops - $after) / $stage_delay)))}]
-        delay_leaf $leaf [expr {$stages - 1}]
-        estimate_parasitics -placement
+        set next [leaf_arrival $leaf]
+        set stage_delay [expr {$next - $arrival}]
+        set arrival $next
+        if {$stage_delay < 1.0} {
+            error "clock tree: a delay stage on [$leaf getName] added [format %.1f $stage_delay] ps"
+        }
     }
-    puts [format "clock tree: %s at %.1f ps before, %.1f ps after %d delay stages" [$leaf getName] $before [leaf_arrival $leaf] $stages]
+    puts [format "clock tree: %s at %.1f ps before, %.1f ps after %d delay stages" [$leaf getName] $before $arrival $stages]
 }
 
 global_connect
