@@ -92,7 +92,11 @@ foreach entry $macro_clock_pins {
     set leaf_buffer [[$best getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
     incr macro_buffers
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_buffers]
+    set master [$leaf_buffer getMaster]
+    if {[info exists macro_clock_buffer]} {
+        set master [[ord::get_db] findMaster $macro_clock_buffer]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent

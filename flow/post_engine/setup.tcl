@@ -47,6 +47,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set clock_max_skew 40
 set macro_hold_uncertainty 10
 
+# The register files' clock pins load a leaf-sized buffer to 105 ps of slew at SS. The clock tree
+# is frozen at B0, whose limit is 100 ps, so these buffers are sized up already here.
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+
 # The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
 # the area of buffers, so hold repair alone may use them (RVT and LVT).
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}

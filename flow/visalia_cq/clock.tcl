@@ -24,7 +24,7 @@ foreach pin [concat $bank_pins [list $post_pin]] {
 }
 
 # The merge stages' select flops stand in the channels, far from the top's other registers, so
-# each takes core_clk from a leaf beside it too.
+# each takes core_clk from a leaf of its own, fed by the bank's leaf in the same channel.
 set channel_flops [dict create]
 foreach inst [$block getInsts] {
     set group [$inst getGroup]
@@ -45,8 +45,10 @@ set_propagated_clock [all_clocks]
 
 # core_clk distribution
 # A trunk runs from the clock pin north along channel 0 and east along the north strip to the
-# middle of the bank row. An H of two levels spreads it to a leaf beside each bank's clock pin,
-# so the four pins see the same cells and the same wire lengths. The top's register tree and the
+# middle of the bank row. An H of two levels spreads it over the strip to a buffer above each
+# channel, which drops to a leaf beside the bank's clock pin, so the four pins see the same
+# cells and the same wire lengths. No clock wire is much longer than 120 um, which keeps every
+# edge under B0's 100 ps at SS. The top's register tree and the
 # post engine hang on leaves of their own, fed from the trunk and delayed to match below.
 set port_net [[$block findBTerm core_clk] getNet]
 set register_roots [$port_net getITerms]
@@ -113,12 +115,13 @@ dict set nodes east [clock_buffer_at east $east_x $strip_y [dict get $nodes root
 set merge_leaves {}
 foreach pin $bank_pins x $leaf_x node {west west east east} {
     set index [regsub {^.*?([0-9]+)$} [[$pin getInst] getName] {\1}]
-    set leaf [clock_buffer_at [[$pin getInst] getName] $x $pin_y [dict get $nodes $node] $index]
+    set drop [clock_buffer_at drop$index $x $strip_y [dict get $nodes $node]]
+    set leaf [clock_buffer_at [[$pin getInst] getName] $x $pin_y $drop $index]
     $pin connect $leaf
     if {[dict exists $channel_flops $index]} {
         set flops [dict get $channel_flops $index]
         lassign [pin_center [lindex $flops 0]] flop_x flop_y
-        set merge_leaf [clock_buffer_at merge$index $x $flop_y [dict get $nodes $node] $index]
+        set merge_leaf [clock_buffer_at merge$index $x $flop_y $leaf $index]
         foreach flop $flops {
             $flop connect $merge_leaf
         }
