@@ -202,7 +202,12 @@ A net counts as crossing a bank by its pins, not
 by its route, so a net whose pins lie beside a bank but whose route
 passes over it is missed. The over-bank slew uses the top's own SPEF and
 the partitions' timing views, and it fails when no net crosses a bank,
-since that means the measurement found nothing to judge.
+since that means the measurement found nothing to judge. A net that the
+``func`` and ``scan_shift`` constraints both hold at a constant (the
+scan enable's repeaters) is left out and counted on its own line,
+because sign-off times no edge on it in either mode. On the build of
+run ``top-clock-distribution`` three nets were left out, among them the
+one at 106.2 ps that had failed the check.
 
 B0 layout
 ---------

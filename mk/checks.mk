@@ -126,7 +126,7 @@ define run_targets
 mkdir -p $(dir $(3)); rm -f $(3); \
 TARGET_LEVEL=$(1) TARGET_DEF=$(2) TARGET_REPORT=$(3) TARGET_LEFS="$(4)" TARGET_HOLD_DIR=$(5) \
 TARGET_LIBS="$(KIT_SS_LIBS) $(foreach partition,$(call level_partitions,$(1)),$(call handoff_file,$(partition),SS.lib))" \
-TARGET_SPEF=$(call handoff_file,$(1),SS.spef) TARGET_SDC=sdc/$(1).func.sdc \
+TARGET_SPEF=$(call handoff_file,$(1),SS.spef) TARGET_SDC=sdc/$(1).func.sdc TARGET_SHIFT_SDC=sdc/$(1).scan_shift.sdc \
 openroad -no_splash -exit scripts/check_targets.tcl > $(3:.txt=.log) 2>&1; \
 status=$$?; grep -h "^FAIL targets:" $(3:.txt=.log); test -f $(3) && cat $(3); test $$status = 0
 endef

@@ -183,7 +183,7 @@ if {[llength $partitions]} {
     if {![llength $crossing]} {
         row "nets over a bank" 0 "some expected" 0
     } else {
-        foreach name {TARGET_LIBS TARGET_SPEF TARGET_SDC} {
+        foreach name {TARGET_LIBS TARGET_SPEF TARGET_SDC TARGET_SHIFT_SDC} {
             if {![info exists ::env($name)]} {
                 stop "$name is not set"
             }
@@ -201,10 +201,34 @@ if {[llength $partitions]} {
         set clock_tree_built 1
         read_sdc $::env(TARGET_SDC)
         set_propagated_clock [all_clocks]
+        # A net that the constraints hold at a constant in both modes (the scan enable's
+        # repeaters) has no edge that sign-off times, so it is left out as sign-off leaves it.
+        proc held_nets {names} {
+            set held {}
+            foreach name $names {
+                foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+                    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                        lappend held $name
+                    }
+                }
+            }
+            return $held
+        }
+        set held [held_nets $crossing]
+        need_file $::env(TARGET_SHIFT_SDC) "constraints"
+        read_sdc $::env(TARGET_SHIFT_SDC)
+        set_propagated_clock [all_clocks]
+        set held_both [lmap name [held_nets $crossing] {
+            if {$name ni $held} continue
+            set name
+        }]
+        read_sdc $::env(TARGET_SDC)
+        set_propagated_clock [all_clocks]
         set worst 0.0
         set worst_net ""
         set over 0
         foreach name $crossing {
+            if {$name in $held_both} continue
             set net_worst 0.0
             foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
                 set slew [get_property $pin slew_max]
@@ -223,6 +247,7 @@ if {[llength $partitions]} {
         }
         row "slew, nets over a bank" [format "%.1f ps" $worst] [format "at most %.0f ps" $slew_limit_ps] [expr {$worst <= $slew_limit_ps}]
         say [format "  %d nets cross a bank, %d over the limit, worst %s" [llength $crossing] $over $worst_net]
+        say [format "  %d of them are held constant in both modes and left out" [llength $held_both]]
     }
 }
 
