@@ -618,12 +618,13 @@ Late change (B0)
 ----------------
 
 The B0 stepping takes 10 ps of hold uncertainty and a 100 ps maximum
-transition. Its ECO is a script on each level's routed A0 database. It
-adds or resizes at most 5% of the instances, moves existing cells only
-to nearby legal sites, keeps logic, clock tree, macros, pins and power
-grid frozen, closes setup within the SLVT cap, and is proved equivalent
-to the A0 RTL. The 5% comes to about 1,000 instances in a bank, 900 in
-the post engine and 550 at the top.
+transition. Its ECO is a script on each level's routed A0 database
+(``make b0-LEVEL``, and ``make handoff-b0-LEVEL`` for its views). It
+adds or resizes at most 5% of the level's A0 standard cells, moves
+existing cells only to nearby legal sites, keeps logic, clock tree,
+macros, pins and power grid frozen, closes setup within the SLVT cap,
+and is proved equivalent to the A0 RTL. The partitions go first, and
+the top's ECO then reads their B0 views.
 
 The A0 floorplan is made with that ECO in mind:
 
@@ -637,6 +638,112 @@ The A0 floorplan is made with that ECO in mind:
 The B0 configurations are ``visalia_cq_b0``, ``home_bank_b0`` and
 ``post_engine_b0``. They keep the A0 limits, add B0's hold uncertainty
 and slew, and list the frozen items.
+
+What B0 asks of the A0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed A0 levels with the B0 constraints as sign-off
+times them (``make b0-exposure-LEVEL``), one corner a session: a
+partition alone on its hand-off netlist and parasitics, the top on its
+own with the partitions' hand-off timing views. The cell count leaves
+out fill and taps and takes in tie cells. Slews and setup are at SS,
+hold at FF in the functional and the shift mode.
+
+===========  ========  =====  ===========  ===========  ===========  ==========
+Level        A0 cells  5%     Ends that    Hold WNS     Signal nets  Setup WNS
+                              fail hold    (ps)         over 100 ps  (ps)
+===========  ========  =====  ===========  ===========  ===========  ==========
+home_bank    21,291    1,064  3            +0.5 / -1.1  126          +11.1
+post_engine  13,903    695    0            +1.2 / +3.5  47           +10.0
+visalia_cq   16,835    841    0            +5.5 / +0.1  7            +82.8
+===========  ========  =====  ===========  ===========  ===========  ==========
+
+Hold asks for little, because A0 repaired the macros' pins at 10 ps
+already and kept a few ps elsewhere. Only three of the bank's port
+paths miss, by up to 1.1 ps in the shift mode. The job is slew. In a partition the slow nets are the delay cells (HB1xp67 to
+HB4xp67) that hold repair put in front of the macros' data pins, each
+driving a 5 fF pin in up to 133 ps.
+
+At the top the figures depend on the extraction. Sign-off extracts
+with OpenROAD's extractor, which puts the coupling of a long straight
+wire at its two ends, and on that extraction the top has 146 pins over
+100 ps (up to 119 ps) where its hand-off parasitics show 7 nets. Nearly
+all are the response chain's crossings and the bus crossings over the
+banks, a BUFx12f or BUFx16f on about 100 um of wire in an M6 band, next
+to the wires of the same bus. Setup there is +73 ps. The ECO therefore
+times every round on OpenROAD's extraction.
+
+The clock tree is frozen at B0, so A0 builds it to meet 100 ps at its
+own pins. The post engine's macro clock buffers are BUFx8, and the
+top's leaves are fed from a buffer above each channel. On sign-off's
+extraction one pin of the top's clock trunk is still at 107 ps.
+
+Repair
+~~~~~~
+
+The script loads the A0 database, takes out the fill, locks every A0
+cell and reads the B0 functional constraints. Clock nets, the cells
+that drive them and the macros are marked dont_touch for the session.
+It then repairs in rounds, up to three in a partition and four at the
+top, each timed on OpenROAD's extraction of the round before, in this
+order:
+
+1. Kept nets. The top's repeaters and crossings are kept from repair
+   since A0. A kept net over 97 ps first takes faster flavors of its
+   driver, down to 90 ps so that the nets routed again around it keep
+   some room, and then a larger buffer where the larger outline fits
+   on free sites in place. One still over 97 ps is routed again with
+   twice the spacing on M6, which takes off most of its coupling. This
+   is done in the first round only, because spacing many nets pushes
+   their neighbours aside, and a spaced net that comes out slower gets
+   its plain rule back. The last step is a buffer halfway to the
+   farthest load, where that point does not lie over a block.
+2. Slew. Repair sizes a driver or buffers its net, aiming at 97 ps.
+   A delay cell in front of a macro pin gets a buffer between it and
+   the pin, which keeps its delay for hold. Both steps count to the
+   slew share.
+3. Hold. Hold repair puts delay cells where an end has less than its
+   margin over the 10 ps uncertainty, with scan_en released so that
+   shift paths are repaired too. The margin is 2 ps, and 5 ps in the
+   bank, whose port paths read up to 2.6 ps less hold at sign-off than
+   in the layout tool. At the macros' inputs the cells go into the
+   whitespace in front of the pins.
+4. Setup. A cell on a path with less than 5 ps of setup slack may take
+   the next faster flavor of the same cell, LVT and then SLVT. A swap
+   stays only where the end gains and hold through the cell keeps its
+   margin. The flavors share outline and pins, so a swap moves nothing
+   and needs no new wire.
+5. The new and resized cells are legalized with all other cells
+   locked, the nets they touch are routed again by incremental global
+   and detailed routing, and the level is extracted.
+
+The rounds end when nothing is left to repair or repair can change
+nothing more. Fill then goes back, and the supplies and the wiring are
+checked. Before the B0 database is written, macros, clock nets and
+their drivers, pins and the power grid's shapes are compared with A0,
+and any difference stops the run.
+
+Every change counts to the step that made it first, and each step has
+its share of the 5%:
+
+===========  ====  ====  =====
+Level        Slew  Hold  Setup
+===========  ====  ====  =====
+home_bank    2%    2%    1%
+post_engine  2%    2%    1%
+visalia_cq   3.5%  0.5%  1%
+===========  ====  ====  =====
+
+The top's crossings take most of its share for slew, since each needs
+a faster or larger driver. A step that goes over its share, or an A0
+cell that is removed, stops the run with an error.
+
+A cell that keeps its outline does not move. A cell resized to another
+outline may move at most 1 um (x and y together) to a legal site. A
+kept driver grows only where the larger outline finds free sites
+within that bound. New cells are placed beside their nets. The largest
+move of any A0 cell is measured after each placement, and a move over
+1 um stops the run.
 
 Sizing at first synthesis
 -------------------------

@@ -61,6 +61,17 @@ top-grid-m8m9           2026-12-20  visalia_cq   sign-off      +22.3            
 top-post-m6             2026-12-20  visalia_cq   sign-off      +17.0             0              +5.6    0         --      --          partial: post engine M6 pairs, ir 2.17%
 top-post-m7             2026-12-20  visalia_cq   sign-off      +57.1             0              +5.7    0         0       2,562.5     PASS: post engine M7 pairs, ir 1.33%
 bank-write-pins         2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         --      3,051.1     partial: hold repair keeps 20 ps of setup
+b0-bank-padding         2026-12-21  home_bank    B0 ECO        -0.2              --             +5.4    --        0       --          failed: hold padding at ends that met hold
+b0-partitions           2026-12-21  home_bank    sign-off      +2.8              0              +4.5    --        --      3,060.9     partial: B0 slack, electrical, frozen pass
+b0-partitions           2026-12-21  post_engine  sign-off      +9.8              0              +2.1    --        --      2,411.6     partial: 4 macro clock pins at 106 ps
+b0-top-own-extraction   2026-12-21  visalia_cq   sign-off      +44.8             0              +4.3    --        --      --          partial: 134 pins over 100 ps
+b0-top-spacing-all      2026-12-21  visalia_cq   B0 ECO        +42.5             --             +4.2    --        0       --          failed: 181 nets spaced at once, detours
+b0-top-later-spacing    2026-12-21  visalia_cq   B0 ECO        --                --             --      --        --      --          failed: spacing every round, over share
+b0-top-final            2026-12-21  visalia_cq   sign-off      +80.3             0              +4.3    --        --      2,566.4     partial: 10 pins over 100 ps, one a clock
+b0-bank-hold-margin     2026-12-21  home_bank    sign-off      +12.5             0              -0.3    --        --      --          partial: rebuilt A0, hold margin 2 ps
+b0-rebuilt-a0           2026-12-21  home_bank    sign-off      +4.2              0              +3.7    --        --      3,061.9     partial: B0 slack, electrical, frozen pass
+b0-rebuilt-a0           2026-12-21  post_engine  sign-off      +11.7             0              +3.2    --        --      2,402.8     partial: B0 slack, electrical, frozen pass
+b0-rebuilt-a0           2026-12-21  visalia_cq   sign-off      +45.4             0              +5.6    --        --      2,653.3     partial: 14 pins over 100 ps, one a clock
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -79,3 +90,8 @@ outline and the crossing shares* (post-skid-outline to post-write-pins)
 and *Top level: repeaters at every bank, post port buffers and the
 clock tree* (top-receivers-first to top-post-m7), and *Bench: mutant
 survivors at RTL freeze*.
+
+B0 records: *B0: hold and slew ECO of the partitions* (b0-bank-padding,
+b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0) and *B0: the top's
+crossings on sign-off's extraction* (b0-top-own-extraction to
+b0-top-final, b0-rebuilt-a0).

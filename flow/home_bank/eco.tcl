@@ -1,22 +1,25 @@
-# B0 hold and slew repair on the routed A0 database
-# Cells may only be added or resized and move to nearby legal sites, so detailed placement runs
-# with every existing cell locked.
+# home_bank B0 ECO settings
 
-set_clock_uncertainty -hold 10 [all_clocks]
-set_max_transition 100 [current_design]
+# Shares of the change limit by step, in percent of A0's standard cells
+set eco_step_percent {slew 2.0 hold 2.0 setup 1.0}
+set eco_rounds 3
 
-set block [ord::get_db_block]
-set frozen {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend frozen $inst
-    }
-}
-estimate_parasitics -global_routing
-repair_design
-repair_timing -hold -max_buffer_percent 5
-detailed_placement
-foreach inst $frozen {
-    $inst setPlacementStatus PLACED
-}
+# A resized A0 cell may move this far, in um
+set move_bound 1
+
+# Margins kept over the B0 limits: percent of the slew limit, and ps of hold and setup slack.
+# Flavor swaps on the nets that A0 keeps from repair aim further under the slew limit.
+set eco_slew_margin 3
+set eco_kept_margin 10
+# Sign-off read the write-data port paths 2.6 ps lower in hold than this session does, and
+# missed one by 0.3 ps at a margin of 2 ps, so the bank keeps 5 ps.
+set eco_hold_margin 5
+set eco_setup_margin 5
+
+# Flavors that threshold swaps may take
+set swap_flavors {L SL}
+
+# Kept nets over the slew target are routed again with twice the spacing on these layers, and
+# buffered halfway with this cell where that is not enough.
+set spaced_layers {M6}
+set midway_buffer BUFx12f_ASAP7_75t_R
