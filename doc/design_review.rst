@@ -210,3 +210,76 @@ sixth shows a limit of case a above.
        unflagged line held until its first clear, would remove the rule.
      - protocol model (``HOST_WAITS_FOR_CLEAR``); not in the bench
 
+
+Findings on the B0 method
+-------------------------
+
+The B0 method of *Visalia-CQ specification*, section "Late change
+(B0)", was checked against the requirements' B0 budgets by a reviewer
+who had no part in it, with only the requirements and that section.
+The findings that hold are below. Two further points (the bank's port
+paths taking so many swaps that the top's hold share runs out, and
+utilization at B0) were not shown with figures. The runs since have
+added under 1% of cells in each partition, and the B0 sign-off runs
+time the top's hold on the partitions' B0 views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The first exposure table timed the partitions on their hand-off
+       parasitics, counted nets over 100 ps and ends under 0 ps, and
+       came from A0 builds that were changed afterwards (the post
+       engine's macro clock buffers, the top's new clock distribution).
+       On sign-off's extraction the top had 152 pins over 100 ps where
+       the hand-off parasitics showed 11.
+     - high
+     - The exposure is measured again on the rebuilt A0 levels, and the
+       ECO times every round on the extraction that sign-off uses.
+     - ``make b0-exposure-LEVEL``, runs ``b0-partitions`` and
+       ``b0-top-crossings``
+   * - B2
+     - A top crossing over a bank, a BUFx16f on about 100 um of M6,
+       reads 122 ps at SS. A faster flavor barely helps, a larger
+       outline rarely finds free sites within 1 um in a full channel,
+       double spacing slows its neighbours, and the halfway point lies
+       over the bank, so no step is sure to bring it under 100 ps.
+     - high
+     - None that closes it in the ECO: the top's B0 electrical check
+       stays open with its figure. The fix lies at A0 (spacing or
+       stronger drivers for the crossings before routing).
+     - ``signoff/visalia_cq_b0.toml`` electrical, run
+       ``b0-top-crossings``
+   * - B3
+     - The ECO counts instances, but the hold-cell cap is an area
+       share that counts every cell the ECO adds as well as A0's hold
+       cells, so a run inside its instance shares could still break it.
+     - medium
+     - The own B0 check counts A0's hold cells (by comparison of the
+       layouts around each hold step) and every cell the ECO added, by
+       area, against 10% and 8%.
+     - ``make checks-b0`` (``check-b0-layout-LEVEL``), bad case
+       ``b0_hold``
+   * - B4
+     - Hold cells added in the last round in front of a macro pin are
+       never timed again for slew, and the setup swaps are guarded for
+       hold in the functional mode only, while the top's worst hold end
+       is in shift mode.
+     - medium
+     - The B0 sign-off runs time slew, setup and hold in both modes on
+       the final extraction, and a miss fails them.
+     - ``signoff/LEVEL_b0.toml`` (slack, electrical)
+   * - B5
+     - The ECO checks supplies and wiring before it writes the B0
+       database, but not the static IR drop, which SLVT swaps and larger
+       drivers raise.
+     - low
+     - The B0 sign-off runs check the IR drop against each level's
+       share.
+     - ``signoff/LEVEL_b0.toml`` (ir)

@@ -531,12 +531,62 @@ The unit has two clocks, ``core_clk`` at 900 MHz and ``hclk`` at
 Their periods, uncertainties and exceptions are in *Constraints and
 budgets*.
 
-``core_clk`` enters on the south edge of the west column. The top's
-tree serves the top's logic in the column and runs east along the bank
-row to the clock pin of each partition. It is balanced against the
-partitions' own insertion delays, taken from their timing views, so that
-a crossing between levels sees about the skew of a path inside one
-level. ``hclk`` serves only the AHB slave, the hclk registers and one
+``core_clk`` enters on the south edge of the west column. The tree
+builder clocks only the top's own registers and clock gates in the west
+column and the north strip. Everything else gets the clock from a
+distribution that the clock script builds from the floorplan, by query
+of the partitions' clock pins and the channels:
+
+====================  ==============  ==================================  ==============================
+Buffer                Cell            Place                               Drives
+====================  ==============  ==================================  ==============================
+``trunk1``            BUFx12f         channel 0, half the height of the   ``trunk2``
+                                      bank pins
+``trunk2``            BUFx12f         channel 0, between the pins and     ``trunk3``, the register and
+                                      the strip                           post engine leaves
+``trunk3``            BUFx12f         north strip, above channel 0        ``trunk4``
+``trunk4``            BUFx12f         north strip, halfway to the row's   ``root``
+                                      middle
+``root``              BUFx12f         north strip, middle of the bank     ``west``, ``east``
+                                      row
+``west``, ``east``    BUFx12f         north strip, between banks 0 and    two drop buffers each
+                                      1, and between banks 2 and 3
+``drop0`` to 3        BUFx12f         north strip, above each channel     the bank's leaf
+bank leaf             BUFx12f         channel, level with the bank's      the bank's ``core_clk``, the
+                                      clock pin                           merge leaf
+merge leaf            BUFx12f, BUFx4  channel, beside the merge stage's   ``u_mergeN.select``
+                      stages          select flop
+register leaf         BUFx12f, BUFx4  channel 0                           the root of the register tree
+                      stages
+post engine leaf      BUFx12f, BUFx4  beside the post engine's clock pin  the post engine's ``core_clk``
+                      stages
+====================  ==============  ==================================  ==============================
+
+The four bank pins see the same cells and the same wire lengths, so they
+are in step by construction, and no clock wire is much longer than
+120 um, which keeps every clock edge under B0's 100 ps at SS. A bank's
+flops see its pin's arrival plus the bank's own insertion delay, which
+the script reads from the bank's SS timing view (the mean of its
+minimum and maximum clock tree path, 219.6 ps). The register, post
+engine and merge leaves then get BUFx4 stages one at a time, each
+measured where it stands, until the flops behind them arrive within half
+a stage of the banks' flops. The post engine's insertion delay comes
+from its own view in the same way.
+
+On the routed top of run ``top-clock-distribution`` the distribution
+has these arrivals, from the flat check's extracted parasitics:
+
+=========================================  ==============  ==============
+Point                                      SS (ps)         FF (ps)
+=========================================  ==============  ==============
+bank leaf outputs (the four bank pins)     438.0 - 440.7   248.3 - 249.9
+top's core_clk flops at the crossings      617 - 654       319 - 360
+banks' flops at the crossings              615 - 654       319 - 360
+crossing skew at the banks                 -23.9 - +23.1   -33.1 - +32.6
+crossing skew at the post engine           -10.8 - +25.6   -12.9 - +20.5
+=========================================  ==============  ==============
+
+``hclk`` serves only the AHB slave, the hclk registers and one
 half of the register bridge, all in the south part of the column.
 
 The bridge carries one command at a time with a request and acknowledge

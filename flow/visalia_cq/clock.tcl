@@ -105,7 +105,8 @@ set net $port_net
 foreach {name x y channel} [list \
         trunk1 $channel_x [expr {$pin_y / 2}] 0 \
         trunk2 $channel_x [expr {($pin_y + $strip_y) / 2}] 0 \
-        trunk3 [expr {($channel_x + $root_x) / 2}] $strip_y "" \
+        trunk3 $channel_x $strip_y "" \
+        trunk4 [expr {($channel_x + $root_x) / 2}] $strip_y "" \
         root $root_x $strip_y ""] {
     set net [clock_buffer_at $name $x $y $net $channel]
     dict set nodes $name $net
@@ -225,7 +226,7 @@ puts [format "clock tree: bank pins at %s ps, %.1f ps apart, bank flops at %.1f 
     [join [lmap value $bank_arrivals {format %.1f $value}] /] \
     [expr {[tcl::mathfunc::max {*}$bank_arrivals] - [tcl::mathfunc::min {*}$bank_arrivals]}] $bank_flops $bank_latency]
 
-foreach name {trunk1 trunk2 trunk3 root west east registers u_post} {
+foreach name {trunk1 trunk2 trunk3 trunk4 root west east registers u_post} {
     set inst [$block findInst clkdist_$name]
     puts [format "clock tree: %-10s at (%.1f, %.1f) um, in %.1f ps, out %.1f ps" $name \
         {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}] \

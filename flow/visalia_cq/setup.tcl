@@ -57,7 +57,7 @@ set ahb_chain 22
 # Clock tree and repair
 # The tree builder balances the top's registers alone. The banks take core_clk from a trunk and
 # an H of BUFx12f buffers. The register tree and the post engine hang on the trunk's second
-# buffer, the last one in the west, and their leaves are delayed in BUFx4 stages of about 33 ps
+# buffer, in channel 0, and their leaves are delayed in BUFx4 stages of about 33 ps
 # at SS. Fed from the H's west node instead, the register tree arrived 155 ps after the banks'
 # flops.
 set clock_max_skew 40
