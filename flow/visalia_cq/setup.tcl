@@ -60,7 +60,7 @@ set ahb_chain 22
 # buffer, in channel 0, and their leaves are delayed in BUFx4 stages of about 33 ps
 # at SS. Fed from the H's west node instead, the register tree arrived 155 ps after the banks'
 # flops.
-set clock_max_skew 40
+set clock_max_skew 20
 set clock_buffer_cell BUFx12f_ASAP7_75t_R
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_delay_ps 33
