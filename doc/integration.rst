@@ -8,6 +8,52 @@ partitions already placed inside it. Its ports and registers are given
 in *Visalia-CQ interface*, and the clock periods, port delays and
 budgets in *Constraints and budgets*.
 
+Hand-off views
+--------------
+
+Both steppings are delivered, each as a full set of views per level.
+A0 is the layout as first signed off, and B0 is the same layout after an
+ECO for the foundry's revised guidance (10 ps of hold uncertainty and a
+100 ps transition limit). Both are built from this repository by
+``make signoff``, which rebuilds A0 from the RTL and then B0 from A0's
+routed database.
+
+=============  ==========================================  ==========================================
+View           A0                                          B0
+=============  ==========================================  ==========================================
+GDS            ``build/LEVEL/handoff/LEVEL.gds``           ``build/LEVEL/b0/handoff/LEVEL.gds``
+LEF abstract   ``build/LEVEL/handoff/LEVEL.lef``           ``build/LEVEL/b0/handoff/LEVEL.lef``
+Liberty        ``LEVEL.SS.lib``, ``LEVEL.FF.lib`` beside   the same names in the B0 folder
+               the LEF, and ``PARTITION.TT.lib`` in
+               ``build/visalia_cq/views/``                 ``build/visalia_cq/b0/views/``
+netlist        ``LEVEL.v``                                 ``LEVEL.v``
+SPEF           ``LEVEL.SS.spef``, ``LEVEL.FF.spef``        the same names in the B0 folder
+constraints    ``LEVEL.sdc`` (from                         ``LEVEL.sdc`` (from
+               ``sdc/LEVEL.func.sdc``)                     ``sdc/LEVEL.func.b0.sdc``)
+database       ``build/LEVEL/pnr/final.odb``               ``build/LEVEL/b0/final.odb``
+sign-off       ``signoff/LEVEL.toml``                      ``signoff/LEVEL_b0.toml``
+=============  ==========================================  ==========================================
+
+Each corner's Liberty view and SPEF is written in a session of its own,
+so that the fast view carries the fast corner's delays. The top's GDS
+holds the partitions' own layouts of the same stepping.
+
+B0 keeps everything that the chip sees of the block: the outline, the
+pins and their order, the clock tree, the macros and the power grid are
+A0's, and the B0 sign-off configurations hold them to A0's routed
+layout (``[frozen]``). The LEF abstracts of the two steppings therefore
+have the same pins, and the chip's floorplan and routing do not change.
+What changes is inside the outline: up to 5% of each level's cells are
+added or resized (buffers on slow nets, delay cells for hold, faster
+flavors of the same cells for setup), and the nets they touch are routed
+again. The Liberty views and SPEF of B0 differ from A0's by that much,
+so the chip must be timed again with the B0 views and constraints. The
+chip's own paths to the block's ports should be held to B0's 10 ps of
+hold uncertainty and 100 ps transition as well.
+
+The state of each configuration, and what is still open in either
+stepping, is in the README and ``signoff/pending``.
+
 Placement and connection
 ------------------------
 
