@@ -165,3 +165,57 @@ merge muxes and their chain repeaters (``load_slew9695`` and
 One of the 14 is a clock pin, ``clkdist_trunk3/A`` at 106.8 ps, which
 the layout tool's extraction had under 100 ps at A0.
 
+
+The clock pin went with the fourth trunk buffer (commit 4401816), and
+the register tree was built to 20 ps of skew after this run. On the
+rebuilt top of that commit the ECO changed 533 cells (69 added, 464
+resized, 3.21% of 16,597) and sign-off still found 13 pins over 100 ps
+at SS, 8 at TT and 6 at FF, the worst 114.7 ps at
+``bus_repeater4119/A``, with setup +23.3 ps and hold +5.4 ps.
+
+Crossings spaced at A0 (b0-top-a0-bands)
+----------------------------------------
+
+Since the ECO cannot space the crossings without pushing others over,
+one attempt moved the work into A0's flow, in a scratch copy of the
+repository. The slow crossings are those that run their whole 100 um
+along one M6 track with a neighbour on both sides. Length does not tell
+them from the fast ones, but band fill does: the chain repeaters were
+dealt out evenly over the six bands, while the bus crossings crowd the
+middle bands. Over bank 0 the bands held 98, 89, 126, 108, 110 and 89
+wires, and the band of 126 held 50 of the 111 slow nets.
+
+Two changes were tried together. The top's placement counted the bus
+crossings per bank and band first and dealt the chain bits so that
+every band ends with about the same load (chain shares over bank 0 of
+95, 104, 67, 84, 82 and 100). After detailed routing, one pass
+extracted the top as sign-off does and routed every kept net over 95 ps
+again with twice the M6 spacing (160 nets).
+
+=====================================================  ==============  ==============
+Figure                                                 as committed    bands + spacing
+=====================================================  ==============  ==============
+A0 under B0 limits, pins over 100 ps at SS (worst)     126 (117.5)     24 (121.1)
+A0 sign-off setup / hold (slack, electrical, routing)  --              +53.0 / +5.7 ps, pass
+ECO changes (added / resized)                          69 / 464        25 / 213
+B0 sign-off, pins over 100 ps at SS / TT / FF          13 / 8 / 6      8 / 4 / 4
+B0 sign-off worst slew                                 114.7 ps        110.6 ps
+B0 sign-off setup / hold                               +23.3 / +5.4    +43.3 / +3.7
+global route overflow, router markers                  0, 0            0, 0
+=====================================================  ==============  ==============
+
+Spacing 350 nets at 90 ps before the bands were balanced overflowed
+(3,433 router violations), and more rounds of spacing at 95 or 100 ps
+moved more nets over the limit than they spaced. The eight pins left
+were at 72 to 99.6 ps at A0 and were pushed over by the rerouting
+around spaced nets (``bus_crossing4161`` went from 71.9 to 106 ps).
+The attempt halves the misses and frees half of the ECO's changes, but
+it does not close B0, and it is not in the committed flow, since the
+clean sign-off run had already started on the flow without it. Not run
+on it: DRC, LVS, antenna, IR and the partitions.
+
+With three attempts made (faster and larger drivers, spacing in the
+ECO, and bands and spacing at A0), the top's B0 slew stays open in
+``signoff/pending`` with its best committed figure. The next step is
+more room in the bands for the crossings, which the floorplan would
+have to give.

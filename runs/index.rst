@@ -72,6 +72,14 @@ b0-bank-hold-margin     2026-12-21  home_bank    sign-off      +12.5            
 b0-rebuilt-a0           2026-12-21  home_bank    sign-off      +4.2              0              +3.7    --        --      3,061.9     partial: B0 slack, electrical, frozen pass
 b0-rebuilt-a0           2026-12-21  post_engine  sign-off      +11.7             0              +3.2    --        --      2,402.8     partial: B0 slack, electrical, frozen pass
 b0-rebuilt-a0           2026-12-21  visalia_cq   sign-off      +45.4             0              +5.6    --        --      2,653.3     partial: 14 pins over 100 ps, one a clock
+top-clock-distribution  2026-12-21  visalia_cq   sign-off      +82.9             0              +10.6   0         --      --          partial: clock distribution, skew -23.9/+23.1
+b0-top-a0-bands         2026-12-21  visalia_cq   sign-off      +43.3             0              +3.7    0         --      --          partial: B0 of bands and spacing at A0, 8 pins
+clean-signoff-1         2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS: clean rebuild, A0
+clean-signoff-1         2026-12-21  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS: clean rebuild, A0
+clean-signoff-1         2026-12-21  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS: clean rebuild, A0
+clean-signoff-1         2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS: B0
+clean-signoff-1         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS: B0
+clean-signoff-1         2026-12-21  visalia_cq   sign-off      +23.3             0              +5.4    0         0       2,678.3     FAIL: B0 electrical, 13 pins over 100 ps
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -91,7 +99,12 @@ and *Top level: repeaters at every bank, post port buffers and the
 clock tree* (top-receivers-first to top-post-m7), and *Bench: mutant
 survivors at RTL freeze*.
 
+A0 closure: *Bank: hold repair keeps setup at the write data pins*
+(bank-write-pins), *Top: core_clk distribution from the floorplan*
+(top-clock-distribution) and *Clean sign-off of both steppings*
+(clean-signoff-1).
+
 B0 records: *B0: hold and slew ECO of the partitions* (b0-bank-padding,
 b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0) and *B0: the top's
 crossings on sign-off's extraction* (b0-top-own-extraction to
-b0-top-final, b0-rebuilt-a0).
+b0-top-final, b0-rebuilt-a0, b0-top-a0-bands).

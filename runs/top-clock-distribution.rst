@@ -96,5 +96,28 @@ judged by their slack, which is over 400 ps at SS. With them counted,
 the first build of the new tree gave -102 ps at SS, all of it from those
 four ends.
 
-Not run here: the whole sign-off of the top on this build, which the
-clean ``make signoff`` run does.
+Two later changes went into the committed flow. The trunk got a fourth
+buffer, since sign-off's extraction read 106.8 ps at the third one's
+input, over B0's 100 ps on a tree that B0 freezes, and the register
+tree was built to 20 ps of skew instead of 40 ps. On the first rebuild
+with the fourth buffer the banks' crossings reached -46.3 to +44.7 ps
+at SS, and with 20 ps of register skew -41.3 to +30.0 ps. The spread
+that is left comes from the bank's own tree, whose port flops lie about
+50 ps apart, and from the register tree's 15 ps.
+
+The clean ``make signoff`` run (clean-signoff-1) rebuilt the top from
+an empty folder with the same final DEF as this build, and its whole
+sign-off passed:
+
+=====================================  ========================
+Figure                                 clean-signoff-1
+=====================================  ========================
+bank crossing skew at SS               -41.3 to +30.0 ps
+bank crossing skew at FF               -40.2 to +35.4 ps
+post engine crossing skew at SS / FF   -22.3 to +37.2 /
+                                       -16.3 to +28.5 ps
+bank clock pins at SS / FF             452.3 - 456.9 ps /
+                                       255.0 - 256.5 ps
+flat setup WNS at SS / hold at FF      +18.2 / +3.6 ps
+sign-off setup / hold                  +52.8 / +4.0 ps
+=====================================  ========================
