@@ -573,18 +573,21 @@ measured where it stands, until the flops behind them arrive within half
 a stage of the banks' flops. The post engine's insertion delay comes
 from its own view in the same way.
 
-On the routed top of run ``top-clock-distribution`` the distribution
-has these arrivals, from the flat check's extracted parasitics:
+On the routed top of run ``clean-signoff-1`` the distribution has
+these arrivals, from the flat check's extracted parasitics:
 
-=========================================  ==============  ==============
-Point                                      SS (ps)         FF (ps)
-=========================================  ==============  ==============
-bank leaf outputs (the four bank pins)     438.0 - 440.7   248.3 - 249.9
-top's core_clk flops at the crossings      617 - 654       319 - 360
-banks' flops at the crossings              615 - 654       319 - 360
-crossing skew at the banks                 -23.9 - +23.1   -33.1 - +32.6
-crossing skew at the post engine           -10.8 - +25.6   -12.9 - +20.5
-=========================================  ==============  ==============
+=========================================  ==================  ==================
+Point                                      SS (ps)             FF (ps)
+=========================================  ==================  ==================
+bank leaf outputs (the four bank pins)     452.3 - 456.9       255.0 - 256.5
+flops at both ends of the bank crossings   603.2 - 673.5       315.7 - 366.6
+crossing skew at the banks                 -41.3 - +30.0       -40.2 - +35.4
+crossing skew at the post engine           -22.3 - +37.2       -16.3 - +28.5
+=========================================  ==================  ==================
+
+The skew that is left comes mostly from the bank's own tree, whose port
+flops lie about 50 ps apart, and from the register tree's 15 ps, which
+the tree builder is held to with a skew bound of 20 ps.
 
 ``hclk`` serves only the AHB slave, the hclk registers and one
 half of the register bridge, all in the south part of the column.
@@ -692,8 +695,9 @@ and slew, and list the frozen items.
 What B0 asks of the A0 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the routed A0 levels with the B0 constraints as sign-off
-times them (``make b0-exposure-LEVEL``), one corner a session: a
+We timed the routed A0 levels of run ``clean-signoff-1`` with the B0
+constraints as sign-off times them (``make b0-exposure-LEVEL``), one
+corner a session: a
 partition alone on its hand-off netlist and parasitics, the top on its
 own with the partitions' hand-off timing views. The cell count leaves
 out fill and taps and takes in tie cells. Slews and setup are at SS,
@@ -705,28 +709,31 @@ Level        A0 cells  5%     Ends that    Hold WNS     Signal nets  Setup WNS
 ===========  ========  =====  ===========  ===========  ===========  ==========
 home_bank    21,291    1,064  3            +0.5 / -1.1  126          +11.1
 post_engine  13,903    695    0            +1.2 / +3.5  47           +10.0
-visalia_cq   16,835    841    0            +5.5 / +0.1  7            +82.8
+visalia_cq   16,597    829    1            -2.4 / -2.0  12           +56.4
 ===========  ========  =====  ===========  ===========  ===========  ==========
 
 Hold asks for little, because A0 repaired the macros' pins at 10 ps
 already and kept a few ps elsewhere. Only three of the bank's port
-paths miss, by up to 1.1 ps in the shift mode. The job is slew. In a partition the slow nets are the delay cells (HB1xp67 to
+paths miss, by up to 1.1 ps in the shift mode, and one end of the top
+by 2.4 ps. The job is slew. In a partition the slow nets are the delay cells (HB1xp67 to
 HB4xp67) that hold repair put in front of the macros' data pins, each
 driving a 5 fF pin in up to 133 ps.
 
 At the top the figures depend on the extraction. Sign-off extracts
 with OpenROAD's extractor, which puts the coupling of a long straight
 wire at its two ends, and on that extraction the top has 146 pins over
-100 ps (up to 119 ps) where its hand-off parasitics show 7 nets. Nearly
+100 ps (up to 117.5 ps) where its hand-off parasitics show 12 nets. Nearly
 all are the response chain's crossings and the bus crossings over the
 banks, a BUFx12f or BUFx16f on about 100 um of wire in an M6 band, next
-to the wires of the same bus. Setup there is +73 ps. The ECO therefore
+to the wires of the same bus. Setup there is +52.8 ps, as in A0's
+sign-off. The ECO therefore
 times every round on OpenROAD's extraction.
 
 The clock tree is frozen at B0, so A0 builds it to meet 100 ps at its
 own pins. The post engine's macro clock buffers are BUFx8, and the
-top's leaves are fed from a buffer above each channel. On sign-off's
-extraction one pin of the top's clock trunk is still at 107 ps.
+top's leaves are fed from a buffer above each channel. A pin of the
+top's clock trunk at 107 ps on sign-off's extraction went with a fourth
+trunk buffer, and the B0 sign-off run finds no clock pin over 100 ps.
 
 Repair
 ~~~~~~
@@ -835,7 +842,8 @@ That is 4 x 19,209 + 10,943 + 13,352 = 101,131 placed standard cells
 without taps, 7% under the plan's estimate of about 109,000. The frozen
 RTL places at 4 x 19,206 + 10,941 + 14,349 = 102,114 cells, the top's
 count now with its bus repeaters and post port buffers, and routes at
-4 x 21,147 + 13,839 + 15,760 = 114,187 cells, fill and taps left out. The
+4 x 21,291 + 13,903 + 16,597 = 115,664 cells in run ``clean-signoff-1``,
+fill and taps left out, and B0 adds 752 to that (4 x 153 + 71 + 69). The
 shortfall comes from the plan's estimates per unit rather than from any
 missing function. The bank has 3,973 flip-flops, about 1,600 of them the
 return buffer, and its line data, sharer vectors, pending table and
