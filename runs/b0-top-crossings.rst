@@ -214,6 +214,13 @@ it does not close B0, and it is not in the committed flow, since the
 clean sign-off run had already started on the flow without it. Not run
 on it: DRC, LVS, antenna, IR and the partitions.
 
+On the flow of the clean run, with the same two A0 changes and the
+ECO's own first-round spacing switched off (since A0 has spaced the
+crossings already), the ECO changed 211 cells (26 added, 185 resized)
+and the B0 electrical check found 6, 3 and 3 pins over 100 ps at SS,
+TT and FF, the worst 113.5 ps at ``u_merge0.receiver1601/A``. Only that
+check was run on this build.
+
 With three attempts made (faster and larger drivers, spacing in the
 ECO, and bands and spacing at A0), the top's B0 slew stays open in
 ``signoff/pending`` with its best committed figure. The next step is
