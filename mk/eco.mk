@@ -59,7 +59,7 @@ $(foreach level,$(B0_LEVELS),$(eval $(call exposure_rules,b0-timing,$(level),$(c
 # ECO
 # The stamp hashes the content of the scripts, the constraints and the routed A0 database, as
 # the flow's stages do, and the ECO runs again only when that hash changes.
-b0_inputs = flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl tools/pnr_hooks.tcl $(B0_FLOW_LIB) \
+b0_inputs = flow/lib/eco.tcl flow/lib/straight_bands.py flow/$(1)/eco.tcl flow/$(1)/setup.tcl tools/pnr_hooks.tcl $(B0_FLOW_LIB) \
 	$(A0_SDC) $(B0_SDC) $(call a0_dir,$(1))/final.odb $(call b0_partition_views,$(1))
 
 define eco_rules

@@ -366,6 +366,16 @@ proc net_slew {net} {
     return $worst
 }
 
+# Slews as sign-off reads them
+# The layout tool's timer gives a net that case analysis holds constant the slew of an ideal
+# edge at its driver's input, while sign-off's timer propagates slews through such nets as
+# through any other: the scan enable's repeater chain read 81 ps here and 107 ps at sign-off.
+# Slews are therefore measured and repaired with the scan enable's case analysis taken off,
+# and read_constraints_after_tree puts it back.
+proc slews_as_signoff {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc eco_figures {} {
     set figures [dict create]
     foreach corner $::corners {
@@ -375,6 +385,7 @@ proc eco_figures {} {
     }
     set worst 0.0
     set worst_net ""
+    slews_as_signoff
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set slew [net_slew $net]
@@ -384,6 +395,7 @@ proc eco_figures {} {
         }
     }
     lassign [slew_misses] signal clock
+    read_constraints_after_tree
     dict set figures worst_slew_ps [format %.1f $worst]
     dict set figures worst_slew_net $worst_net
     dict set figures slew_violations [llength $signal]
@@ -401,6 +413,9 @@ proc eco_figures {} {
 # pushes others aside, so later rounds space none. A spaced net that comes out slower, after a
 # detour, gets its plain rule back, and one that is still over the target after that gets a
 # buffer halfway to its farthest load, unless that point lies over a block.
+if {![info exists spaced_layers]} {
+    set spaced_layers {}
+}
 set spacing {}
 foreach layer $spaced_layers {
     lappend spacing $layer *2
@@ -505,12 +520,111 @@ proc upsize_in_place {inst} {
     return 0
 }
 
-proc repair_kept_nets {target swap_target respace} {
+# Straight tracks over the blocks
+# Where a level sets straight_block, the first round lays the crossings of each band over each
+# such block out again on straight tracks (flow/lib/straight_bands.py), once the kept nets have
+# their faster drivers, in place of routing the nets still over the slew target again with more
+# spacing. The slew of each kept net decides how much a neighbour on the next track costs it.
+# The script reads the DEF of the last round and writes each changed net's whole wire as
+# statements, which are encoded here into the database.
+if {![info exists straight_block]} {
+    set straight_block ""
+}
+if {![info exists straight_rounds]} {
+    set straight_rounds 1
+}
+proc rewrite_wire {name statements} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name to lay out again"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach statement [split $statements \n] {
+        set statement [string trim $statement]
+        if {$statement eq ""} continue
+        lassign $statement kind layer_name point
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco: no layer $layer_name in <$statement>"
+        }
+        $encoder newPath $layer ROUTED
+        switch $kind {
+            path {
+                set rest [lrange $statement 2 end]
+                set via ""
+                if {[lindex $rest end-1] eq "via"} {
+                    set via [lindex $rest end]
+                    set rest [lrange $rest 0 end-2]
+                }
+                foreach point $rest {
+                    $encoder addPoint {*}$point
+                }
+                if {$via ne ""} {
+                    $encoder addTechVia [$tech findVia $via]
+                }
+            }
+            via {
+                $encoder addPoint {*}$point
+                $encoder addTechVia [$tech findVia [lindex $statement 3]]
+            }
+            rect {
+                $encoder addPoint {*}$point
+                $encoder addRect {*}[lindex $statement 3]
+            }
+            default {
+                error "eco: unknown wire statement <$statement>"
+            }
+        }
+    }
+    $encoder end
+}
+proc straighten_bands {} {
+    # The slew of every kept net with its driver as now, in ps, weighs its neighbours.
+    set seeds_file $::pnr_dir/eco_slews.txt
+    set out [open $seeds_file w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
+        puts $out [format "%s %.1f" [$net getName] [net_slew $net]]
+    }
+    close $out
+    set script $::pnr_dir/eco_straight.tcl
+    file delete $script
+    set lef [abstract_path $::straight_block $::straight_block.lef]
+    puts [exec python3 $::env(FLOW_DIR)/lib/straight_bands.py $::pnr_dir/eco_round.def $lef \
+        $::straight_block $seeds_file $script]
+    set straight_nets {}
+    set ripped_nets {}
+    source $script
+    foreach entry $straight_nets {
+        rewrite_wire [lindex $entry 0] [lindex $entry 2]
+    }
+    # Nets with short runs in a band that would meet the new wires are routed again.
+    foreach name $ripped_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getSigType] ne "SIGNAL"} {
+            error "eco: $name is not a signal net and cannot be routed again"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $ripped_nets] nets beside the straight tracks routed again: [join $ripped_nets {, }]"
+    return [llength $straight_nets]
+}
+
+proc repair_kept_nets {target swap_target round} {
+    set respace [expr {$round == 1}]
+    set straighten [expr {$::straight_block ne "" && $round <= $::straight_rounds}]
     set db [ord::get_db]
     set swaps 0
     set sizes 0
     set rerouted 0
     set buffers 0
+    set seeds {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
         if {[net_slew $net] <= $swap_target} continue
@@ -529,6 +643,10 @@ proc repair_kept_nets {target swap_target respace} {
         set slew [net_slew $net]
         if {$slew <= $target} continue
         set name [$net getName]
+        if {$straighten} {
+            lappend seeds $name
+            continue
+        }
         $net setDoNotTouch 0
         if {$respace && [llength $::spaced_layers] && ![dict exists $::spaced_slews $name]} {
             dict set ::spaced_slews $name $slew
@@ -544,8 +662,150 @@ proc repair_kept_nets {target swap_target respace} {
         }
         $net setDoNotTouch 1
     }
+    if {$straighten} {
+        set straight [straighten_bands]
+        puts "kept nets over the slew target: [llength $seeds] still over it after their drivers; $straight nets laid out on straight tracks"
+    }
     puts "kept nets over the slew target: $swaps flavor swaps, $sizes larger drivers, $rerouted routed again, $buffers buffered halfway"
     return $rerouted
+}
+
+# A net that is not kept and still over the slew target after repair, such as one driven by a
+# block's output pin over a long wire, gets a buffer beside its driver that takes all its loads.
+# Repair alone put its buffers at the far end of such a net.
+if {![info exists driver_buffer]} {
+    set driver_buffer ""
+}
+if {![info exists driver_reach]} {
+    set driver_reach 8
+}
+# The free site nearest to a point, on the rows within driver_reach um of it, for an instance
+proc free_site_near {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set reach [expr {round($::driver_reach * $::dbu)}]
+    set best ""
+    set best_distance ""
+    set taken {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMax] < $x - $reach - $width || [$box xMin] > $x + $reach + $width ||
+            [$box yMax] < $y - $reach - $height || [$box yMin] > $y + $reach + $height} continue
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # A site that straddles the edge of a fenced region is not taken.
+    set fences {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach boundary [$region getBoundaries] {
+            lappend fences [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] - [$box yMin] != $height} continue
+        set ry [$box yMin]
+        if {abs($ry - $y) > $reach} continue
+        set step [[$row getSite] getWidth]
+        set first [expr {[$box xMin] + max(0, ($x - $reach - [$box xMin]) / $step) * $step}]
+        for {set sx $first} {$sx + $width <= [$box xMax] && $sx <= $x + $reach} {incr sx $step} {
+            set free 1
+            foreach t $taken {
+                lassign $t tx0 ty0 tx1 ty1
+                if {$tx0 < $sx + $width && $tx1 > $sx && $ty0 < $ry + $height && $ty1 > $ry} {
+                    set free 0
+                    break
+                }
+            }
+            foreach f $fences {
+                lassign $f fx0 fy0 fx1 fy1
+                set overlaps [expr {$fx0 < $sx + $width && $fx1 > $sx && $fy0 < $ry + $height && $fy1 > $ry}]
+                set inside [expr {$fx0 <= $sx && $sx + $width <= $fx1 && $fy0 <= $ry && $ry + $height <= $fy1}]
+                if {$overlaps && !$inside} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set distance [expr {abs($sx + $width / 2 - $x) + abs($ry + $height / 2 - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $sx $ry [$row getOrient]]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc buffer_at_drivers {target} {
+    if {$::driver_buffer eq ""} {
+        return 0
+    }
+    set done {}
+    set added 0
+    foreach miss [lindex [slew_misses] 0] {
+        lassign $miss name slew
+        if {$slew <= $target} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [lsearch -exact $done [$net getName]] >= 0} continue
+        lappend done [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        # The buffer goes where the driver's pin is, which for a block is on its edge.
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found px py
+            if {!$found} continue
+            set box [odb::Rect $px $py $px $py]
+        } else {
+            set box [[$driver getInst] getBBox]
+        }
+        set loads {}
+        set load_iterms {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta::db_to_sta_pin $iterm]
+                lappend load_iterms $iterm
+            }
+        }
+        if {![llength $loads] || [llength [$net getBTerms]]} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -buffer_cell $::driver_buffer -load_pins $loads \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+            -buffer_name eco_driver -net_name eco_driver
+        # The buffer goes on the free site nearest to the driver's pin and stays there, since
+        # the placer would take it out of a fenced channel.
+        set buffer [[[[lindex $load_iterms 0] getNet] getFirstOutput] getInst]
+        set site [free_site_near $buffer $x $y]
+        if {$site eq ""} {
+            error "eco: no free site for [$buffer getName] within reach of [format {%.3f %.3f} [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]"
+        }
+        lassign $site sx sy orient
+        $buffer setOrient $orient
+        $buffer setLocation $sx $sy
+        $buffer setPlacementStatus LOCKED
+        # Inside a fenced region, the buffer joins the region's group.
+        foreach group [[ord::get_db_block] getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach boundary [$region getBoundaries] {
+                if {$sx >= [$boundary xMin] && $sx < [$boundary xMax] && $sy >= [$boundary yMin] && $sy < [$boundary yMax]} {
+                    $group addInst $buffer
+                    break
+                }
+            }
+            if {[$buffer getGroup] ne "NULL"} break
+        }
+        puts "eco: [$buffer getName] beside [[$driver getInst] getName]/[[$driver getMTerm] getName] at [format {%.3f %.3f} [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]"
+        incr added
+    }
+    puts "eco: $added buffers beside drivers of nets still over [format %.1f $target] ps"
+    return $added
 }
 
 proc worst_of {figures kind} {
@@ -631,10 +891,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
 
     # Slew, by sizing drivers and buffering long nets
+    # The hold step below reads the constraints again, which puts the case analysis back.
     set rerouted 0
+    slews_as_signoff
     if {$slew_open} {
-        set rerouted [repair_kept_nets $slew_target $kept_target [expr {$round == 1}]]
+        set rerouted [repair_kept_nets $slew_target $kept_target $round]
         repair_design -slew_margin $eco_slew_margin
+        buffer_at_drivers $slew_target
     }
     account slew
 

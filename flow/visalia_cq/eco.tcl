@@ -19,7 +19,14 @@ set eco_setup_margin 5
 # Flavors that threshold swaps may take
 set swap_flavors {L SL}
 
-# Kept nets over the slew target are routed again with twice the spacing on these layers, and
-# buffered halfway with this cell where that is not enough.
-set spaced_layers {M6}
+# The crossings over the banks are laid out again on straight tracks in the first round, which
+# takes the place of routing kept nets again with more spacing. A kept net still over the slew
+# target in a later round is buffered halfway with this cell, where that point is not over a
+# block.
+set straight_block home_bank
 set midway_buffer BUFx12f_ASAP7_75t_R
+
+# A net still over the slew target after repair gets this buffer beside its driver, on the
+# nearest free site within driver_reach um of the driver's pin
+set driver_buffer BUFx6f_ASAP7_75t_R
+set driver_reach 8
