@@ -27,7 +27,7 @@ ci-early-visalia_cq: synth-visalia_cq
 
 ci: $(addprefix ci-function-,$(LEVELS)) \
     place-home_bank equiv-placed-home_bank \
-    check-floorplan-home_bank check-floorplan-cases check-flow-cases \
+    check-floorplan-home_bank check-floorplan-cases check-flow-cases check-straight-bands \
     $(addprefix ci-early-,$(LEVELS))
 	@echo "CI: every check passed"
 
@@ -52,3 +52,36 @@ check-flow-cases: $(BUILD)/home_bank/pnr/place.odb tests/cases/flow_checks_bad.t
 	@grep -E "^(detected|every)" $(BUILD)/flow_cases/home_bank.log
 
 .PHONY: check-flow-cases
+
+# The straight-track script of the B0 ECO on a small layout: its output must pass the check,
+# each bad output must fail it with the message that the case expects, and a band with a
+# special wire must be left as it is.
+STRAIGHT_DIR = $(BUILD)/straight_cases
+STRAIGHT_CASE = tests/cases/straight_bands
+# case name and the message that its check must print
+STRAIGHT_BAD = meet:"meet on the M6 track" clock:"a CLOCK net, was rewritten" \
+    neighbour:"n_hot has n_left on the next track" via:"n_swap_b no longer joins"
+
+check-straight-bands:
+	@mkdir -p $(STRAIGHT_DIR)
+	@python3 flow/lib/straight_bands.py $(STRAIGHT_CASE).def $(STRAIGHT_CASE).lef straight_block \
+	    $(STRAIGHT_CASE)_slews.txt $(STRAIGHT_DIR)/out.tcl > $(STRAIGHT_DIR)/plan.log
+	@cat $(STRAIGHT_DIR)/plan.log
+	@python3 scripts/check_straight_bands.py $(STRAIGHT_DIR)/out.tcl $(STRAIGHT_CASE).def
+	@failed=0; \
+	for entry in $(STRAIGHT_BAD); do \
+	    name=$${entry%%:*}; pattern=$$(echo "$${entry#*:}" | tr -d '"'); \
+	    sed -f $(STRAIGHT_CASE)_$$name.sed $(STRAIGHT_DIR)/out.tcl > $(STRAIGHT_DIR)/bad_$$name.tcl; \
+	    python3 scripts/check_straight_bands.py $(STRAIGHT_DIR)/bad_$$name.tcl $(STRAIGHT_CASE).def \
+	        > $(STRAIGHT_DIR)/bad_$$name.log 2>&1 && { echo "not detected: $$name"; failed=1; continue; }; \
+	    if grep -q "$$pattern" $(STRAIGHT_DIR)/bad_$$name.log; then echo "detected: $$name"; \
+	    else echo "not detected: $$name"; cat $(STRAIGHT_DIR)/bad_$$name.log; failed=1; fi; \
+	done; \
+	python3 flow/lib/straight_bands.py $(STRAIGHT_CASE)_special.def $(STRAIGHT_CASE).lef straight_block \
+	    $(STRAIGHT_CASE)_slews.txt $(STRAIGHT_DIR)/special.tcl > $(STRAIGHT_DIR)/special.log; \
+	if grep -q "left as it is, a special wire lies in the band" $(STRAIGHT_DIR)/special.log && \
+	    grep -q "^straight_bands: 0 nets laid out again" $(STRAIGHT_DIR)/special.log; then echo "detected: special"; \
+	else echo "not detected: special"; cat $(STRAIGHT_DIR)/special.log; failed=1; fi; \
+	test $$failed = 0
+
+.PHONY: check-straight-bands
