@@ -32,6 +32,8 @@ Target                              Checks
                                     summary in ``build/checks/b0_summary.txt``
 ``check-cases``                     every check against its bad inputs in
                                     ``tests/cases``
+``check-straight-bands``            the B0 ECO's straight-track script on a
+                                    small layout, with bad outputs (in CI)
 ==================================  ===========================================
 
 A level's own files are ``build/LEVEL/pnr/final.v`` and ``final.def``
@@ -251,6 +253,30 @@ cells. Our count keeps the same bound on a base that leaves out fill and
 taps, and counts every added instance, connected or not. B0's 100 ps
 transition limit is judged by sign-off's electrical check, which reads
 it from the B0 constraints.
+
+Straight tracks
+---------------
+
+The B0 ECO of the top lays out its crossings over the banks again with
+``flow/lib/straight_bands.py`` (specification, *Straight tracks over
+the banks*). ``make check-straight-bands`` runs it on the small layout
+of ``tests/cases/straight_bands.def``, written by
+``tests/cases/straight_bands_gen.py``: a 20 x 10 um block with its M6
+free between 2 and 8 um, and eight nets across it (one straight, two
+that swap tracks, one that moves by a single track, a crossing at 95 ps
+between two at 45 ps, and a clock net). ``scripts/check_straight_bands.py``
+then reads the output and fails when a rewritten net no longer joins its
+two ends, when two nets' pieces on one M6 track overlap or end less than
+0.25 um apart, when two nets' jogs on one M7 column overlap, when a jog
+spans less than two tracks or lacks a via at an end, when the clock net
+was rewritten, or when the 95 ps crossing has a neighbour on the next
+track at the block's middle. Four bad outputs, each a sed script on the
+good one (``tests/cases/straight_bands_*.sed``), must each fail it with
+their own message, and the same layout with a special wire in the band
+(``straight_bands_special.def``) must be left as it is. All five are
+detected. The check covers the script's geometry on this layout only;
+on the top, the layout tool's check of the routed design and sign-off's
+DRC judge the real wires.
 
 Bad inputs
 ----------

@@ -251,11 +251,18 @@ time the top's hold on the partitions' B0 views.
        double spacing slows its neighbours, and the halfway point lies
        over the bank, so no step is sure to bring it under 100 ps.
      - high
-     - None that closes it in the ECO: the top's B0 electrical check
-       stays open with its figure. The fix lies at A0 (spacing or
-       stronger drivers for the crossings before routing).
-     - ``signoff/visalia_cq_b0.toml`` electrical, run
-       ``b0-top-crossings``
+     - Most of that slew is coupling to the next tracks, and the router
+       braids the crossings so that no track is free along a bank. The
+       ECO's first round lays out every crossing of each band again on
+       one middle track between two cut lines near the bank's edges,
+       with the slowest crossings given free tracks beside them
+       (``flow/lib/straight_bands.py``). No pin of the top is over
+       100 ps at sign-off since (worst 99.28 ps at SS; the margin is
+       0.7 ps).
+     - ``signoff/visalia_cq_b0.toml`` electrical, runs
+       ``b0-top-crossings``, ``b0-top-straight-tracks`` and
+       ``clean-signoff-2``; ``make check-straight-bands`` with four bad
+       outputs
    * - B3
      - The ECO counts instances, but the hold-cell cap is an area
        share that counts every cell the ECO adds as well as A0's hold
@@ -283,3 +290,15 @@ time the top's hold on the partitions' B0 views.
      - The B0 sign-off runs check the IR drop against each level's
        share.
      - ``signoff/LEVEL_b0.toml`` (ir)
+   * - B6
+     - Found by a sign-off run, not by the reviewer: the ECO counted no
+       pin over 100 ps where sign-off found three on the scan enable's
+       repeater chain. The layout tool's timer gives a net that case
+       analysis holds constant the slew of an ideal edge at its
+       driver's input (81.2 ps where sign-off reads 106.5 ps on the same
+       parasitics), so the ECO never repaired them.
+     - high
+     - The ECO measures and repairs slews with the case analysis on
+       ``scan_en`` taken off, and puts it back for timing.
+     - ``signoff/visalia_cq_b0.toml`` electrical, run
+       ``b0-top-straight-tracks``

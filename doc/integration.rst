@@ -46,7 +46,10 @@ have the same pins, and the chip's floorplan and routing do not change.
 What changes is inside the outline: up to 5% of each level's cells are
 added or resized (buffers on slow nets, delay cells for hold, faster
 flavors of the same cells for setup), and the nets they touch are routed
-again. The Liberty views and SPEF of B0 differ from A0's by that much,
+again. At the top, the crossings over the banks are also laid out again
+on straight M6 tracks inside the banks' bands, so most of the top's
+wiring over the banks differs from A0's; its pins do not move. The Liberty views and SPEF of B0 differ
+from A0's by that much,
 so the chip must be timed again with the B0 views and constraints. The
 chip's own paths to the block's ports should be held to B0's 10 ps of
 hold uncertainty and 100 ps transition as well.

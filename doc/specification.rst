@@ -747,18 +747,23 @@ order:
 
 1. Kept nets. The top's repeaters and crossings are kept from repair
    since A0. A kept net over 97 ps first takes faster flavors of its
-   driver, down to 90 ps so that the nets routed again around it keep
-   some room, and then a larger buffer where the larger outline fits
-   on free sites in place. One still over 97 ps is routed again with
-   twice the spacing on M6, which takes off most of its coupling. This
-   is done in the first round only, because spacing many nets pushes
-   their neighbours aside, and a spaced net that comes out slower gets
-   its plain rule back. The last step is a buffer halfway to the
-   farthest load, where that point does not lie over a block.
+   driver, down to 90 ps, and then a larger buffer where the larger
+   outline fits on free sites in place. In the first round the top's
+   crossings over the banks are then laid out again on straight tracks
+   (see below). In a later round a kept net still over 97 ps gets a
+   buffer halfway to its farthest load, where that point does not lie
+   over a block.
 2. Slew. Repair sizes a driver or buffers its net, aiming at 97 ps.
    A delay cell in front of a macro pin gets a buffer between it and
-   the pin, which keeps its delay for hold. Both steps count to the
-   slew share.
+   the pin, which keeps its delay for hold. A net still over 97 ps
+   after that, such as a bank's output pin on a long wire, gets a
+   BUFx6f on the free site nearest its driver's pin, within 8 um.
+   All of these count to the slew share. Slews are measured and
+   repaired with the case analysis on ``scan_en`` taken off: the layout
+   tool's timer gives a net held constant the slew of an ideal edge at
+   its driver, where sign-off's timer propagates slews through it as
+   through any other net (the scan enable's repeater chain read 81 ps
+   in the one and 107 ps in the other).
 3. Hold. Hold repair puts delay cells where an end has less than its
    margin over the 10 ps uncertainty, with scan_en released so that
    shift paths are repaired too. The margin is 2 ps, and 5 ps in the
@@ -775,7 +780,49 @@ order:
    and detailed routing, and the level is extracted.
 
 The rounds end when nothing is left to repair or repair can change
-nothing more. Fill then goes back, and the supplies and the wiring are
+nothing more.
+
+Straight tracks over the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a bank the top has only the M6 tracks of its bands, a third of
+the bank's M6, and each band carries 88 to 126 crossings on 163 tracks.
+The router braids them: at A0 a crossing changes track up to 19 times
+on short M7 jogs, so that every track of a band is taken somewhere along
+the bank, and a net that the ECO routed again with more spacing came
+back with three times the vias and new neighbours. Most of a crossing's
+slew is its coupling to the wires on the next tracks (24 of its 32 fF
+on one of them).
+
+The first round therefore lays out every crossing of each band again
+(``flow/lib/straight_bands.py``), once the kept nets have their faster
+drivers:
+
+* Two cut lines stand 1.5 um inside each bank's edges. A crossing keeps
+  its wire outside them and the track on which it meets each of them.
+* Between them it runs on one middle track, with its jogs in a zone
+  near each cut line. The middle tracks keep the order of the tracks at
+  the east cut, so that the jogs there never wait on each other in a
+  cycle.
+* The middle tracks are chosen by dynamic programming over the band's
+  tracks. A neighbour on the next track costs a crossing in proportion
+  to its slew over 40 ps, and a second neighbour twenty times as much,
+  so that a full band pairs its crossings up rather than packing them,
+  and the slowest crossings get both next tracks free. A jog costs
+  little.
+* A jog of a single track would put its two vias closer than the cut
+  spacing allows, so such a move, and one crossing of each cycle of
+  crossings that wait on each other's tracks near a cut, first steps
+  through a free track.
+* Middle tracks and steps keep two tracks clear of a band's edges.
+* A net with a short run in a band that would meet the new wires is
+  routed again by the router (two at the top). A band that cannot be
+  laid out in this way is left as it is.
+
+Every new piece is checked against the others and against the wires
+that stay before a band is taken, and the layout tool's own check of
+the routed design follows. The database takes the new wires through
+its wire encoder. Fill then goes back, and the supplies and the wiring are
 checked. Before the B0 database is written, macros, clock nets and
 their drivers, pins and the power grid's shapes are compared with A0,
 and any difference stops the run.
