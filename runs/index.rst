@@ -80,6 +80,12 @@ clean-signoff-1         2026-12-21  visalia_cq   sign-off      +52.8            
 clean-signoff-1         2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS: B0
 clean-signoff-1         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS: B0
 clean-signoff-1         2026-12-21  visalia_cq   sign-off      +23.3             0              +5.4    0         0       2,678.3     FAIL: B0 electrical, 13 pins over 100 ps
+b0-top-beside           2026-12-21  visalia_cq   B0 ECO        +23.1             --             +5.4    --        0       --          failed: spaced nets' neighbours rerouted, 30
+b0-top-band-reroute     2026-12-21  visalia_cq   B0 ECO        --                --             --      --        --      --          failed: whole bands rerouted, over share
+b0-top-straight-first   2026-12-21  visalia_cq   B0 ECO        +22.6             --             +5.4    --        0       --          partial: straight tracks packed, 19 pins
+b0-top-straight-paired  2026-12-21  visalia_cq   B0 ECO        +22.6             --             +5.4    --        0       --          partial: pairs and steps, 4 pins
+b0-top-straight-final   2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    --        0       2,678.2     partial: no pin over 100 ps, DRC passes
+b0-top-second-plan      2026-12-21  visalia_cq   B0 ECO        +49.6             --             +5.4    --        0       --          failed: second plan in round 2, 1 pin
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -105,6 +111,7 @@ A0 closure: *Bank: hold repair keeps setup at the write data pins*
 (clean-signoff-1).
 
 B0 records: *B0: hold and slew ECO of the partitions* (b0-bank-padding,
-b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0) and *B0: the top's
+b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0), *B0: the top's
 crossings on sign-off's extraction* (b0-top-own-extraction to
-b0-top-final, b0-rebuilt-a0, b0-top-a0-bands).
+b0-top-final, b0-rebuilt-a0, b0-top-a0-bands) and *B0: the top's
+crossings on straight tracks* (b0-top-beside to b0-top-second-plan).
