@@ -86,6 +86,12 @@ b0-top-straight-first   2026-12-21  visalia_cq   B0 ECO        +22.6            
 b0-top-straight-paired  2026-12-21  visalia_cq   B0 ECO        +22.6             --             +5.4    --        0       --          partial: pairs and steps, 4 pins
 b0-top-straight-final   2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    --        0       2,678.2     partial: no pin over 100 ps, DRC passes
 b0-top-second-plan      2026-12-21  visalia_cq   B0 ECO        +49.6             --             +5.4    --        0       --          failed: second plan in round 2, 1 pin
+clean-signoff-2         2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS: clean rebuild, A0
+clean-signoff-2         2026-12-21  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS: clean rebuild, A0
+clean-signoff-2         2026-12-21  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS: clean rebuild, A0
+clean-signoff-2         2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS: B0
+clean-signoff-2         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS: B0
+clean-signoff-2         2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS: B0, straight tracks over the banks
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -108,7 +114,8 @@ survivors at RTL freeze*.
 A0 closure: *Bank: hold repair keeps setup at the write data pins*
 (bank-write-pins), *Top: core_clk distribution from the floorplan*
 (top-clock-distribution) and *Clean sign-off of both steppings*
-(clean-signoff-1).
+(clean-signoff-1). *Clean sign-off of both steppings, with the top's
+straight tracks* (clean-signoff-2).
 
 B0 records: *B0: hold and slew ECO of the partitions* (b0-bank-padding,
 b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0), *B0: the top's

@@ -80,17 +80,17 @@ visalia_cq,wire_length_um,498671
 visalia_cq_b0,bench_post_permille,1000
 visalia_cq_b0,bench_read_latency_cycles,7
 visalia_cq_b0,bench_read_permille,1000
-visalia_cq_b0,cell_area_um2,2678.33
+visalia_cq_b0,cell_area_um2,2678.19
 visalia_cq_b0,core_area_um2,101855
 visalia_cq_b0,die_area_um2,103462
-visalia_cq_b0,eco_cells_pct,3.21142
+visalia_cq_b0,eco_cells_pct,2.74748
 visalia_cq_b0,excepted_endpoints,480
 visalia_cq_b0,exceptions,8
 visalia_cq_b0,hold_slack_ns,0.005406
 visalia_cq_b0,max_delays_ns,11.111
 visalia_cq_b0,period_ns,1.111
-visalia_cq_b0,power_mw,220.626
-visalia_cq_b0,setup_slack_ns,0.023338
+visalia_cq_b0,power_mw,220.615
+visalia_cq_b0,setup_slack_ns,0.052761
 visalia_cq_b0,synth_cells,7115
 visalia_cq_b0,timed_endpoints,11624
-visalia_cq_b0,wire_length_um,501560
+visalia_cq_b0,wire_length_um,497137
