@@ -34,18 +34,18 @@ Routing more nets again made it worse
 
 Two runs let the router move the neighbours as well:
 
-==========================  ==============  ===============  ==========
-Run                         Nets routed     Pins over 100    Worst (ps)
-                            again, round 1  ps after round 1
-==========================  ==============  ===============  ==========
-ECO of clean-signoff-1      59              25               126.2
-b0-top-beside: the spaced   59 + 270        66               138.5
-nets' neighbours within
-0.2 um as well
-b0-top-band-reroute: every  59 + 1,147      132              151.0
-net of the spaced nets'
-bands
-==========================  ==============  ===============  ==========
+======================  ===================  ================  ==========
+Run                     Nets routed again    Pins over 100 ps  Worst (ps)
+                        in round 1           after round 1
+======================  ===================  ================  ==========
+ECO of clean-signoff-1  59                   25                126.2
+b0-top-beside           59 and 270 beside    66                138.5
+b0-top-band-reroute     59 and 1,147 beside  132               151.0
+======================  ===================  ================  ==========
+
+In ``b0-top-beside`` the nets beside were those within 0.2 um of a
+spaced net's long runs; in ``b0-top-band-reroute`` every net of the
+spaced nets' bands over the bank.
 
 ``b0-top-beside`` ended with 30 pins over (worst 120.4 ps);
 ``b0-top-band-reroute`` went over the slew share in its second round
@@ -116,21 +116,21 @@ b0-top-second-plan           1            100.2       471        +49.6
 Result (b0-top-straight-final)
 ------------------------------
 
-===================================  ========  ==================  ==============
+===================================  ========  ===================  ==============
 Figure                               A0        B0, clean-signoff-1  B0, this run
-===================================  ========  ==================  ==============
-cells added / resized                --        69 / 464            59 / 397
-share of the 5% limit                --        3.21%               2.75%
-by step (slew, hold, setup)          --        519, 6, 8           450, 6, 0
-setup WNS at SS (ps)                 +49.7     +23.1               +49.6
-hold WNS at FF (ps)                  -1.1      +5.4                +5.4
-worst signal slew (ps)               117.5     114.8               99.3
-signal pins over 100 ps              126       11                  0
-largest move of an A0 cell (um)      --        0.648               0.432
-SLVT share                           --        1.8%                1.5%
-hold cells, upper bound              --        4.28%               4.28%
-router markers                       --        0                   0
-===================================  ========  ==================  ==============
+===================================  ========  ===================  ==============
+cells added / resized                --        69 / 464             59 / 397
+share of the 5% limit                --        3.21%                2.75%
+by step (slew, hold, setup)          --        519, 6, 8            450, 6, 0
+setup WNS at SS (ps)                 +49.7     +23.1                +49.6
+hold WNS at FF (ps)                  -1.1      +5.4                 +5.4
+worst signal slew (ps)               117.5     114.8                99.3
+signal pins over 100 ps              126       11                   0
+largest move of an A0 cell (um)      --        0.648                0.432
+SLVT share                           --        1.8%                 1.5%
+hold cells, upper bound              --        4.28%                4.28%
+router markers                       --        0                    0
+===================================  ========  ===================  ==============
 
 The A0 column is the A0 top under the B0 constraints as the ECO reads
 it before its first round. The straight tracks lay out 1,811 crossings
