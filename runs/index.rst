@@ -92,6 +92,12 @@ clean-signoff-2         2026-12-21  visalia_cq   sign-off      +52.8            
 clean-signoff-2         2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS: B0
 clean-signoff-2         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS: B0
 clean-signoff-2         2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS: B0, straight tracks over the banks
+release-1.0             2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS with --release, A0
+release-1.0             2026-12-21  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS with --release, A0
+release-1.0             2026-12-21  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS with --release, A0
+release-1.0             2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS with --release, B0
+release-1.0             2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS with --release, B0
+release-1.0             2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, B0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -115,7 +121,7 @@ A0 closure: *Bank: hold repair keeps setup at the write data pins*
 (bank-write-pins), *Top: core_clk distribution from the floorplan*
 (top-clock-distribution) and *Clean sign-off of both steppings*
 (clean-signoff-1). *Clean sign-off of both steppings, with the top's
-straight tracks* (clean-signoff-2).
+straight tracks* (clean-signoff-2) and *Release 1.0* (release-1.0).
 
 B0 records: *B0: hold and slew ECO of the partitions* (b0-bank-padding,
 b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0), *B0: the top's
