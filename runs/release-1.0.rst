@@ -16,8 +16,8 @@ df12486 with its build folder as that run left it, ``make -j2
 signoff-runs SIGNOFF_FLAGS=--release`` ran ``signoff run
 signoff/NAME.toml --release -j 7`` on each configuration, the
 partitions before their top, from 08:30:48 to 09:28:49 on 2026-12-21.
-Sign-off was version 1.6d, and ``../shared/lock`` stood beside the
-clone, so the lock check compared it.
+Sign-off was version 1.6d, and its lock check passed on every
+configuration.
 
 ::
 
