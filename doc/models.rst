@@ -9,7 +9,10 @@ host cores over unordered channels. The pipeline model
 edge by edge, with its tables, bypasses and stalls, and keeps the host
 side small. Both use two cores, two lines of one bank and two pending
 entries, the smallest size at which reads, writes and acknowledges
-collide on one line and entries run out.
+collide on one line and entries run out. With the C0 fix the second
+entry is the one kept for recovery, so the post engine holds one
+pending credit, and a write's snoop and a read of a stale line can
+still meet on one line.
 
 ``make model`` generates each verifier with rumur, compiles it and runs
 it with four threads. It fails when a model reports an error or does not
@@ -30,8 +33,26 @@ take a pending credit and age every copy of their line. Every message
 travels in its own slot and can be delivered in any order relative to
 the others. A core reset of the unit clears the bank, the top and every
 message in flight, keeps the host caches, and sets every sharer vector
-to all ones. A message that arrives in a state that does not expect it
-stops the run with an error.
+to all ones. The reset can come at any step, at most once in a run, and
+the host cores may read any line at any time after it. A message that
+arrives in a state that does not expect it stops the run with an error.
+
+The C0 fix is modelled as in *Visalia-CQ specification*, section "C0
+stepping". Each line has a stale flag, which the core reset sets and the
+release of any pending entry of the line clears. The bank takes a read
+of a stale line that has no live entry by allocating a recovery entry
+whose outstanding vector is the line's sharer vector, and parks the read
+on it. Nothing is written to the line, so copies keep their age. While
+the bank holds its recovery entry (from its allocation until it is
+free), a read of another stale line with no live entry stays in the
+request slot. A read of a stale line that has a live entry parks on it
+as before. A recovery entry takes no pending credit and returns none,
+and the post engine starts with ``ENTRY_COUNT - 1`` credits.
+
+In the message model the bank takes a read, a SnpResp or a write in one
+step, so the flag is cleared in the same step as the release, and the
+model says nothing about the cycle in which that happens. The pipeline
+model covers the timing.
 
 Pipeline model
 --------------
@@ -46,26 +67,50 @@ specification. Between edges the post engine, the top and the host
 cores may present a write, a request or an acknowledge at the bank's
 pins, grant the response chain, deliver a snoop or CompData, or answer.
 
+The bank starts in the state just after a core reset. Every line is
+stale, every sharer bit is set, no entry is allocated and one core holds
+one line with age 1, that is, from before a write whose SnpResp the
+reset lost. The start states cover each choice of that core and line.
+Line clears and writes are the same operation in the bank, so the model
+counts every write as a line clear for ``wr_done``.
+
 The model contains:
 
 - the write, taken in B1 in every cycle, and one of acknowledge, replay
   and new read, in that order, with no read beside a write;
 - the pending entries with their free, live and draining states,
-  outstanding and snooped vectors, and parked-read lists;
+  recovery bits, outstanding and snooped vectors, parked-read lists and
+  the count of clears that wait for the entry's release;
+- the stale flags, looked up in B1 beside the CAM check with the clear
+  of the current cycle forwarded, and cleared in the cycle after a
+  release;
 - the read tracker, which blocks snoops of its line to its core until
   the CompAck;
 - the three-entry return buffer, the registered ``ret_valid``, the top's
   count and grant flop and the bank's grant capture;
-- the pending, request, acknowledge and snoop credits.
+- the pending, request, acknowledge and snoop credits, and ``wr_done``.
 
 A read in B1 waits (and so does the rest of the acknowledge, replay and
 read group) when its line has no live entry and either the return buffer
 is full after this edge or it needs a tracker entry and none is free.
 
+A new read of a stale line that matches neither a live entry (the entry
+that B2 allocates in this cycle included) nor the release of this cycle
+is parked, and B2 allocates a recovery entry for it in the next cycle
+with the sharer row that B1 read. Such a read needs no return entry and
+no tracker entry. It waits at the head of the request queue while a
+recovery entry is held or being allocated. A replay makes no flag check
+and is never held. A read that meets the release of its line's entry is
+served whether the line is stale or not.
+
 Properties
 ----------
 
 Both models check the following at every reachable state.
+Assertions in the bank's steps add that a recovery allocation finds a
+free entry and a non-zero sharer vector, that a replay never reads a
+stale line and that a read is never served while a core holds the line
+older (message model).
 
 ===================================  =========================================
 Check                                Meaning
@@ -76,7 +121,14 @@ Read of an updated line              A core that takes CompData of age *a*
 Stale copies are awaited             Every shared copy of age above 0 belongs
                                      to a core in the outstanding vector of
                                      its line's live entry (or of the entry
-                                     that B2 is about to allocate).
+                                     that B2 is about to allocate), or its
+                                     line is flagged stale.
+Stale lines                          A stale line without a live entry (and
+                                     whose flag is not being cleared) has
+                                     every sharer bit set.
+Recovery entries                     At most one recovery entry is allocated,
+                                     and a live recovery entry holds a stale
+                                     line.
 Sharer bits                          Every held or arriving shared copy has
                                      its sharer bit set.
 One live entry per line              No two live entries hold one line.
@@ -85,8 +137,13 @@ Parked reads                         A read parks only on a live entry, and a
 Draining                             A draining entry waits for no
                                      acknowledge.
 Pending credits                      Credits in the post engine, writes in
-                                     flight and busy entries add up to
-                                     ``PENDING_ENTRIES``.
+                                     flight and busy entries other than the
+                                     recovery entry add up to
+                                     ``ENTRY_COUNT - 1`` (``ENTRY_COUNT``
+                                     with the switch off).
+Line clears (pipeline)               Every write is reported on ``wr_done``
+                                     once, at B2 when it allocates nothing
+                                     and at its entry's release otherwise.
 Other credits (pipeline)             Request, acknowledge and snoop credits
                                      add up to their slots, and every grant
                                      finds an entry in the return buffer.
@@ -113,17 +170,31 @@ wherever it is.
 Results
 -------
 
-These are the runs of ``make model`` on four threads.
+These are the runs of ``make model`` on four threads. The C0 figures
+are new. The release 1.0 figures are kept for comparison. They come
+from the models with ``HOST_WAITS_FOR_CLEAR``, before the C0 fix, and
+the release 1.0 message model also had Evict and a request outside the
+window.
 
-==========  ==========  ===========  ========  ========
-Model       States      Rules fired  Time (s)  Result
-==========  ==========  ===========  ========  ========
-protocol    7,170,564   39,530,705   231       no error
-pipeline    15,400,604  53,234,405   147       no error
-==========  ==========  ===========  ========  ========
+==================  ==========  ===========  ========  ========
+Model               States      Rules fired  Time (s)  Result
+==================  ==========  ===========  ========  ========
+protocol, C0        2,441,269   9,929,314    112       no error
+pipeline, C0        9,985,597   31,695,416   120       no error
+protocol, 1.0       7,170,564   39,530,705   231       no error
+pipeline, 1.0       15,400,604  53,234,405   147       no error
+==================  ==========  ===========  ========  ========
 
-The message model uses most of its five minutes, mainly in the liveness
-pass, so any addition to it must be paid for by a cut elsewhere.
+The release 1.0 message model took 306 s when it was run again on the
+machine of the C0 runs, so it no longer fits in five minutes there. The
+C0 message model with Evict and outside requests went past five minutes
+in its first pass alone (20.7 million states without the liveness pass).
+With only the outside request left out it reached 5.9 million states,
+and with only Evict left out it was stopped past 5.3 million, so both
+are left out. With ``RESET_MAX`` at 2 the message model finds no error
+in 4,807,180 states and 21,851,641 rules, in 240 s on three threads,
+about half of it in the liveness pass. That leaves too little margin
+under five minutes, so ``make model`` keeps one reset.
 
 Counterexamples
 ---------------
@@ -139,12 +210,32 @@ Switch                      Model            Case
 ``CAM_SEES_RELEASE``        pipeline         ``tests/cases/model_final_snpresp_and_read.txt``
 ``REPLAY_RECHECKS``         both             ``tests/cases/model_replay_meets_new_entry.txt``
 ``CREDIT_AT_FREE``          pipeline         ``tests/cases/model_credit_after_drain.txt``
-                                             (needs ``POST_MAX`` 3, about two
-                                             minutes on one thread)
+                                             (needs ``POST_MAX`` 3)
 ``HOST_DROPS_RACED_DATA``   protocol         ``tests/cases/model_readshared_without_compack.txt``
 ``POOL_FOR_ERRORS``         protocol         ``tests/cases/model_error_dbid_zero.txt``
-``HOST_WAITS_FOR_CLEAR``    protocol         ``tests/cases/model_reset_with_write_in_flight.txt``
+                                             (needs ``OUTSIDE_MAX`` 1)
+``STALE_RECOVERY``          both             ``tests/cases/model_reset_with_write_in_flight.txt``
 ==========================  ===============  =========================================
+
+``STALE_RECOVERY`` set to false gives the bank of release 1.0 with no
+rule for the host, and both models then show case d of *Visalia-CQ
+design review*. In the message model core 1 reads line L, a post to L
+allocates an entry with vector {1}, the core reset clears the entry
+before the snoop, and core 0 reads L and takes it with the post while
+core 1 holds it without. The pipeline model starts with core 0 holding
+L from before the reset. Core 1 sends ReadShared L, B1 serves it as at
+B0, and six edges later core 1 takes the CompData while core 0 still
+holds the older line. Both end on the check "a core reads a line that
+another core still holds older".
+
+The other switches still give their errors with the C0 models at the
+sizes of the table. The message model's ``REPLAY_RECHECKS`` stops at
+the bank's new check that a read is served while a core holds the line
+older, one step before the host takes the data. ``CREDIT_AT_FREE`` with
+``POST_MAX`` 3 was not brought back with the C0 pipeline model. It ran
+for 600 s on one thread through 13 million states without reaching the
+error, because the start after a reset adds the recovery traffic, so
+that case rests on the release 1.0 run.
 
 Decisions
 ---------
@@ -224,12 +315,57 @@ Core reset
   A core reset loses every pending entry, while host cores keep their
   copies. A line that was written while its snoops were outstanding
   therefore has holders of the old line that the bank no longer knows
-  about, and the all-ones sharer vectors only cover the next write. A
-  read of that line before the next write returns the new line to one
-  core while another still holds the old one. The message model passes
-  with the rule that, after a core reset, the host reads a line only
-  after it has been written again. Every queue is disabled by the reset,
-  and enabling it clears its lines and snoops every core.
+  about, and the all-ones sharer vectors only cover the next write.
+  Release 1.0 left this to software, which read a line after a core
+  reset only once it had been written again. With the C0 fix a read of
+  a stale line is parked on a recovery entry that snoops every core,
+  and the models pass with hosts that read any line at any time.
+
+Where the recovery wait applies
+  In the models only a read that would need a recovery entry waits
+  while one is held. A read of a stale line that matches a live entry
+  parks on it, and a read that meets the release of its line's entry is
+  served, as the section "The B1 check" states. The RTL of the C0 patch
+  is stricter: while the recovery entry is held or allocated, no new
+  read enters B1 at all, so that the wait comes from registers and the
+  flag select stays off the request queue's pop. That only removes
+  interleavings that the models allow, and reads go on once the entry
+  is free, so the models' results hold for it.
+
+Tracker entries of a read parked for recovery
+  In the models such a read takes no tracker entry. In the RTL it takes
+  one in B1, as a served read does, and gives it back in B2, which keeps
+  the flag off the tracker's paths. For that one cycle the entry may
+  hold back a snoop of the same line to the same core, which the models
+  allow as a delay. The bench's runs of stale reads with ExpCompAck
+  cover it.
+
+Flag clear and replays
+  In the pipeline model a replay can leave B1 in the cycle of its
+  entry's release, because B1 sees the release that B2 writes. The flag
+  register is still set then, so the check "a replay never reads a
+  stale line" is made on the flag as B1 sees it, with the release match
+  and the forwarded clear. In the RTL a replay leaves at least two
+  cycles after the release, so it meets only the cleared register.
+
+Start of the pipeline model
+  The pipeline model has no core reset. It starts just after one, with
+  one core holding one line at age 1, which is the smallest start that
+  reaches the fault. A core holding both lines, or both cores holding a
+  line, is left out.
+
+Line clears in the pipeline model
+  Every write is counted as a line clear for ``wr_done``, because a post
+  and a clear take the same path through the bank and differ only in
+  whether ``wr_done`` is sent. A clear that joins a recovery entry is
+  reported at that entry's release, and a recovery entry reports nothing
+  of its own.
+
+Served reads in the message model
+  With the fix the bank asserts, when it serves a read, that no core
+  holds or is about to receive the line older. With ``STALE_RECOVERY``
+  false that assertion is off, so that the run goes on to the host's
+  own check and shows the fault as a host sees it.
 
 What the models leave out
 -------------------------
@@ -239,15 +375,20 @@ Both models were cut down until each run took less than five minutes.
 Message model:
 
 - each core has one transaction at a time, and one CompAck in flight;
-- Evict happens at most once in a run, and its request and Comp are one
-  step, since the bank changes nothing for it;
-- one request outside the window happens in a run, and the top answers
-  it in the same step, so the pool of one entry is never full;
+- there is no Evict and no request outside the window (changed for C0),
+  and both were checked only by the release 1.0 run; with
+  ``OUTSIDE_MAX`` 1 the top answers such a request in the same step as
+  it arrives, so the pool of one entry is never full, and with
+  ``EVICT_MAX`` 1 an Evict and its Comp are one step, since the bank
+  changes nothing for it;
 - the bank has one tracker entry and takes at most two posts in a run
   (with two posts, ages are exact);
 - a line clear is modelled as a post;
-- credits and queue sizes are not modelled, and the reset happens at
-  most once.
+- credits other than the pending credits, and queue sizes, are not
+  modelled;
+- the reset happens at most once, and the state before it starts with
+  clear flags and empty sharer vectors, as after the queues were first
+  enabled, so the recovery of power-up is not modelled.
 
 Pipeline model:
 
@@ -255,12 +396,14 @@ Pipeline model:
   no Evict message (a host copy may be dropped silently) and there are no
   error responses, all of which the message model covers;
 - at most two posts in a run, so the pending credit rule is only shown
-  with the switch and three posts;
+  with the switch and three posts (not repeated for C0);
 - one tracker entry, request and acknowledge queues of two, and ages
   that saturate at 1;
 - TXDAT credits appear only as an unbounded delay of the top's grant,
   and a snoop credit returns when the host takes the snoop;
 - no core reset and no sweep, which did not fit in the state budget;
+  the model starts in the state after one instead, with a single stale
+  copy (changed for C0);
 - no liveness pass, only the check for a state that cannot move on.
 
 Neither model checks the capacity of the parked-read list. Both have room

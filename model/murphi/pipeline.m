@@ -12,10 +12,11 @@ const
   AGE_MAX: 1;
   POST_MAX: 2;
 
-  -- Each switch set to false brings back one counterexample of doc/models.rst.
+  -- Each switch set to false brings back a counterexample of the model document.
   CAM_SEES_RELEASE: true;
   REPLAY_RECHECKS: true;
   CREDIT_AT_FREE: true;
+  STALE_RECOVERY: true;
 
 type
   -- The sharer scan and the allocators pick the lowest index, so cores,
@@ -62,7 +63,9 @@ type
 
   PendingEntry: record
     state: enum { Free, Live, Draining };
+    recovery: boolean;
     line: Line;
+    clears: 0..POST_MAX;
     outstanding: array[Core] of boolean;
     snooped: array[Core] of boolean;
     parked_count: ParkCount;
@@ -95,6 +98,7 @@ var
 
   -- post engine and top
   posts: 0..POST_MAX;
+  done_count: 0..POST_MAX;
   write_credits: 0..ENTRY_COUNT;
   write_pin: boolean;
   write_pin_line: Line;
@@ -118,15 +122,17 @@ var
   b2_write_line: Line;
   b2_write_entry: Entry;
   b2_write_vector: array[Core] of boolean;
-  b2_op: enum { NoOp, AckOp, ServeOp, ParkOp };
+  b2_op: enum { NoOp, AckOp, ServeOp, ParkOp, RecoverOp };
   b2_ack: Ack;
   b2_read: Read;
   b2_age: Age;
   b2_entry: Entry;
+  b2_recovery_vector: array[Core] of boolean;
   b2_frees: boolean;
   b2_frees_entry: Entry;
 
   -- bank tables
+  stale: array[Line] of boolean;
   sharers: array[Line] of array[Core] of boolean;
   entries: array[Entry] of PendingEntry;
   trackers: array[Tracker] of TrackerEntry;
@@ -138,6 +144,13 @@ var
   released: boolean;
   released_entry: Entry;
   released_line: Line;
+
+  -- A release clears its line's flag in the next cycle. The clear being
+  -- performed at this edge is held in clearing, which is false between edges.
+  flag_clear: boolean;
+  flag_clear_line: Line;
+  clearing: boolean;
+  clearing_line: Line;
 
 -- queries
 
@@ -151,6 +164,32 @@ begin
   return !CAM_SEES_RELEASE & released & released_line = l;
 end;
 
+-- One entry is kept back from the post engine for recovery.
+function post_credits(): 0..ENTRY_COUNT;
+begin
+  if STALE_RECOVERY then
+    return ENTRY_COUNT - 1;
+  end;
+  return ENTRY_COUNT;
+end;
+
+-- flag lookup in B1, with the clear of this cycle forwarded
+function flag_seen(l: Line): boolean;
+begin
+  return STALE_RECOVERY & stale[l] & !(clearing & clearing_line = l);
+end;
+
+-- a read that matches no entry, nor the release of this cycle, on a stale line
+function needs_recovery(l: Line): boolean;
+begin
+  return flag_seen(l) & !live_entry(l) & !(released & released_line = l);
+end;
+
+function recovery_held(): boolean;
+begin
+  return exists e: Entry do entries[e].state != Free & entries[e].recovery end;
+end;
+
 function free_tracker(): boolean;
 begin
   return exists t: Tracker do !trackers[t].valid end;
@@ -161,12 +200,12 @@ begin
   return exists t: Tracker do trackers[t].valid & trackers[t].core = c & trackers[t].line = l end;
 end;
 
-function busy_entries(): 0..ENTRY_COUNT;
+function write_entries(): 0..ENTRY_COUNT;
 var n: 0..ENTRY_COUNT;
 begin
   n := 0;
   for e: Entry do
-    if entries[e].state != Free then
+    if entries[e].state != Free & !entries[e].recovery then
       n := n + 1;
     end;
   end;
@@ -230,12 +269,30 @@ end;
 
 -- table actions
 
-procedure free_entry(e: Entry);
+-- writes waiting for wr_done, counted as if every write were a line clear
+function clears_in_flight(): 0..POST_MAX;
+var n: 0..POST_MAX;
 begin
+  n := 0;
+  if write_pin then n := n + 1; end;
+  if b0_write then n := n + 1; end;
+  if b2_write != NoWrite then n := n + 1; end;
+  for e: Entry do
+    if entries[e].state = Live then
+      n := n + entries[e].clears;
+    end;
+  end;
+  return n;
+end;
+
+procedure free_entry(e: Entry);
+var recovery: boolean;
+begin
+  recovery := entries[e].recovery;
   undefine entries[e];
   entries[e].state := Free;
   entries[e].parked_count := 0;
-  if CREDIT_AT_FREE then
+  if CREDIT_AT_FREE & !recovery then
     write_credits := write_credits + 1;
   end;
 end;
@@ -273,13 +330,21 @@ procedure stage_b2();
 var e: Entry;
 begin
   switch b2_write
-  case Unshared, Join:
+  case Unshared:
     write_credits := write_credits + 1;
+    done_count := done_count + 1;
+  case Join:
+    write_credits := write_credits + 1;
+    e := b2_write_entry;
+    assert entries[e].state = Live & entries[e].line = b2_write_line "write joins an entry that is not live";
+    entries[e].clears := entries[e].clears + 1;
   case Allocate:
     e := b2_write_entry;
     assert entries[e].state = Free "write allocates an entry that is not free";
     entries[e].state := Live;
+    entries[e].recovery := false;
     entries[e].line := b2_write_line;
+    entries[e].clears := 1;
     entries[e].parked_count := 0;
     for c: Core do
       entries[e].outstanding[c] := b2_write_vector[c];
@@ -304,7 +369,11 @@ begin
         released := true;
         released_entry := e;
         released_line := b2_ack.line;
-        if !CREDIT_AT_FREE then
+        flag_clear := true;
+        flag_clear_line := b2_ack.line;
+        done_count := done_count + entries[e].clears;
+        entries[e].clears := 0;
+        if !CREDIT_AT_FREE & !entries[e].recovery then
           write_credits := write_credits + 1;
         end;
         if entries[e].parked_count = 0 then
@@ -326,6 +395,19 @@ begin
     top_count := top_count + 1;
   case ParkOp:
     park(b2_entry, b2_read);
+  case RecoverOp:
+    e := b2_entry;
+    assert entries[e].state = Free "recovery allocates an entry that is not free";
+    entries[e].state := Live;
+    entries[e].recovery := true;
+    entries[e].line := b2_read.line;
+    entries[e].clears := 0;
+    entries[e].parked_count := 0;
+    for c: Core do
+      entries[e].outstanding[c] := b2_recovery_vector[c];
+      entries[e].snooped[c] := false;
+    end;
+    park(e, b2_read);
   end;
 
   if b2_frees then
@@ -360,6 +442,35 @@ begin
        | (return_count < RETURN_SLOTS & (r.once | free_tracker()));
 end;
 
+-- A new read that needs a recovery entry waits while one is held.
+function request_can_go(r: Read): boolean;
+begin
+  if needs_recovery(r.line) then
+    return !recovery_held();
+  end;
+  return read_can_go(r);
+end;
+
+-- B1 read of a stale line: park it on a recovery entry that B2 allocates
+procedure select_recovery(r: Read);
+var found: boolean;
+begin
+  found := false;
+  for e: Entry do
+    if !found & entries[e].state = Free then
+      found := true;
+      b2_entry := e;
+    end;
+  end;
+  assert found "recovery finds no free pending entry";
+  assert exists c: Core do sharers[r.line][c] end "recovery finds an empty sharer vector";
+  b2_op := RecoverOp;
+  b2_read := r;
+  for c: Core do
+    b2_recovery_vector[c] := sharers[r.line][c];
+  end;
+end;
+
 procedure stage_b1();
 var found: boolean;
     r: Read;
@@ -371,6 +482,7 @@ begin
   undefine b2_read;
   undefine b2_age;
   undefine b2_entry;
+  undefine b2_recovery_vector;
   undefine b2_frees_entry;
   b2_write := NoWrite;
   b2_op := NoOp;
@@ -382,6 +494,11 @@ begin
     b2_write_line := b0_write_line;
     if live_entry(b0_write_line) then
       b2_write := Join;
+      for e: Entry do
+        if entries[e].state = Live & entries[e].line = b0_write_line then
+          b2_write_entry := e;
+        end;
+      end;
     elsif exists c: Core do sharers[b0_write_line][c] end then
       b2_write := Allocate;
       found := false;
@@ -418,6 +535,7 @@ begin
       if !found & entries[e].state = Draining then
         found := true;
         r := entries[e].parked[0];
+        assert !needs_recovery(r.line) "a replay reads a stale line";
         if (REPLAY_RECHECKS & read_can_go(r))
            | (!REPLAY_RECHECKS & return_count < RETURN_SLOTS & (r.once | free_tracker())) then
           for i: ParkIndex do
@@ -448,12 +566,14 @@ begin
     end;
   elsif !b0_write & request_count > 0 & !request_queue[0].fresh then
     r := request_queue[0].read;
-    if read_can_go(r) then
+    if request_can_go(r) then
       if released_in_b2(r.line) then
         -- stale CAM: the read still sees the entry that B2 releases
         b2_op := ParkOp;
         b2_read := r;
         b2_entry := released_entry;
+      elsif needs_recovery(r.line) then
+        select_recovery(r);
       else
         select_read(r);
       end;
@@ -491,7 +611,9 @@ begin
   end;
 end;
 
-startstate
+-- The bank starts just after a core reset, with every line stale and
+-- every sharer bit set, and one core still holding line l from before it.
+ruleset holder: Core; l: Line do startstate
 begin
   undefine host;
   undefine data_link;
@@ -502,15 +624,18 @@ begin
     request_link[c] := false;
     data_link[c].valid := false;
     compack_link[c] := false;
-    for l: Line do
-      host[c].shared[l] := false;
-      snoop_link[c][l] := false;
-      snpresp_link[c][l] := false;
+    for m: Line do
+      host[c].shared[m] := false;
+      snoop_link[c][m] := false;
+      snpresp_link[c][m] := false;
     end;
   end;
+  host[holder].shared[l] := true;
+  host[holder].age[l] := 1;
 
   posts := 0;
-  write_credits := ENTRY_COUNT;
+  done_count := 0;
+  write_credits := post_credits();
   write_pin := false;
   undefine write_pin_line;
   request_credits := REQUEST_SLOTS;
@@ -536,6 +661,7 @@ begin
   undefine b2_read;
   undefine b2_age;
   undefine b2_entry;
+  undefine b2_recovery_vector;
   b2_frees := false;
   undefine b2_frees_entry;
 
@@ -548,9 +674,10 @@ begin
   for t: Tracker do
     trackers[t].valid := false;
   end;
-  for l: Line do
+  for m: Line do
+    stale[m] := true;
     for c: Core do
-      sharers[l][c] := false;
+      sharers[m][c] := true;
     end;
   end;
   undefine return_buffer;
@@ -559,7 +686,11 @@ begin
   released := false;
   undefine released_entry;
   undefine released_line;
-end;
+  flag_clear := false;
+  undefine flag_clear_line;
+  clearing := false;
+  undefine clearing_line;
+end; end;
 
 -- clock edge
 
@@ -584,9 +715,22 @@ begin
   grant_top := grant_next;
   grant_next := false;
 
+  clearing := flag_clear;
+  if flag_clear then
+    clearing_line := flag_clear_line;
+  end;
+  flag_clear := false;
+  undefine flag_clear_line;
+
   stage_b2();
   stage_b1();
   issue_snoop();
+
+  if clearing then
+    stale[clearing_line] := false;
+  end;
+  clearing := false;
+  undefine clearing_line;
 
   -- B0 takes the pins
   b0_write := write_pin;
@@ -742,11 +886,29 @@ end;
 
 -- properties
 
-invariant "every stale copy is awaited by a live entry"
+invariant "every stale copy is awaited by a live entry or its line is stale"
   forall c: Core do forall l: Line do
     copy_stale(c, l)
-    -> (exists e: Entry do entries[e].state = Live & entries[e].line = l & entries[e].outstanding[c] end
+    -> (stale[l]
+        | (exists e: Entry do entries[e].state = Live & entries[e].line = l & entries[e].outstanding[c] end)
         | (b2_write = Allocate & b2_write_line = l & b2_write_vector[c]))
+  end end;
+
+invariant "a stale line without a live entry has every sharer bit"
+  forall l: Line do
+    (stale[l] & !(flag_clear & flag_clear_line = l) & !live_entry(l))
+    -> forall c: Core do sharers[l][c] end
+  end;
+
+invariant "a live recovery entry holds a stale line"
+  forall e: Entry do
+    (entries[e].state = Live & entries[e].recovery) -> stale[entries[e].line]
+  end;
+
+invariant "at most one recovery entry"
+  forall e: Entry do forall f: Entry do
+    (e != f & entries[e].state != Free & entries[f].state != Free)
+    -> !(entries[e].recovery & entries[f].recovery)
   end end;
 
 invariant "every held copy has its sharer bit"
@@ -770,7 +932,10 @@ invariant "a draining entry waits for no acknowledge"
   end end;
 
 invariant "pending credits are conserved"
-  !CREDIT_AT_FREE | write_credits + write_credits_held() + busy_entries() = ENTRY_COUNT;
+  !CREDIT_AT_FREE | write_credits + write_credits_held() + write_entries() = post_credits();
+
+invariant "every write is reported on wr_done once"
+  posts = done_count + clears_in_flight();
 
 invariant "request and acknowledge credits are conserved"
   request_credits + request_count = REQUEST_SLOTS & ack_credits + ack_count = ACK_SLOTS;
