@@ -102,3 +102,19 @@ equiv-$(1): eqcheck-$(1)
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call placed_equiv_rules,$(level))))
+
+# Synthesis of the C0 stepping's patched copy, with the same script, run inside the copy
+define c0_synth_rules
+$(BUILD)/c0/$(1)/synth/$(1).v: $(BUILD)/c0/src/applied tools/synth.tcl
+	@echo "$(1): C0 synthesis"
+	@mkdir -p $$(@D)
+	@rm -rf $$(@D)/stages
+	@cd $(BUILD)/c0/src && gatesyn $(CURDIR)/tools/synth.tcl $(1) $$(abspath $$(@D)) > $$(abspath $$(@D))/synth.log 2>&1 \
+	|| { tail -n 30 $$(@D)/synth.log; rm -f $$@; exit 1; }
+	@cat $$(@D)/counts.txt
+
+c0-synth-$(1): $(BUILD)/c0/$(1)/synth/$(1).v
+.PHONY: c0-synth-$(1)
+endef
+
+$(foreach level,home_bank post_engine,$(eval $(call c0_synth_rules,$(level))))
