@@ -420,7 +420,9 @@ set spacing {}
 foreach layer $spaced_layers {
     lappend spacing $layer *2
 }
-if {[llength $spacing]} {
+# A database that an earlier ECO wrote has the rule already.
+if {[llength $spacing] && [[ord::get_db_block] findNonDefaultRule eco_spacing] eq "NULL"
+        && [[ord::get_db_tech] findNonDefaultRule eco_spacing] eq "NULL"} {
     create_ndr -name eco_spacing -spacing $spacing
 }
 set spaced_slews [dict create]
