@@ -254,6 +254,34 @@ taps, and counts every added instance, connected or not. B0's 100 ps
 transition limit is judged by sign-off's electrical check, which reads
 it from the B0 constraints.
 
+C0 layout and flat timing
+-------------------------
+
+``make checks-c0`` runs the B0 layout check on each changed partition's
+C0 layout against its routed B0 layout (``B0_STEPPING=C0``), and the
+flat timing of every level with the B0 constraints on the C0 netlists
+and SPEFs; at the top that is the top's B0 netlist and SPEF with the
+partitions' C0 views below it. Three figures are counted differently at
+C0:
+
+=============================  =========================================  ==================
+Target                         Measured as                                Limit
+=============================  =========================================  ==================
+Cells added, removed or        standard cells that C0 adds, removes or    at most 5%
+resized                        gives another master, over B0's standard
+                               cells, the fix included
+Hold cells                     B0's hold cells that C0 keeps (A0's hold   under 10% in the
+                               cells and every cell that B0 added) and    bank, 8% elsewhere
+                               the delay cells (HB) that C0 adds
+Largest move                   as at B0, against B0's places              1 um
+=============================  =========================================  ==================
+
+Every cell that the C0 ECO adds cannot count as a hold cell, since the
+ECO adds the fix's logic, so only its delay cells do. Macros, power grid
+and SLVT share are judged as at B0. The bank's C0 layout fails the
+change limit (``runs/c0-netlist-update.rst``), which is also this mode's
+failing run on a real input.
+
 Straight tracks
 ---------------
 

@@ -1,4 +1,5 @@
-# B0 layout of a level against its routed A0 layout, on the ECO rules
+# B0 layout of a level against its routed A0 layout, on the ECO rules. With B0_STEPPING=C0 it
+# judges a C0 layout against the routed B0 layout in the same way.
 
 set check b0
 source [file join [file dirname [info script]] def_layout.tcl]
@@ -9,8 +10,16 @@ set def $::env(B0_DEF)
 set hold_dir $::env(B0_HOLD_DIR)
 set report $::env(B0_REPORT)
 set partition_lefs [expr {[info exists ::env(B0_LEFS)] ? $::env(B0_LEFS) : {}}]
-need_file $base_def "A0 final DEF"
-need_file $def "B0 final DEF"
+set stepping [expr {[info exists ::env(B0_STEPPING)] ? $::env(B0_STEPPING) : "B0"}]
+set base_stepping [expr {$stepping eq "C0" ? "B0" : "A0"}]
+need_file $base_def "$base_stepping final DEF"
+need_file $def "$stepping final DEF"
+# A C0 layout is judged against B0, whose hold cells are A0's that it kept and those it added,
+# so the A0 layout is read too.
+if {$stepping eq "C0"} {
+    set origin_def $::env(B0_ORIGIN_DEF)
+    need_file $origin_def "A0 final DEF"
+}
 foreach lef $partition_lefs {
     need_file $lef "partition abstract"
 }
@@ -144,11 +153,28 @@ dict for {wire count} $counts {
     incr wires_changed [expr {abs($count)}]
 }
 
-# Hold cells: A0's that B0 keeps, at their B0 size, and every cell the ECO added
-lassign [hold_cells $hold_dir $base_def $base_cells] base_hold
+# Hold cells: A0's that B0 keeps, at their B0 size, and every cell the ECO added. At C0 they are
+# the hold cells of B0 that C0 keeps and the delay cells that the C0 ECO added, because that ECO
+# also adds the fix's logic.
+if {$stepping eq "C0"} {
+    set origin [read_components $origin_def]
+    set origin_cells [dict get $origin components]
+    lassign [hold_cells $hold_dir $origin_def $origin_cells] base_hold
+    dict for {name place} $base_cells {
+        if {![dict exists $origin_cells $name] && [kind [lindex $place 0]] eq "cell"} {
+            dict set base_hold $name 1
+        }
+    }
+    set hold_added [lmap name $added {
+        expr {[string match HB* [lindex [dict get $eco_cells $name] 0]] ? $name : [continue]}
+    }]
+} else {
+    lassign [hold_cells $hold_dir $base_def $base_cells] base_hold
+    set hold_added $added
+}
 set hold_area 0.0
 set hold_kept 0
-foreach name [concat [dict keys $base_hold] $added] {
+foreach name [concat [dict keys $base_hold] $hold_added] {
     if {![dict exists $eco_cells $name]} continue
     set master [standard_master [lindex [dict get $eco_cells $name] 0]]
     if {$master eq ""} continue
@@ -173,19 +199,26 @@ proc row {name figure limit pass} {
     say [format "%-30s %26s %16s %8s" $name $figure $limit $verdict]
 }
 
-say "B0 layout of $level from $def, against A0's $base_def"
+say "$stepping layout of $level from $def, against ${base_stepping}'s $base_def"
 say ""
 say [format "%-30s %26s %16s %8s" target figure limit verdict]
-set share [expr {100.0 * ([llength $added] + $resized) / $base_count}]
-row "cells added or resized" [format "%.2f%% (%d + %d of %d)" $share [llength $added] $resized $base_count] \
-    [format "at most %.0f%%" $change_limit_pct] [expr {$share <= $change_limit_pct}]
+if {$stepping eq "C0"} {
+    set share [expr {100.0 * ([llength $added] + $removed + $resized) / $base_count}]
+    row "cells added, removed, resized" \
+        [format "%.2f%% (%d + %d + %d of %d)" $share [llength $added] $removed $resized $base_count] \
+        [format "at most %.0f%%" $change_limit_pct] [expr {$share <= $change_limit_pct}]
+} else {
+    set share [expr {100.0 * ([llength $added] + $resized) / $base_count}]
+    row "cells added or resized" [format "%.2f%% (%d + %d of %d)" $share [llength $added] $resized $base_count] \
+        [format "at most %.0f%%" $change_limit_pct] [expr {$share <= $change_limit_pct}]
+}
 row "largest move of a kept cell" [format "%.3f um" $worst_move] [format "at most %.2f um" $move_limit_um] \
     [expr {$worst_move <= $move_limit_um}]
 row "macros moved or turned" [format "%d of %d" [llength $macros_changed] $macros] none [expr {![llength $macros_changed]}]
 row "power grid shapes changed" [format "%d of %d" $wires_changed [llength $base_wires]] none [expr {!$wires_changed}]
 set limit [dict get $hold_limit_pct $level]
 set share [expr {100.0 * $hold_area / $cell_area}]
-row "hold cells, share of area" [format "%.1f%% (%d + %d)" $share $hold_kept [llength $added]] \
+row "hold cells, share of area" [format "%.1f%% (%d + %d)" $share $hold_kept [llength $hold_added]] \
     [format "under %.0f%%" $limit] [expr {$share < $limit}]
 set share [expr {100.0 * $slvt / $cells}]
 row "SLVT share of cells" [format "%.1f%% (%d)" $share $slvt] [format "at most %.0f%%" $slvt_limit_pct] \
@@ -196,13 +229,18 @@ say "Cells removed: $removed. Largest move: [expr {$worst_cell eq "" ? "none" : 
 if {[llength $macros_changed]} {
     say "Macros moved, turned, added or removed: [lrange $macros_changed 0 9]"
 }
-say "Hold cells are A0's that B0 keeps and every cell that the ECO added."
+if {$stepping eq "C0"} {
+    say "Hold cells are B0's that C0 keeps (A0's hold cells and every cell that B0 added) and the"
+    say "delay cells that the C0 ECO added."
+} else {
+    say "Hold cells are A0's that B0 keeps and every cell that the ECO added."
+}
 say ""
 if {$failures} {
-    say "FAIL B0 layout of $level: $failures figures miss their limits"
+    say "FAIL $stepping layout of $level: $failures figures miss their limits"
     close $out
     exit 1
 }
-say "PASS B0 layout of $level"
+say "PASS $stepping layout of $level"
 close $out
 exit 0
