@@ -8,6 +8,10 @@ CI_JOBS ?= 12
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_$*
 
+# function checks on the C0 stepping's patched copy of the RTL and testbench
+ci-function-c0-%: c0-src
+	signoff run signoff/$*_c0.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_$*_c0
+
 # netlist of the placed layout
 $(BUILD)/%/pnr/place.v: $(BUILD)/%/pnr/place.odb flow/lib/netlist.tcl
 	NETLIST_ODB=$(BUILD)/$*/pnr/place.odb NETLIST_OUT=$@ \
@@ -25,7 +29,7 @@ ci-early-post_engine: place-post_engine
 ci-early-visalia_cq: synth-visalia_cq
 	signoff run signoff/visalia_cq.toml -j $(CI_JOBS) --early $(BUILD)/visalia_cq/synth/visalia_cq.v --out $(SIGNOFF_OUT)/early_visalia_cq
 
-ci: $(addprefix ci-function-,$(LEVELS)) \
+ci: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-function-c0-,$(LEVELS)) \
     place-home_bank equiv-placed-home_bank \
     check-floorplan-home_bank check-floorplan-cases check-flow-cases check-straight-bands \
     $(addprefix ci-early-,$(LEVELS))
