@@ -203,12 +203,17 @@ sixth shows a limit of case a above.
        the old one. Setting the sharer vectors to all ones only helps
        at the next write.
      - high
-     - None in the hardware yet. Host cores read a queue's lines after a
-       core reset only once the queue has been enabled again and its
-       INIT bit has fallen, as the integration notes require. This stays
-       open: a per-line flag cleared by the sweep, with reads of an
-       unflagged line held until its first clear, would remove the rule.
-     - protocol model (``HOST_WAITS_FOR_CLEAR``); not in the bench
+     - Releases 1.0 (A0 and B0) keep the software rule: host cores read
+       a queue's lines after a core reset only once the queue has been
+       enabled again and its INIT bit has fallen. C0 removes the rule in
+       hardware: each bank keeps a stale flag per line, set by the
+       reset, and a read of a stale line first invalidates every core's
+       copy through the recovery entry (*Visalia-CQ specification*,
+       section "C0 stepping"). Closed for C0.
+     - protocol and pipeline models (``STALE_RECOVERY`` off gives this
+       case), ``+test=reset_core +stepping=c0`` on the C0 bench, and
+       ``+test=reset_stale``, the same case alone, which fails on the
+       release 1.0 RTL (run ``c0-case-d``)
 
 
 Findings on the B0 method
@@ -302,3 +307,80 @@ time the top's hold on the partitions' B0 views.
        ``scan_en`` taken off, and puts it back for timing.
      - ``signoff/visalia_cq_b0.toml`` electrical, run
        ``b0-top-straight-tracks``
+
+
+Findings on the C0 fix
+----------------------
+
+The first form of the C0 fix was given, with the requirements and the
+specification, to a reviewer who had no part in it. The findings that
+hold are below. The first form kept one recovery bit per entry and held
+a new read of a stale line only once the recovery entry was allocated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Reads of two stale lines of one bank in consecutive cycles. The
+       second is in B1 while B2 allocates the first one's recovery
+       entry, which is not yet counted as held, so it takes a second
+       recovery entry. With 31 write entries live the allocation finds
+       no free entry and overwrites a live one.
+     - high
+     - The recovery entry is a fixed entry (31) that writes never take,
+       and no new read enters B1 while it is held or while B2 allocates
+       it. The hold is taken from registers alone.
+     - pipeline model (at most one recovery entry),
+       ``+test=reset_core +stepping=c0`` (two stale lines of one bank)
+   * - C2
+     - After any reset, including power-on, the first read of a line
+       that no clear has reached takes about 85 cycles plus the host's
+       snoop round trip, against the 9-cycle latency of an uncontended
+       read, and the bank's other reads wait behind it.
+     - medium
+     - The latency and rate targets are for reads of lines that are not
+       stale and have no live entry, which is what an uncontended read
+       means. The workload reads lines that an enable has cleared.
+     - ``+test=workload`` on the C0 RTL
+   * - C3
+     - The interface still gave the software rule, 32 pending credits
+       and the B0 outcome for a read that meets a post, so a bench
+       written from it would fail on C0.
+     - medium
+     - *Visalia-CQ interface* gives the core reset and the credits per
+       stepping, and the outcomes of stale lines.
+     - the twelve runs of the C0 bench, with ``+stepping=c0``
+   * - C4
+     - A SnpResp from before the reset that arrives after it names an
+       entry that may be live again, for example the recovery entry,
+       and is accepted as the answer of the new snoop.
+     - low
+     - The interface no longer claims that such a SnpResp names a free
+       entry. It states that the link controller's side of the channels
+       is reset with the core domain, as the integration notes require
+       at every stepping, so no such SnpResp can arrive.
+     - integration notes, "Resets"
+   * - C5
+     - The recovery entry is allocated and its triggering read parked on
+       it in the same B2 cycle, which never happened at B0. If the
+       allocation cleared the entry's list, the read would be lost.
+     - low
+     - The recovery allocation loads the entry's line and state and
+       leaves its list to the park, which starts it with the read's
+       slot.
+     - ``+test=reset_core +stepping=c0`` (a lone stale read and its
+       CompData)
+   * - C6
+     - With 31 credits the snoop round trip that full-rate posting
+       allows is 416 cycles, not 432, and the credit table still gave
+       24 entries.
+     - low
+     - Figures corrected in the specification.
+     - none (documentation)
+

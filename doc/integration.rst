@@ -11,12 +11,14 @@ budgets in *Constraints and budgets*.
 Hand-off views
 --------------
 
-Both steppings are delivered, each as a full set of views per level.
+Three steppings are delivered, each as a full set of views per level.
 A0 is the layout as first signed off, and B0 is the same layout after an
 ECO for the foundry's revised guidance (10 ps of hold uncertainty and a
-100 ps transition limit). Both are built from this repository by
-``make signoff``, which rebuilds A0 from the RTL and then B0 from A0's
-routed database.
+100 ps transition limit). C0 is B0 after a functional ECO of the two
+partitions that removes the core-reset rule for software (see "From B0
+to C0" below). All three are built from this repository by ``make
+signoff``, which rebuilds A0 from the RTL, then B0 from A0's routed
+database, and then C0 from B0's.
 
 =============  ==========================================  ==========================================
 View           A0                                          B0
@@ -54,7 +56,37 @@ so the chip must be timed again with the B0 views and constraints. The
 chip's own paths to the block's ports should be held to B0's 10 ps of
 hold uncertainty and 100 ps transition as well.
 
-The state of each configuration, and what is still open in either
+From B0 to C0
+-------------
+
+C0 changes the function of the home bank and the post engine, and not
+that of the top. Its views stand beside B0's, with ``c0`` in place of
+``b0`` in every path of the table above, and its sign-off configurations
+are ``signoff/LEVEL_c0.toml``. The top's own layout, netlist and views
+are B0's, and its C0 GDS holds the partitions' C0 layouts.
+
+What the chip sees:
+
+* The outline, the pins and their order, the macros and the power grid
+  are B0's at every level, and the LEF abstracts have the same pins.
+* The Liberty views and SPEF of the partitions differ from B0's by the
+  ECO's cells and the nets they touch, so the chip is timed again with
+  the C0 views. The constraints are B0's.
+* After a core reset no software rule remains. A read of a line that no
+  pending entry has released since the reset (a *stale* line) is
+  answered only after SnpMakeInvalid of the line has gone to all 64
+  cores and every SnpResp has come back, with the line as it is. The
+  host sees a longer read, and that bank takes no other new read until
+  the answer, only for the first read of each such line after a reset.
+  Lines that a queue enable has cleared are not stale.
+* The post engine lends each bank 31 pending credits instead of 32,
+  which the chip sees only as a snoop round trip of up to 416 cycles,
+  instead of 432, before full-rate posting slows.
+* The new stale-flag registers of each bank are not on the scan chains,
+  because the chains are frozen at B0, so the chains and their lengths
+  are B0's.
+
+The state of each configuration, and what is still open in any
 stepping, is in the README and ``signoff/pending``.
 
 Placement and connection
@@ -177,12 +209,12 @@ What the block expects of host cores and software
   it hands the queue to a consumer. Only one queue initializes at a
   time, and a second enable holds the AHB bus until the first ends, so
   software that must not stall the bus should poll INIT first.
-* After a core reset, host cores read a queue's lines only once the
-  queue has been enabled again and its INIT bit has fallen. A write
-  whose snoops were still outstanding at the reset is in the line SRAM
-  while some core may still hold the old copy, and only the enable's
-  line clear invalidates every core first. The unit does not enforce
-  this rule.
+* At A0 and B0 only: after a core reset, host cores read a queue's
+  lines only once the queue has been enabled again and its INIT bit has
+  fallen. A write whose snoops were still outstanding at the reset is
+  in the line SRAM while some core may still hold the old copy, and only
+  the enable's line clear invalidates every core first. These steppings
+  do not enforce the rule. C0 needs no such rule.
 * A core that issues a sharing read without ExpCompAck uses the data
   once and keeps no copy if a SnpMakeInvalid for the line reached it
   while the read was outstanding.

@@ -107,6 +107,43 @@ once the core-side sweep has ended, then one more each time it takes a
 flit out of the queue. It counts at most 15 credits on each TX channel;
 the link must not grant a sixteenth.
 
+Acknowledge timing
+~~~~~~~~~~~~~~~~~~
+
+A CompAck or SnpResp that reaches the unit's RXRSP pins while the
+acknowledge path is idle has its RXRSP credit granted back three cycles
+later: the flit is sampled at the pin, dispatched to its bank in the
+next cycle, and ``chi_rxrsp_lcrdv`` is driven from a flip-flop one cycle
+after that. The interface sets no upper bound on this time, and none can
+be stated from what the ports show.
+
+The reason is the bank. A SnpResp waits at the head of its bank's
+acknowledge queue while the bank's pending table is busy with work that
+comes from posts: a line clear whose update was held because an
+allocation took the table's write port, a snoop vector being loaded for
+the scanner, or a write in B2 that may allocate. A CompAck behind it in
+the same queue waits too. While it waits, the bank returns no
+acknowledge credit to the top, and the top's response queue serves its
+eight entries in order, so an acknowledge for another bank waits behind
+it as well. How long this lasts depends on the posts and on the bank's
+pending entries, which are not visible at the ports.
+
+The testbench measures the time from each RXRSP flit to the credit that
+frees it (credits matched to flits in order) and prints the largest
+value of each run:
+
+=====================  ====================  ====================
+Run                    Release 1.0 (cycles)  C0 (cycles)
+=====================  ====================  ====================
+``+test=tables``       15                    15
+``+test=limits``       11                    12
+``+test=cases``        6                     8
+every other run        3                     3
+=====================  ====================  ====================
+
+In ``+test=tables`` the 15 cycles occur with seven flits ahead, during
+the burst of 40 SnpResps to one bank while writes stream into it.
+
 Flit layouts
 ~~~~~~~~~~~~
 
@@ -256,9 +293,9 @@ new data, oldest first. The guarantees are:
 
 A write that meets a live pending entry of its line joins it. It sends
 no snoops, since every core that may hold old data is already in the
-entry's vector. Up to ``PENDING_ENTRIES`` lines per bank can await
-acknowledges at once; further posts to that bank then wait in the post
-engine, while posts to other banks go on.
+entry's vector. Up to ``PENDING_ENTRIES`` lines per bank (32) can await
+acknowledges at once at A0 and B0, and 31 at C0; further posts to that
+bank then wait in the post engine, while posts to other banks go on.
 
 Post ports (north edge)
 -----------------------
@@ -385,21 +422,40 @@ WINBASE are 0.
 Host cores keep their cached lines through a core reset, and the unit
 no longer knows who holds them, so setting the sharer vectors to all
 ones makes the first write (or line clear) to each line after the reset
-snoop all 64 cores. This keeps the first guarantee for every line that
-is written after the reset. It does not cover a line whose last write
-was still waiting for SnpResps when the reset came: that write is in the
-line SRAM, the pending entry is gone, and a read served before the next
-write of the line can give the new data to one core while another still
-holds the old copy. Software must therefore let host cores read a queue's
-lines after a core reset only once the queue has been enabled again and
-its INIT bit has fallen, because the enable's line clears invalidate
-every core's copy first. The protocol model shows the failure without
-this rule.
+snoop all 64 cores. What a read does before that first write depends on
+the stepping.
+
+=========  ==============================================================
+Stepping   Reads after a core reset
+=========  ==============================================================
+A0, B0     A line whose last write was still waiting for SnpResps when
+           the reset came is in the line SRAM, and its pending entry is
+           gone, so a read served before the next write of the line can
+           give the new data to one core while another still holds the
+           old copy. Software must therefore let host cores read a
+           queue's lines after a core reset only once the queue has been
+           enabled again and its INIT bit has fallen, because the
+           enable's line clears invalidate every core's copy first. The
+           protocol model shows the failure without this rule.
+C0         No rule. The reset marks every line stale. The first read of
+           a stale line is answered only after SnpMakeInvalid of the
+           line has gone to every core, the requester included, and
+           every SnpResp has come back, and the line is then no longer
+           stale. A line also stops being stale when any pending entry
+           of it is released (its last SnpResp), for example that of an
+           enable's line clear.
+=========  ==============================================================
+
+At C0 each bank recovers one stale line at a time. While it does, it
+takes no new read, so the bank's other reads wait until the read of the
+recovered line has been replayed. The latency and rate figures of this page are
+for reads of lines that are not stale.
 
 A core reset also resets the link controller's side of all five
 channels, so that both ends restart with no credits and no flit in
-flight. A SnpResp or CompAck from before the reset therefore cannot
-arrive; if one did, it would name a free entry and be dropped.
+flight. A SnpResp or CompAck from before the reset must not arrive,
+because the entry that it names may be live again after the reset and
+the response would be taken as the answer to a new snoop.
 
 AHB reset
 ~~~~~~~~~
@@ -459,6 +515,21 @@ A write and the final SnpResp of its    The write joins the entry and returns
 line's entry in one bank cycle          its credit at once.
 Evict and a read of one line            Independent; Evict never touches the
                                         sharer vector.
+C0: a read of a stale line with no      SnpMakeInvalid to all 64 cores, then
+live entry                              CompData of the line as it is. The
+                                        bank takes no new read until this
+                                        read has been replayed.
+C0: a read of a stale line with a live  The read waits for that entry like
+entry (a clear under way)               any read and gets no snoops of its
+                                        own. The entry's release ends the
+                                        line's stale state.
+C0: a read of a stale line, then a      The post joins the recovery and the
+post or clear of it                     read returns the line with the post's
+                                        entry (or cleared) after the last
+                                        SnpResp.
+C0: reads of two stale lines of one     The second waits at the bank until
+bank                                    the first has been replayed, then is
+                                        recovered in turn.
 ======================================  ======================================
 
 Partition ports
@@ -533,7 +604,9 @@ be free by the time its data arrives.
 
 Credits: the top starts with 8 request and 8 acknowledge credits for
 each bank, the bank starts with 4 snoop credits, and the post engine
-starts with ``PENDING_ENTRIES`` pending credits for each bank. A
+starts with ``PENDING_ENTRIES`` (32) pending credits for each bank at
+A0 and B0, and 31 at C0, where the bank keeps its last entry for the
+recovery of stale lines. A
 ``*_credit`` pulse returns one credit. A write that allocates no entry
 returns its pending credit at once. A write that allocates one returns
 it when the entry becomes free, which is after its last SnpResp and after

@@ -332,6 +332,12 @@ Where the recovery wait applies
   interleavings that the models allow, and reads go on once the entry
   is free, so the models' results hold for it.
 
+The recovery entry's vector
+  The pipeline model gives the recovery entry the sharer row that B1
+  read. The RTL writes all ones instead and does not read the row, which
+  is the same vector by the models' invariant that a stale line without
+  a live entry has every sharer bit set.
+
 Tracker entries of a read parked for recovery
   In the models such a read takes no tracker entry. In the RTL it takes
   one in B1, as a served read does, and gives it back in B2, which keeps

@@ -287,8 +287,9 @@ Read latency
 ~~~~~~~~~~~~
 
 The table follows an uncontended ReadShared to the far bank (bank 3).
-Each row is one core cycle and names the register that captures at its
-end.
+An uncontended read meets no other operation in the bank, and its line
+has no live entry and, from C0 on, is not stale. Each row is one core
+cycle and names the register that captures at its end.
 
 =====  ===========================================================  ===================
 Cycle  Work                                                         Captured by
@@ -340,8 +341,8 @@ snoop slots in the top     4 per bank            loop 4 cycles (bank register, t
                                                  one snoop per cycle. TXSNP carries one per cycle
                                                  for the whole unit.
 pending credits            PENDING_ENTRIES per   a write that allocates nothing returns its credit
-                           bank (24)             in 5 cycles. The remaining 19 cover lines that
-                                                 wait for acknowledges (see below).
+                           bank (32), 31 from C0 in 5 cycles. The remaining 27 (26 at C0) cover
+                                                 lines that wait for acknowledges (see below).
 return buffer              3 per bank            derived under "Return path"
 read tracker               16 per bank           one read per cycle with ExpCompAck while CompAck
                                                  returns within 7 cycles of CompData. The unit's
@@ -360,7 +361,8 @@ in order across the four banks, so each bank starts a new line every
 one snoop round trip *R*, and a bank needs *R* / 16 entries plus the
 5 in the credit loop. With 24 entries *R* may reach 19 x 16 = 304 cycles
 (about 340 ns). At 16 entries it is 176 cycles, and at 32 it is
-432 cycles. TXSNP sets the other limit. A new line every 4 cycles for
+432 cycles, or 416 cycles with the 31 credits of C0. TXSNP sets the
+other limit. A new line every 4 cycles for
 the unit allows at most 4 snoops per line, so full-rate posting holds
 with up to four sharers per line.
 
@@ -376,6 +378,9 @@ cores, two lines and two pending entries, with ReadOnce, ExpCompAck and
 the error responses among the messages. *Protocol and pipeline models*
 describes the models, what they leave out and what their writer had to
 decide. Each counterexample becomes a testbench case in ``+test=cases``.
+From C0 on both models also take a core reset and the stale lines of
+the C0 fix, and with the fix switched off both give design-review case
+d.
 
 Floorplan
 ---------
@@ -848,6 +853,157 @@ kept driver grows only where the larger outline finds free sites
 within that bound. New cells are placed beside their nets. The largest
 move of any A0 cell is measured after each placement, and a move over
 1 um stops the run.
+
+C0 stepping
+-----------
+
+C0 removes in hardware the rule that releases 1.0 leave to software
+after a core reset (case d of *Visalia-CQ design review*). It is a
+functional ECO on the routed B0 databases of the home bank and the post
+engine. The top's logic, its pins and every outline stay as at B0, and
+so do the partitions' pins.
+
+The fault
+~~~~~~~~~
+
+A write of line L waits for core 7's SnpResp when the core domain is
+reset. The write is already in the line SRAM and the reset loses its
+pending entry. The sweep sets every sharer vector to all ones, so the
+next write of L snoops every core, but a read of L by core 9 before that
+write is served with the new line while core 7 still holds the old one.
+At A0 and B0 the interface therefore asks software to read a queue's
+lines after a core reset only once the queue's enable has cleared them.
+
+Stale lines
+~~~~~~~~~~~
+
+Each bank keeps one flag per line, STALE. Reset sets all 256 flags. The
+flag of a line is cleared in the cycle after a pending entry of that
+line is released. Whenever a line is stale and has no live entry, its
+sharer vector holds all ones, because the sweep wrote them and only an
+accepted SnpResp of a live entry clears a bit, and the release of that
+entry would have cleared the flag. Any entry allocated on a stale line
+therefore snoops all 64 cores, and its release means that every core's
+copy is gone.
+
+Writes and line clears are handled as at B0, and so is every read of a
+line that is not stale. A read whose line is stale and that matches
+neither a live entry nor the entry that B2 is allocating is not served.
+It is parked on the *recovery entry*, the last of the 32 entries, which
+writes never take, and B2 allocates that entry for the line with all
+64 cores outstanding, which is what the line's sharer vector holds,
+exactly as for a write that finds sharers but without writing the line
+SRAMs. The entry snoops every core. Its
+release clears the flag and drains the parked read, whose replay is then
+served with the line as the SRAM holds it. Other reads of the line, and
+a line clear or post that arrives meanwhile, meet the recovery entry
+like any live entry. A read that meets the release of the line's last
+entry is served, as at B0.
+
+A recovery entry differs from a write's entry in what it returns. It
+took no pending credit, so neither its release nor its last replay
+returns one, and it sends no ``wr_done``. A line clear that joins it is
+complete at its release and sends ``wr_done`` then, as any joined clear
+does. A write that joins it returns its credit at once.
+
+Pending entries and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write's allocation has no free-entry test, because the post engine's
+pending credit guarantees a free entry. In C0 the post engine lends each
+bank PENDING_ENTRIES - 1 = 31 pending credits instead of 32, and writes
+allocate only among entries 0 to 30. Entry 31 is the recovery entry, so
+writes and recovery together never need more than 32 entries.
+
+While the recovery entry is held (from its allocation in B2 until its
+last replay) no new read enters B1, whatever its line, so that a second
+stale line never needs the entry. Acknowledges, writes and replays go
+on, so the entry always drains. This costs time only after a core reset
+and only when the host reads lines that no clear has reached: about 64
+snoops and the host's round trip for each such line, during which the
+bank's other reads wait. A replay never reads a stale line, because it
+leaves its entry at least two cycles after that entry's release, which
+cleared the flag one cycle after it.
+
+With 31 credits the snoop round trip that full-rate posting allows (see
+"Credits and queues") is (31 - 5) x 16 = 416 cycles instead of 432.
+
+The B1 check
+~~~~~~~~~~~~
+
+The flag is looked up with the read's line (a 256-to-1 select from the
+flag registers) beside the CAM check, and the two results meet only in
+the served and parked decisions, whose ends are registers of B2, the
+tracker and the parked-read slots. The flag cleared in the current cycle
+has not reached its register yet, so the line being cleared is compared
+with the read's line and masks it. The flag is kept off every path to a
+macro pin and off the request queue's pop:
+
+* the line SRAMs and the request queue see a read in B1 as at B0, and
+  the wait while the recovery entry is held comes from registers alone;
+* the sharer vector bit that a served read sets is also set by a read
+  parked for recovery, which changes nothing, because a stale line with
+  no live entry has every bit set;
+* a read parked for recovery takes its tracker entry in B1 as a served
+  read does, and B2 gives it back;
+* the recovery entry's vector is all ones and is not read from the
+  sharer file. Reading it would also meet the bit that the parked read
+  sets in the same row in the same cycle, and the register file's read
+  data is undefined when its read and write ports meet on one row.
+
+The flags stand in 16 groups of 16 registers, each group behind a clock
+gate that opens for reset or for a clear of one of its lines, so that a
+flag needs one gate of its own.
+
+Why this fix
+~~~~~~~~~~~~
+
+Three other fixes were worked through and set aside:
+
+* Clearing every line through its line-clear path after each reset.
+  This deadlocks at power-on, since no snoop can leave before the unit's
+  first RX credit and no credit is granted before every ``cfg_ready``.
+  Its 256 clears a bank outrun the pending entries, it zeroes lines that
+  consumers may poll, it returns credits and ``wr_done`` that the post
+  engine never lent, and it adds 65,536 snoops (about 73 us) to every
+  reset. *Visalia-CQ design review* lists the five cases.
+* Answering a read of a stale line with an error response. The bank's
+  return carries no error, so each bank would need a new output and the
+  top's return chain a new bit along the bank row, and the host would
+  have to retry a read that has no data.
+* Holding a read of a stale line until software's queue enable clears
+  it. That keeps the dependence on software, and a read of a line that
+  no queue covers would wait for ever.
+
+The recovery entry keeps every pin, leaves the top unchanged, answers
+every read with data, and costs 64 snoops for each stale line read,
+only after a reset.
+
+What is seen at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the reset edge to the first credit, every port behaves as at B0:
+the flags are set by the reset itself, and the sweep, the synchronizer
+and the grant of the first credits are unchanged. A read of a stale
+line of bank *b* is followed by one SnpMakeInvalid for that line to each
+of the 64 cores, the requester included, one per cycle while the bank
+holds snoop credits. Its CompData leaves after the last of those
+SnpResps, with the line as the SRAM holds it. A line that no queue
+enable has cleared since power-up holds unknown data, as at B0. With
+no stale line the unit behaves as at B0, in every cycle and with the
+same latencies, except that each bank lends 31 pending credits.
+
+Cost
+~~~~
+
+Synthesis of the patched bank gives 17,381 cells against 16,401 for
+release 1.0, with 274 more flip-flops (256 flags, the registered line
+and valid of the flag being cleared, the line of the acknowledge in B2
+and the recovery flag of B2) and 16 more clock gates. The post engine's
+synthesis differs only in the reset values of its four credit counters.
+The counts of the C0 ECO on the routed B0 databases are given with its
+runs. The new flip-flops are not on the scan chains, because the chains
+of B0 are frozen.
 
 Sizing at first synthesis
 -------------------------

@@ -18,7 +18,7 @@ post_engine     103      bank-queue pick restarts from bank 0 after  not caught,
                          an idle cycle
 visalia_cq      24       bridge reset left out of                    equivalent
                          ``command_post``
-visalia_cq      100      bank 2's acknowledge queue reads empty      not caught, timing only
+visalia_cq      100      bank 2's acknowledge queue reads empty      not caught, a delay left free
                          with one entry
 home_bank       10       first sharer register file written on the   equivalent
                          falling edge
@@ -60,6 +60,16 @@ either order by the interface. The bench reaches the condition (10 times
 in ``+test=tables`` and 6 in ``+test=cases`` in bank 2), and the
 queue's own assertion would catch it, but the mutated netlist carries no
 assertions. Both are listed as weaknesses of the bench.
+
+A delayed acknowledge is visible at the ports, as a later RXRSP credit
+and a later answer to the reads parked on its entry. *Visalia-CQ
+interface*, section "Acknowledge timing", now says so and says why the
+delay has no bound that the ports can show: an acknowledge waits in its
+bank behind work that comes from posts, and the top serves its response
+queue in order. The C0 bench prints the largest delay of each run
+(three cycles with nothing ahead, up to 15 in ``+test=tables``) but
+checks no bound, so mutant 100 still survives. Its cycle of delay lies
+inside the range that a busy bank gives.
 
 Runs: the mutants check of each level after the new test passed (post
 engine 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 19 of

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit df12486 (tag ``release-1.0``). Its design, flow,
+Release 1.0 is commit df12486. Its design, flow,
 constraints and sign-off configurations are those of commit 56cc1a8,
 which run ``clean-signoff-2`` rebuilt from a fresh clone and signed off
 on all six configurations with every own check passing; the commits in
