@@ -988,15 +988,17 @@ and the grant of the first credits are unchanged. A read of a stale
 line of bank *b* is followed by one SnpMakeInvalid for that line to each
 of the 64 cores, the requester included, one per cycle while the bank
 holds snoop credits. Its CompData leaves after the last of those
-SnpResps, with the line as the SRAM holds it. A line that no queue
-enable has cleared since power-up holds unknown data, as at B0. With
-no stale line the unit behaves as at B0, in every cycle and with the
-same latencies, except that each bank lends 31 pending credits.
+SnpResps, with the line as the SRAM holds it: 105 cycles after the
+request in the testbench's quiet case, whose host answers a snoop a few
+cycles after it arrives. A line that no queue enable has cleared since
+power-up holds unknown data, as at B0. With no stale line read, the unit
+behaves as at B0, in every cycle and with the same latencies, except
+that each bank lends 31 pending credits.
 
 Cost
 ~~~~
 
-Synthesis of the patched bank gives 17,381 cells against 16,401 for
+Synthesis of the patched bank gives 17,464 cells against 16,401 for
 release 1.0, with 274 more flip-flops (256 flags, the registered line
 and valid of the flag being cleared, the line of the acknowledge in B2
 and the recovery flag of B2) and 16 more clock gates. The post engine's

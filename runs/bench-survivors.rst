@@ -68,10 +68,70 @@ delay has no bound that the ports can show: an acknowledge waits in its
 bank behind work that comes from posts, and the top serves its response
 queue in order. The C0 bench prints the largest delay of each run
 (three cycles with nothing ahead, up to 15 in ``+test=tables``) but
-checks no bound, so mutant 100 still survives. Its cycle of delay lies
-inside the range that a busy bank gives.
+checks no bound, so mutant 100 still survives. Applied by hand to bank
+2's acknowledge queue of the C0 RTL, with its assertions removed as in
+the netlist, it triggered 10 times in ``+test=tables`` and 7 in
+``+test=cases``, every run passed, and the RXRSP credits came back in
+the same cycles as without it. The only change seen at the ports was one
+CompData leaving 2 cycles earlier, which the interface allows.
 
 Runs: the mutants check of each level after the new test passed (post
 engine 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 19 of
 20, bank 29 of 30 and 20 of 20). Every bench run passed on the unmutated
 RTL in both simulators.
+
+C0 bench
+--------
+
+The mutants check was run on the C0 configurations of the home bank and
+the post engine (``signoff/LEVEL_c0.toml``) before and after three new
+cases. A new case of ``+test=reset_core`` at C0 clears one stale line of
+bank 0 with a one-line queue enable and then reads every other position
+of that line's group and the same position of every other group, each of
+which must take its 64 snoops: it catches survivors 5 (a line select
+stuck at 1) and 9 (a group's clock gate held open). In ``+test=posts``
+the fence case starts each round from an empty bank queue at 31 credits,
+which catches survivor 18 again as the release 1.0 bench did, and the
+initialization case reads another queue's QSTAT while one initializes,
+which catches survivor 106. Both were caught at release 1.0. The
+survivors that remain are below.
+
+==============  ===============================  ===============================
+Level           Before (all, control)            After (all, control)
+==============  ===============================  ===============================
+home_bank_c0    27 of 30, 20 of 20,              29 of 30, 20 of 20,
+                survivors 5, 9, 11               survivor 11
+post_engine_c0  27 of 30, 18 of 20,              28 of 30, 19 of 20,
+                survivors 9, 18, 29, 103, 106    survivors 9, 29, 103
+==============  ===============================  ===============================
+
+Home bank at C0
+~~~~~~~~~~~~~~~
+
+Survivor 11 (``clk`` inverted at pin ``wclk`` of
+``g_sharer[0].u_sharer.u_macro``) makes the first sharer register file write
+at the falling clock edge. It is the same mutant as survivor 10 at A0,
+which the release records list as equivalent, and it is left for the same
+reason. The write enable, address, data and mask are taken to come from
+flops and hold the same values at both edges of the
+cycle, so the row is written half a cycle early and holds the same value at
+every later rising edge. The only read that could see the early write is one
+of the same row in the same cycle, and the register file model returns
+unknown data for that read whether or not the write came first. The C0 fix
+also keeps the recovery entry off the sharer file read, so it adds no
+same-row read of its own. We did not check this again, by proof or by simulation, on the C0 sources.
+
+Post engine at C0
+~~~~~~~~~~~~~~~~~
+
+Survivors 9 and 29 change reset values that are overwritten before any use,
+as at A0. A slot's ``older`` bits are read only while the slot is occupied,
+and the edge that fills the slot also loads them. ``update_qid`` is masked by
+its valid bit while reset is held and in the first cycle after, and is
+loaded from the grant every cycle.
+
+Survivor 103 restarts the bank-queue pick from bank 0 after a cycle in
+which no bank queue could send. The order of writes to different banks is
+free at the ports, each queue's own order is kept by the order fence, and a
+bank that keeps requesting never sees the idle cycle, so no bank starves.
+It was left at A0 for the same reason and no port shows it.

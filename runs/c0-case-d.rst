@@ -53,6 +53,25 @@ passes all its items in Verilator (``--only lock,design,bench``, 16 of
    run reset_stale seed 1: 4753 core cycles, 841 posts, 289 answered requests, 289 DAT flits
    BENCH PASS
 
-Figures of the same run: 134 cycles from the release of ``core_rst_n``
-to the first RXREQ credit, as on the release 1.0 RTL, and 105 cycles
-from core 9's request to its CompData with core 7 answering at once.
+The run also checks, at C0, that the read is the first request flit,
+one cycle after the first RXREQ credit, and that all 64 SnpMakeInvalid
+went out and all 64 cores answered before the CompData. The other C0
+cases of ``+test=reset_core`` (a core reset during a 16-line enable's
+clears, accesses in the first cycles after the reset, two reads of one
+stale line, two stale lines of one bank, a read during a line clear)
+pass with it. With the C0 bench, every run of the release 1.0 RTL but
+``reset_stale`` passes in both simulators.
+
+=============================================  ==============  =============
+Figure (Verilator)                             C0              Release 1.0
+=============================================  ==============  =============
+release of ``core_rst_n`` to first RXREQ        134 cycles      134 cycles
+credit
+stale read, RXREQ to CompData, quiet            105 cycles      7 cycles, no
+                                                                snoops
+the same in mid-traffic, core 7 answering       218 cycles      7 cycles
+200 cycles after the read
+=============================================  ==============  =============
+
+Not run: the sign-off's coverage, mutant and gate-level checks on this
+bench, which the clean run ``clean-signoff-3`` runs.

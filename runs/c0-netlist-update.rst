@@ -64,28 +64,69 @@ misses went from 316 pins to none.
 Counts and the change limit
 ---------------------------
 
-The bank's last run (tracker entry given back in B2), against B0's
-21,453 standard cells:
+Against B0's 21,444 standard cells (the own check's count, fill and taps
+left out), each run's C0 layout after the repair rounds:
 
-=====================================  =========  ==========
-Step                                   Added      Removed
-=====================================  =========  ==========
-netlist update, before its repair      975        53
-update with its repair                 1,535      53
-after the B0 repair rounds             1,620      53
-=====================================  =========  ==========
+=====================================  =========  ==========  =======  =======  ==============
+RTL of the run                         Added      Removed     Resized  Share    Setup / hold
+=====================================  =========  ==========  =======  =======  ==============
+fixed recovery entry, gates placed     1,576      35          about    7.5%     +5.2 / +6.3 ps
+                                                              30
+tracker entry given back in B2         1,620      53          about    7.8%     +5.1 / +6.3 ps
+                                                              30
+flags of a group in one vector         1,228      47          26       6.07%    +5.4 / +6.3 ps
+recovery vector all ones (C0 patch)    1,723      127         24       8.74%    +5.9 / +6.1 ps
+=====================================  =========  ==========  =======  =======  ==============
 
-The netlist's own change is 4.8% of B0's cells: 274 flip-flops, 16 clock
-gates, about 280 gates that set and clear the flags, the flag select and
-the changed logic. The update's repair adds about 560 buffers and the
-repair rounds about 85 more, for 7.9% in all (with about 30 threshold
-swaps), above the 5% of the C0 targets. Skipping the
-update's repair kept the count at 975 + 53, but then 1,935 pins were
-over the slew limit (worst 1.5 ns) and setup missed by 276 ps, so that
-run was stopped. The repair buffers drive the flag array's common nets
-(the reset into 256 flag gates, the line bits into the select) and the
-select's path to the B2 registers.
+Setup is at SS and hold at FF with 10 ps of uncertainty, on OpenROAD's
+extraction of the last round; every run ended with no signal or clock
+pin over 100 ps (worst 96.3 ps in the last).
 
-Timing of the last run, on OpenROAD's extraction of the round: setup
-+5.1 ps at SS, hold +6.3 ps at FF with 10 ps of uncertainty, worst slew
-99.2 ps, no clock pin over the limit.
+The netlist's own change is about 975 cells plus the removals (4.8% of
+B0's cells in the run that was stopped before its repair): 274
+flip-flops, 16 clock gates, about 280 gates that set and clear the
+flags, the flag select, and the cones whose function changes. The wait
+while the recovery entry is held changes the request queue's pop, and
+with it the write enables of the queue's 192 storage bits, so those
+cones come new. The update's repair then buffers the flag array's common
+nets (the reset into 256 flag gates, the line bits into the select) and
+the select's paths to B2, and adds some 500 cells. The repair rounds add
+about 80 more. The count moves by about 500 cells between RTL forms that
+differ in a few lines, because synthesis restructures the bank's cones
+and the update keeps only the nets that it proves equal.
+
+The last form is the C0 patch: reading the sharer row for the recovery
+entry gave wrong vectors (``runs/c0-case-d.rst``), so the vector is all
+ones, and that form came out at 8.74%. The change limit of 5% is missed
+in every form, by the fix's own size plus the repair of its nets. Two
+tries that did not help: keeping the flag module's hierarchy in
+synthesis (1,167 cells at the update against 1,189) and building the
+operators like the A0 run (the same cell count). Skipping the update's
+repair kept the count at 975 + 53, but then 1,935 pins were over the
+slew limit (worst 1.5 ns) and setup missed by 276 ps, so that run was
+stopped.
+
+Equivalence against the A0 RTL
+------------------------------
+
+Sign-off's ``equiv`` and ``rtl`` checks prove each C0 netlist equal to
+the patched RTL and its synthesized netlist (the C0 configurations). To
+see that the change is in the netlist, the same two checks were run
+once on the bank's C0 layout with the A0 design description and A0's
+synthesized netlist (a copy of ``signoff/home_bank_c0.toml`` with those
+two entries changed, not kept in the repository). Both failed, as they
+must:
+
+::
+
+   FAIL  equiv        4 of 6 items passed, 165 s
+           fail registers: 467 of 3973 registers' next states differ from the synthesised netlist: b2_park, ...
+           fail macros: 154 of 1204 macro inputs differ from the synthesised netlist: g_sharer[1].u_sharer.u_macro/wen_in, ...
+           note: 274 registers of the final netlist have no partner: b2_recovery, b2_snoop_line[0], ...
+   FAIL  rtl          4 of 6 items passed, 264 s
+           fail registers: 462 of 3968 registers' next states differ from the RTL: b2_park, ...
+
+The same on the post engine's C0 layout: ``equiv`` found 24 of 4,083
+registers different (the four credit counters) and ``rtl`` 378 (the
+counters and the logic that reads them).
+

@@ -98,6 +98,13 @@ release-1.0             2026-12-21  visalia_cq   sign-off      +52.8            
 release-1.0             2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS with --release, B0
 release-1.0             2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS with --release, B0
 release-1.0             2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, B0
+c0-pop-flag             2026-12-21  home_bank    C0 update     -453.9 / -139.0   -92,024 / --   --      --        --      --          flag select on the request pop; dropped
+c0-fixed-entry          2026-12-21  home_bank    C0 ECO        -235.2 / +5.0     --             +6.3    --        --      --          316 clock pins over 100 ps; 7.6% changed
+c0-gates-placed         2026-12-21  home_bank    C0 ECO        -235.2 / +5.2     --             +6.3    --        --      --          clock gates at their registers; 7.5%
+c0-group-vectors        2026-12-21  home_bank    C0 ECO        -210.3 / +5.4     --             +6.3    --        --      --          6.07% changed; sharer row read (wrong)
+c0-vector-ones          2026-12-21  home_bank    C0 ECO        -- / +5.9         --             +6.1    --        --      --          C0 patch; 8.74% changed
+c0-post-engine          2026-12-21  post_engine  C0 ECO        -- / +14.1        --             +3.8    --        --      --          credit reset values; 0.49% changed
+c0-case-d               2026-12-21  visalia_cq   RTL bench     --                --             --      --        --      --          fails on release 1.0, passes on C0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -128,3 +135,10 @@ b0-partitions, b0-bank-hold-margin, b0-rebuilt-a0), *B0: the top's
 crossings on sign-off's extraction* (b0-top-own-extraction to
 b0-top-final, b0-rebuilt-a0, b0-top-a0-bands) and *B0: the top's
 crossings on straight tracks* (b0-top-beside to b0-top-second-plan).
+
+C0 records: *C0: the netlist update on the routed B0 bank* (c0-pop-flag
+to c0-vector-ones, c0-post-engine) and *C0: design-review case d at the
+ports* (c0-case-d). WNS there is at the update's first setup repair and
+after the B0 repair rounds (update / final), on OpenROAD's extraction of
+the last round, and hold is at FF.
+
