@@ -35,6 +35,13 @@ check-c0-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call c0_check_rules,$(level))))
 
+# Control outputs around core and AHB resets, on the patched RTL
+C0_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/visalia_cq_c0.json'))['files']))")
+
+check-c0-reset-visalia_cq: c0-src
+	@$(call run_reset_outputs,$(CHECKS_DIR)/visalia_cq/c0/reset,$(C0_RTL_FILES))
+.PHONY: check-c0-reset-visalia_cq
+
 checks-c0:
-	@$(call run_check_group,$(foreach level,$(CHECK_LEVELS),check-c0-$(level)),$(CHECKS_DIR)/c0_summary.txt)
+	@$(call run_check_group,$(foreach level,$(CHECK_LEVELS),check-c0-$(level)) check-c0-reset-visalia_cq,$(CHECKS_DIR)/c0_summary.txt)
 .PHONY: checks-c0
