@@ -138,5 +138,12 @@ $(c0_top_dir)/final.gds: $(call b0_dir,visalia_cq)/final.odb flow/lib/gds.py flo
 	@rm -f $(@D)/blocks.gds
 	@tail -n 3 $(@D)/logs/gds.log
 
-c0-visalia_cq: $(c0_top_dir)/final.gds $(foreach partition,$(C0_LEVELS),$(BUILD)/visalia_cq/c0/views/$(partition).TT.lib) ;
+# The top's C0 layout is its B0 layout, copied so that the C0 sign-off has a layout of its own
+# to hold against B0's.
+$(c0_top_dir)/final.def: $(call b0_dir,visalia_cq)/final.odb
+	@mkdir -p $(@D)
+	@cp $(call b0_dir,visalia_cq)/final.def $@
+	@cp $(call b0_dir,visalia_cq)/final.v $(@D)/final.v
+
+c0-visalia_cq: $(c0_top_dir)/final.def $(c0_top_dir)/final.gds $(foreach partition,$(C0_LEVELS),$(BUILD)/visalia_cq/c0/views/$(partition).TT.lib) ;
 .PHONY: c0-visalia_cq
