@@ -341,7 +341,7 @@ snoop slots in the top     4 per bank            loop 4 cycles (bank register, t
                                                  one snoop per cycle. TXSNP carries one per cycle
                                                  for the whole unit.
 pending credits            PENDING_ENTRIES per   a write that allocates nothing returns its credit
-                           bank (32), 31 from C0 in 5 cycles. The remaining 27 (26 at C0) cover
+                           bank (32), 31 at C0   in 5 cycles. The remaining 27 (26 at C0) cover
                                                  lines that wait for acknowledges (see below).
 return buffer              3 per bank            derived under "Return path"
 read tracker               16 per bank           one read per cycle with ExpCompAck while CompAck

@@ -1,5 +1,5 @@
 C0: design-review case d at the ports
-====================================
+=====================================
 
 The C0 testbench runs this case in ``+test=reset_core`` with
 ``+stepping=c0`` (the C0 configurations give that plusarg to each of the

@@ -1,5 +1,5 @@
 C0: the netlist update on the routed B0 bank
-===========================================
+============================================
 
 The C0 ECO synthesizes the patched RTL with the A0 synthesis script and
 has the routed B0 database take on the new netlist: cells and wires that

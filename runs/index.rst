@@ -105,6 +105,14 @@ c0-group-vectors        2026-12-21  home_bank    C0 ECO        -210.3 / +5.4    
 c0-vector-ones          2026-12-21  home_bank    C0 ECO        -- / +5.9         --             +6.1    --        --      --          C0 patch; 8.74% changed
 c0-post-engine          2026-12-21  post_engine  C0 ECO        -- / +14.1        --             +3.8    --        --      --          credit reset values; 0.49% changed
 c0-case-d               2026-12-21  visalia_cq   RTL bench     --                --             --      --        --      --          fails on release 1.0, passes on C0
+clean-signoff-3         2026-12-21  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS, A0, byte for byte release 1.0
+clean-signoff-3         2026-12-21  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS, A0
+clean-signoff-3         2026-12-21  visalia_cq   sign-off      +52.8             0              +4.0    0         0       --          PASS, A0
+clean-signoff-3         2026-12-21  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS, B0
+clean-signoff-3         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS, B0
+clean-signoff-3         2026-12-21  home_bank    sign-off      +6.2              0              +6.3    0         0       3,273.6     FAIL on the change goal (8.81%), C0
+clean-signoff-3         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0
+c0-working-build        2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    --        --      --          C0, partial: power and IR not run
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -137,8 +145,10 @@ b0-top-final, b0-rebuilt-a0, b0-top-a0-bands) and *B0: the top's
 crossings on straight tracks* (b0-top-beside to b0-top-second-plan).
 
 C0 records: *C0: the netlist update on the routed B0 bank* (c0-pop-flag
-to c0-vector-ones, c0-post-engine) and *C0: design-review case d at the
-ports* (c0-case-d). WNS there is at the update's first setup repair and
+to c0-vector-ones, c0-post-engine), *C0: design-review case d at the
+ports* (c0-case-d), *Clean sign-off of the three steppings*
+(clean-signoff-3) and *C0: checks in the working build*
+(c0-working-build). WNS there is at the update's first setup repair and
 after the B0 repair rounds (update / final), on OpenROAD's extraction of
 the last round, and hold is at FF.
 
