@@ -30,13 +30,30 @@ The top's C0 sign-off
 check: the top's C0 layout is its B0 layout, and sign-off refuses a
 start that equals the final layout. The top now gets a C0 layout of its
 own (a copy of B0's) and is held against the routed A0 top as B0 was.
-The run that followed passed every check that it reached: lock, size,
-structure, placement, design, parasitics, electrical, slack (42 items),
-equivalence (equiv and rtl), crossings, corners, frozen, grid, clocks,
-exceptions, constraints, bench, macros, gate-level simulation, routing
-and LVS. Setup at SS is +52.8 ps and
-hold at FF +5.4 ps, with the worst signal pin at 99.28 ps, as at B0.
-Power and IR drop could not run, because they read the partitions' C0
-sign-off reports, and this build had none complete. Coverage, mutants
-and DRC had not ended when that run was stopped, to run the partitions'
-C0 sign-off in this build first.
+A first run on that layout passed every check that it reached before
+it was stopped, but power and IR drop could not run, because they read
+the partitions' C0 sign-off reports and this build had none complete.
+The partitions' C0 runs were then made in this build (``home_bank_c0``:
+28 checks passed, goals open as listed in ``signoff/pending``, record
+failed; ``post_engine_c0``: 29 passed, record failed, because
+``runs/signoff.csv`` had no C0 rows yet), and the top's after them:
+
+::
+
+   PASS  slack        42 of 42 items passed, 171 s
+   PASS  frozen       5 of 5 items passed, 257 s
+   PASS  ir           2 of 2 items passed, 1130 s
+   PASS  mutants      2 of 2 items passed, 1436 s
+   PASS  drc          3 of 3 items passed, 2518 s
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail home_bank: build/signoff/home_bank_c0/report.json says FAIL
+           fail post_engine: build/signoff/post_engine_c0/report.json says FAIL
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL visalia_cq_c0 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+Every check of the top's own passed: setup +52.8 ps at SS and hold
++5.4 ps at FF, the worst signal pin at 99.28 ps, frozen against A0,
+equivalence, IR drop, DRC and LVS among them. The top fails only on its
+partitions' verdicts and on the missing record row. The levels check
+will keep failing while the bank's C0 misses its change goal.
