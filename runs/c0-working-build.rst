@@ -15,13 +15,16 @@ Check                          home_bank         post_engine       visalia_cq
 =============================  ================  ================  ==========
 C0 layout against B0           FAIL: 8.74%       pass: 0.49%       --
                                changed
-flat setup at SS / hold at FF  +4.6 / +6.3 ps    +9.0 / +2.8 ps    not run
+flat setup at SS / hold at FF  +4.6 / +6.3 ps    +9.0 / +2.8 ps    +11.7 / +3.8 ps
 reset outputs on the C0 RTL    --                --                pass
 =============================  ================  ================  ==========
 
-The top's flat check stopped on its own guard: the top's B0 hand-off
-SPEF was older than its B0 database, which had been built again, so it
-did not run. The clean run judges it on views built in order.
+The top's flat check first stopped on its own guard, because the top's
+B0 hand-off SPEF was older than its B0 database, which had been built
+again. With the B0 hand-off views written again, ``check-c0-visalia_cq``
+passed: setup +11.7 ps at SS and hold +3.8 ps at FF with every partition
+copy, and crossing skew at the banks of -41.6 to +29.3 ps at SS and
+-40.4 to +35.8 ps at FF (post engine -22.3 to +37.2 ps), against 60 ps.
 
 The top's C0 sign-off
 ---------------------

@@ -30,15 +30,22 @@ Verdicts
    SIGNOFF PASS post_engine_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL home_bank_c0 (not signed off): 27 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS post_engine_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS visalia_cq_b0: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF FAIL visalia_cq_c0 (not signed off): 26 passed; failed: frozen, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
 
    FAIL  goals        1 of 2 items passed, 0 s        (home_bank_c0)
            fail eco_cells_pct: 8.8053 (at most 5)
 
-When this record was written the top's B0 run (started 19:26:51) and
-its C0 run had not ended, and neither had the own checks that follow
-them. The C0 run of the top in this clone reads the configuration of
-commit e4a0df0, whose frozen start equals the top's C0 layout, which
-sign-off refuses (``runs/c0-working-build.rst``).
+The top's runs took 44 minutes (A0), 56 minutes (B0) and 44 minutes
+(C0), sharing the machine with the C0 runs of the working build. The C0
+run of the top read the configuration of commit e4a0df0, whose frozen
+start equals the top's C0 layout; sign-off refuses that, its goal then
+had no figures, and levels failed on the bank's C0 verdict. Commit
+8b717ab gives the top a C0 layout of its own, held against A0 as B0 was,
+and that configuration's run in the working build passed every check of
+the top's own (``runs/c0-working-build.rst``). The own checks that
+follow the sign-off runs had not ended when this record was written;
+the working build ran the C0 ones on the same layouts.
 
 Rebuilt as release 1.0
 ----------------------

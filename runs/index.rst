@@ -112,7 +112,9 @@ clean-signoff-3         2026-12-21  home_bank    sign-off      +4.2             
 clean-signoff-3         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS, B0
 clean-signoff-3         2026-12-21  home_bank    sign-off      +6.2              0              +6.3    0         0       3,273.6     FAIL on the change goal (8.81%), C0
 clean-signoff-3         2026-12-21  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0
-c0-working-build        2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    --        --      --          C0, partial: power and IR not run
+clean-signoff-3         2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, B0
+clean-signoff-3         2026-12-21  visalia_cq   sign-off      --                --             --      --        --      --          C0 configuration refused (frozen start)
+c0-working-build        2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     C0, own checks pass, levels fails
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,

@@ -30,6 +30,22 @@ home_bank_b0,setup_slack_ns,0.004232
 home_bank_b0,synth_cells,16401
 home_bank_b0,timed_endpoints,19174
 home_bank_b0,wire_length_um,180456
+home_bank_c0,bench_post_permille,1000
+home_bank_c0,bench_read_latency_cycles,7
+home_bank_c0,bench_read_permille,1000
+home_bank_c0,cell_area_um2,3273.6
+home_bank_c0,core_area_um2,18351
+home_bank_c0,die_area_um2,19000
+home_bank_c0,eco_cells_pct,8.8053
+home_bank_c0,excepted_endpoints,4
+home_bank_c0,exceptions,3
+home_bank_c0,hold_slack_ns,0.006307
+home_bank_c0,period_ns,1.111
+home_bank_c0,power_mw,51.4226
+home_bank_c0,setup_slack_ns,0.006177
+home_bank_c0,synth_cells,17464
+home_bank_c0,timed_endpoints,19754
+home_bank_c0,wire_length_um,196841
 post_engine,bench_post_permille,1000
 post_engine,bench_read_latency_cycles,7
 post_engine,bench_read_permille,1000
@@ -61,6 +77,22 @@ post_engine_b0,setup_slack_ns,0.011745
 post_engine_b0,synth_cells,9647
 post_engine_b0,timed_endpoints,16906
 post_engine_b0,wire_length_um,76411.2
+post_engine_c0,bench_post_permille,1000
+post_engine_c0,bench_read_latency_cycles,7
+post_engine_c0,bench_read_permille,1000
+post_engine_c0,cell_area_um2,2412.98
+post_engine_c0,core_area_um2,5493.92
+post_engine_c0,die_area_um2,5826.6
+post_engine_c0,eco_cells_pct,0.493703
+post_engine_c0,excepted_endpoints,4
+post_engine_c0,exceptions,3
+post_engine_c0,hold_slack_ns,0.003151
+post_engine_c0,period_ns,1.111
+post_engine_c0,power_mw,12.9948
+post_engine_c0,setup_slack_ns,0.011745
+post_engine_c0,synth_cells,9635
+post_engine_c0,timed_endpoints,16906
+post_engine_c0,wire_length_um,76441.3
 visalia_cq,bench_post_permille,1000
 visalia_cq,bench_read_latency_cycles,7
 visalia_cq,bench_read_permille,1000
@@ -94,3 +126,19 @@ visalia_cq_b0,setup_slack_ns,0.052761
 visalia_cq_b0,synth_cells,7115
 visalia_cq_b0,timed_endpoints,11624
 visalia_cq_b0,wire_length_um,497137
+visalia_cq_c0,bench_post_permille,1000
+visalia_cq_c0,bench_read_latency_cycles,7
+visalia_cq_c0,bench_read_permille,1000
+visalia_cq_c0,cell_area_um2,2678.19
+visalia_cq_c0,core_area_um2,101855
+visalia_cq_c0,die_area_um2,103462
+visalia_cq_c0,excepted_endpoints,480
+visalia_cq_c0,exceptions,8
+visalia_cq_c0,hold_slack_ns,0.005406
+visalia_cq_c0,max_delays_ns,11.111
+visalia_cq_c0,period_ns,1.111
+visalia_cq_c0,power_mw,220.897
+visalia_cq_c0,setup_slack_ns,0.052761
+visalia_cq_c0,synth_cells,7115
+visalia_cq_c0,timed_endpoints,11624
+visalia_cq_c0,wire_length_um,497137
