@@ -37,12 +37,12 @@ foreach inst [$block getInsts] {
 # New netlist
 # The synthesized netlist of the patched RTL carries the B0 scan chains. Cells that still
 # serve stay with their wires, the new ones are placed in the free sites near their loads,
-# and the nets that change are routed globally.
-set update_options {}
-if {[info exists ::env(C0_UPDATE_OPTIONS)]} {
-    set update_options $::env(C0_UPDATE_OPTIONS)
+# and the nets that change are routed globally. Where the level sets update_repair to 0, the
+# update repairs nothing and the repair rounds that follow do it all (see the level's c0.tcl).
+if {![info exists update_repair]} {
+    set update_repair 1
 }
-take_netlist $::env(SDC) $::env(C0_NETLIST) $update_options
+take_netlist $::env(SDC) $::env(C0_NETLIST) $update_repair
 
 # Clock gates of the new registers
 # The update hangs every new clock gate on one leaf of the B0 tree and places it beside its
