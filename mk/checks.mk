@@ -86,7 +86,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 define run_reset_outputs
 mkdir -p $(1); \
 { for file in $(2) rtl/macros/*.sv scripts/reset_outputs_tb.sv; do realpath $$file; done; \
-  echo $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(1)/files.f; \
+  echo $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; echo $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v; } > $(1)/files.f; \
 $(call simulate,$(1)/files.f,reset_outputs_tb,$(1)/sim.log); \
 status=$$?; grep "^RESET" $(1)/sim.log | sed 's/^RESET //' | tee $(1)/report.txt; \
 if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(1)/sim.log; then \

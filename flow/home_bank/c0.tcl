@@ -8,3 +8,13 @@ set new_clock_gate ICGx5_ASAP7_75t_R
 # slew), and spent 412 buffers and 203 resizes on paths that the placed gates no longer have;
 # without it the bank's change share fell from 8.74% to 7.34% (runs/c0-netlist-update.rst).
 set update_repair 0
+
+# The flags drive their next-state gate and a select gate across the flag block. At x1, 60 of
+# them needed a buffer in the repair rounds.
+set new_flop DFFHQNx2_ASAP7_75t_R
+
+# Nets with many new loads (the bank reset into 256 next-state gates, the decodes, the select's
+# line bits) are repaired first at 300 and 150 ps, since the nets behind them inherit their
+# slew. Without this the first repair round buffered 183 nets, 171 of them with four loads or
+# fewer, and setup needed 162 B0 cells swapped; with it, 71 nets and 70 B0 cells.
+set update_slew_steps {300 150}
