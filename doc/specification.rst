@@ -998,10 +998,13 @@ that each bank lends 31 pending credits.
 Cost
 ~~~~
 
-Synthesis of the patched bank gives 17,464 cells against 16,401 for
+Synthesis of the patched bank gives 17,383 cells against 16,401 for
 release 1.0, with 274 more flip-flops (256 flags, the registered line
 and valid of the flag being cleared, the line of the acknowledge in B2
-and the recovery flag of B2) and 16 more clock gates. The post engine's
+and the recovery flag of B2) and 16 more clock gates. Each flag's
+next-state gate is an OAI21 cell placed in the RTL, because mapped
+freely in the whole bank 87 flags took an AO21 on their complement, and
+the netlist update then needed an inverter for each. The post engine's
 synthesis differs only in the reset values of its four credit counters.
 The counts of the C0 ECO on the routed B0 databases are given with its
 runs. The new flip-flops are not on the scan chains, because the chains

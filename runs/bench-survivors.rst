@@ -121,6 +121,20 @@ unknown data for that read whether or not the write came first. The C0 fix
 also keeps the recovery entry off the sharer file read, so it adds no
 same-row read of its own. We did not check this again, by proof or by simulation, on the C0 sources.
 
+Survivor 97 came with the flags' next-state gates placed as cells, since
+the mutants are drawn from the patched sources. It holds one input of
+the gate of flag 6 in group 13 at 1, so that once cleared the flag is
+set again by the next clear of another line of its group, and the line's
+next read takes 64 needless snoops. The bench then read cleared lines
+only right after their own clear. A new case of ``+test=reset_core`` at
+C0 clears every line of group 13 of bank 0 in turn, each by a one-line
+queue, clears line 0 once more, and reads each line, which must be
+answered with no snoop. With it the home bank's C0 mutants check caught
+29 of 30 and 20 of 20 in control logic, survivor 11 remaining (a run of
+``--only lock,design,bench,coverage,mutants`` on the working build). The
+same fault in the other 15 groups is checked only for the lines that the
+case of one cleared line reads.
+
 Post engine at C0
 ~~~~~~~~~~~~~~~~~
 

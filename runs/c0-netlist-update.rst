@@ -85,10 +85,11 @@ pin over 100 ps (worst 96.3 ps in the last).
 The netlist's own change is about 975 cells plus the removals (4.8% of
 B0's cells in the run that was stopped before its repair): 274
 flip-flops, 16 clock gates, about 280 gates that set and clear the
-flags, the flag select, and the cones whose function changes. The wait
-while the recovery entry is held changes the request queue's pop, and
-with it the write enables of the queue's 192 storage bits, so those
-cones come new. The update's repair then buffers the flag array's common
+flags, the flag select, and the cones whose function changes. (The wait
+while the recovery entry is held changes the request queue's pop; a
+later measurement, below, puts its share at 32 added and 12 removed
+cells, not the queue's 192 storage bits that this record first
+assumed.) The update's repair then buffers the flag array's common
 nets (the reset into 256 flag gates, the line bits into the select) and
 the select's paths to B2, and adds some 500 cells. The repair rounds add
 about 80 more. The count moves by about 500 cells between RTL forms that
@@ -105,6 +106,138 @@ operators like the A0 run (the same cell count). Skipping the update's
 repair kept the count at 975 + 53, but then 1,935 pins were over the
 slew limit (worst 1.5 ns) and setup missed by 276 ps, so that run was
 stopped.
+
+The update without its own repair
+---------------------------------
+
+The update's own repair ran before ``c0_update.tcl`` moved the new clock
+gates to their registers, so it timed the 256 flags on gates that hung
+on one leaf at 280 ps of clock slew. Its log shows a repair of 169
+buffers and 54 resizes for slew, then two setup passes from -203.6 ps
+that added 412 buffers and resized 203 cells, and a hold miss of -62.7 ps
+on a flag. ``flow/home_bank/c0.tcl`` now sets ``update_repair`` to 0: the
+update places and routes the new netlist and repairs nothing, the gates
+are placed, and the B0 repair rounds do all the repair on extracted
+routes. The post engine, which brings no clock gates, keeps the update's
+repair, and its C0 layout came out byte for byte as before.
+
+=====================================  =========  ==========  =======  =======  ==============
+Bank C0 layout (C0 patch)              Added      Removed     Resized  Share    Setup / hold
+=====================================  =========  ==========  =======  =======  ==============
+update with its repair (before)        1,723      127         24       8.74%    +5.9 / +6.1 ps
+update without repair (adopted)        1,279      127         162      7.31%    +5.1 / +6.3 ps
+=====================================  =========  ==========  =======  =======  ==============
+
+Shares are the own count against 21,444 B0 cells; setup at SS and hold
+at FF in the repair rounds' last timing. The repair rounds' first round
+found 2,079 pins over the slew limit (worst 1,485 ps), buffered 183 nets
+with 215 buffers, and swapped the threshold of 232 cells, 162 of them
+B0's, for setup; the second and third rounds changed 2 and 0 more.
+
+Where the 7.31% goes
+--------------------
+
+These figures were read from the logs and layouts of the adopted run and
+of synthesis runs of parts of the RTL (scratch runs, not kept):
+
+- The stale-flag module alone, synthesized on its own with the project's
+  synthesis script: 751 cells, that is 256 flip-flops, 16 clock gates,
+  256 next-state gates (one OAI21 each) and 223 gates of the 256-to-1
+  select and the two decoders. That is 3.50% of the bank's B0 cells
+  before anything else of the fix.
+- The update's netlist change: 1,062 cells added (274 flip-flops, 16
+  clock gates, 616 synthesized gates, 151 inverters, 5 tie and other
+  cells) and 127 removed, 5.54% before any repair. The update adds an
+  inverter where a net that it keeps is needed in the other polarity;
+  87 of the 151 sit between a flag's output and its next-state gate,
+  because in the whole bank synthesis chose an AO21 on the flag's
+  complement for 87 flags where alone it used an OAI21 on every flag.
+  13 more feed the two new 8-bit pipeline registers of the clear line
+  (all 8 bits of the second, 5 of the first), whose flops have only an
+  inverted output.
+- The repair rounds: 215 buffers and 162 threshold swaps of B0 cells.
+  Of the 200 nets over the slew limit before them, 171 have at most 4
+  loads and 157 span under 20 um; they inherit slew from a few nets
+  with many new loads: the bank reset's B0 buffer now drives 186 more
+  pins (973 ps), and about 30 nets of 17 to 66 loads (the select's line
+  bits, the decoders, the entry number of an allocation into the snoop
+  scanner's 32 slots). The repair buffers every violating net in one
+  pass, so the small nets get buffers too. With the swaps held back
+  until the slews were repaired (a scratch copy of the repair rounds),
+  setup was -270.5 ps after the first round and -16.2 ps after the
+  second: the flag select reads the read header's line, which comes
+  after the select between the replay and the request queue, and its
+  path to ``b2_read_entry`` runs 16 gates deep.
+
+Three RTL forms were measured through the update and the repair rounds
+in scratch copies; none is in the patch:
+
+- No wait while the recovery entry is held, for measurement only (the
+  form is wrong): 1,030 added and 115 removed at the update, so the
+  wait's share is 32 added and 12 removed. The repair rounds were not
+  run.
+- The flag looked up for the request head only, since replays never
+  read a stale line: 1,092 added and 119 removed at the update. It was
+  stopped in the first repair round, whose slew repair needed 469
+  changes, over its share of 448.
+- The tracker entry taken only by a served read, with no give-back:
+  1,033 added and 104 removed at the update, and 7.79% (1,432 + 104 +
+  134) after the repair rounds, with 2 pins left over the slew limit.
+
+Next-state cells, stronger flags and the worst nets first
+----------------------------------------------------------
+
+Three changes followed from those figures, each measured on its own in
+scratch copies before it was kept:
+
+- Each flag's next-state gate is an OAI21 cell in the RTL
+  (``bank_stale_lines.sv`` in ``eco/c0.patch``). The update then adds
+  961 and removes 111 cells, against 1,062 and 127, and 53 inverters
+  instead of 151.
+- The repair rounds buffered 60 nets behind new x1 flags; the update
+  now sizes the new flip-flops x2 (``new_flop`` in
+  ``flow/home_bank/c0.tcl``), which costs nothing in the count.
+- The update repairs slew at 300 ps and then at 150 ps before the
+  repair rounds (``update_slew_steps``), which fixes the nets with many
+  new loads before the nets behind them are judged. The first repair
+  round then buffered 71 nets instead of 183, and setup needed 70 B0
+  cells swapped instead of 156.
+
+=============================================  ================  =======  =======  =======  =======  ==============
+Bank C0 layout                                 Update            Added    Removed  Resized  Share    Setup / hold
+=============================================  ================  =======  =======  =======  =======  ==============
+C0 patch, update without repair (2d0bde5)      1,062 / 127       1,279    127      162      7.31%    +5.1 / +6.3 ps
+next-state cells                               961 / 111         1,161    111      156      6.66%    +5.6 / +6.2 ps
+next-state cells, slew at 300 and 150 ps       1,023 / 111       1,167    111      69       6.28%    +5.2 / +5.6 ps
+as above, flags x2 (adopted)                   1,011 / 111       1,088    111      70       5.92%    +5.5 / +6.3 ps
+=============================================  ================  =======  =======  =======  =======  ==============
+
+Tries that were not kept, each against the form in brackets:
+
+- Slew repaired also at 100 ps (6.28%): 7.00%. The update added 282
+  more cells on estimated wires, and the layout 151 more.
+- New cells swapped first for setup (6.66%): 6.63%. 149 B0 cells were
+  still swapped, because the failing paths run mostly through B0 cells.
+- Only the nets with 12 or more new loads repaired first, at 90 ps, the
+  other nets held (5.92%): 6.03%, with as many buffers in all.
+- The select as 86 OA333 cells (6.66%): stopped, with 991 cells added
+  and 112 removed at the update and 8,614 router markers in its first
+  passes.
+- The recovery vector read from the sharer row, with the stale read's
+  own sharer write held back, the tracker taken by served reads only and
+  the flag looked up for the request head (5.92%): 5.82%, and 5.72% with
+  only the many-load nets repaired first. Its netlist change is 887
+  added and 43 removed, but setup was -220 ps before the swaps, since
+  the flag then drives the sharer write enables and the tracker. It was
+  not kept, because it changes the pipeline for 0.1 to 0.2 points.
+
+The 5% limit (1,072 cells) is missed by 197 cells in the adopted form.
+The update alone, with its staged slew repair, changes 1,122 cells
+(5.23%), and the flag module is about 750 of them: 256 flip-flops, 256
+next-state cells, 16 clock gates and the select. None of the forms tried
+came under 5.7% once its nets met the slew limit and its paths the setup
+margin. The limit is reported as missed, with this cause and the best
+figure, in ``signoff/pending``.
 
 Equivalence against the A0 RTL
 ------------------------------
