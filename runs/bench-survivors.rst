@@ -132,8 +132,8 @@ queue, clears line 0 once more, and reads each line, which must be
 answered with no snoop. With it the home bank's C0 mutants check caught
 29 of 30 and 20 of 20 in control logic, survivor 11 remaining (a run of
 ``--only lock,design,bench,coverage,mutants`` on the working build). The
-same fault in the other 15 groups is checked only for the lines that the
-case of one cleared line reads.
+same fault in the other 15 groups is not checked, since the bench reads
+no cleared line there after a later clear of its group.
 
 Post engine at C0
 ~~~~~~~~~~~~~~~~~
