@@ -115,6 +115,11 @@ clean-signoff-3         2026-12-21  post_engine  sign-off      +11.7            
 clean-signoff-3         2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, B0
 clean-signoff-3         2026-12-21  visalia_cq   sign-off      --                --             --      --        --      --          C0 configuration refused (frozen start)
 c0-working-build        2026-12-21  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     C0, own checks pass, levels fails
+c0-update-no-repair     2026-12-21  home_bank    C0 ECO        -- / +5.1         --             +6.3    --        --      --          update repairs nothing; 7.31% changed
+c0-next-state-cells     2026-12-21  home_bank    C0 ECO        -- / +5.6         --             +6.2    --        --      --          OAI21 cells for the flags; 6.66%
+c0-slew-steps           2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +5.6    --        --      --          worst nets first; 6.28%
+c0-flags-x2             2026-12-21  home_bank    C0 ECO        -- / +5.5         --             +6.3    --        --      --          adopted; 5.92% changed
+c0-sharer-vector        2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +6.2    --        --      --          row read for recovery; 5.82%, not kept
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -147,7 +152,8 @@ b0-top-final, b0-rebuilt-a0, b0-top-a0-bands) and *B0: the top's
 crossings on straight tracks* (b0-top-beside to b0-top-second-plan).
 
 C0 records: *C0: the netlist update on the routed B0 bank* (c0-pop-flag
-to c0-vector-ones, c0-post-engine), *C0: design-review case d at the
+to c0-vector-ones, c0-post-engine, c0-update-no-repair to
+c0-sharer-vector), *C0: design-review case d at the
 ports* (c0-case-d), *Clean sign-off of the three steppings*
 (clean-signoff-3) and *C0: checks in the working build*
 (c0-working-build). WNS there is at the update's first setup repair and
