@@ -7,8 +7,35 @@ those of the clean run (the same final DEFs by hash). Its B0 top was
 built again there after script changes and is also byte for byte the
 clean run's.
 
-Own checks (``make checks-c0``)
--------------------------------
+Own checks on the adopted C0 bank (2026-12-22)
+----------------------------------------------
+
+With the bank's C0 ECO of commit 9520277 (next-state cells, x2 flags, the
+worst new nets repaired first), the working build's C0 layouts of both
+partitions and the top's C0 layout are byte for byte those of run
+``clean-signoff-4`` (the same final DEFs by hash). After the C0 hand-off
+views were written again, ``make checks-c0`` gave:
+
+=============================  ================  ================  ==========
+Check                          home_bank         post_engine       visalia_cq
+=============================  ================  ================  ==========
+C0 layout against B0           FAIL: 5.92%       pass: 0.49%       --
+                               changed
+hold cells, SLVT               3.2%, 0.1%        5.0%, 0.0%        --
+flat setup at SS / hold at FF  +4.9 / +6.2 ps    +9.0 / +2.8 ps    +8.5 / +3.8 ps
+crossing skew, SS / FF         --                --                -41.6 to +29.7 /
+                                                                   -40.4 to +35.6 ps
+reset outputs on the C0 RTL    --                --                pass
+=============================  ================  ================  ==========
+
+The bank's layout check counts 1,088 added, 111 removed and 70 resized
+of 21,444 cells, against 5%; the other figures pass. The first try of
+the flat checks stopped on their guard, because the hand-off SPEF was
+older than the new C0 database, and passed once the views were written
+again.
+
+Own checks (``make checks-c0``), clean-signoff-3 layouts
+--------------------------------------------------------
 
 =============================  ================  ================  ==========
 Check                          home_bank         post_engine       visalia_cq
