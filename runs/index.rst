@@ -120,6 +120,15 @@ c0-next-state-cells     2026-12-21  home_bank    C0 ECO        -- / +5.6        
 c0-slew-steps           2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +5.6    --        --      --          worst nets first; 6.28%
 c0-flags-x2             2026-12-21  home_bank    C0 ECO        -- / +5.5         --             +6.3    --        --      --          adopted; 5.92% changed
 c0-sharer-vector        2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +6.2    --        --      --          row read for recovery; 5.82%, not kept
+clean-signoff-4         2026-12-22  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS, A0, byte for byte release 1.0
+clean-signoff-4         2026-12-22  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS, A0
+clean-signoff-4         2026-12-22  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS, A0
+clean-signoff-4         2026-12-22  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS, B0
+clean-signoff-4         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS, B0
+clean-signoff-4         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, B0
+clean-signoff-4         2026-12-22  home_bank    sign-off      +6.3              0              +6.3    0         0       3,231.1     OPEN on the change goal (5.92%), C0
+clean-signoff-4         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0
+clean-signoff-4         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     OPEN on the bank's verdict, C0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -155,7 +164,8 @@ C0 records: *C0: the netlist update on the routed B0 bank* (c0-pop-flag
 to c0-vector-ones, c0-post-engine, c0-update-no-repair to
 c0-sharer-vector), *C0: design-review case d at the
 ports* (c0-case-d), *Clean sign-off of the three steppings*
-(clean-signoff-3) and *C0: checks in the working build*
+(clean-signoff-3), *Clean sign-off of the three steppings, second run*
+(clean-signoff-4) and *C0: checks in the working build*
 (c0-working-build). WNS there is at the update's first setup repair and
 after the B0 repair rounds (update / final), on OpenROAD's extraction of
 the last round, and hold is at FF.
