@@ -231,6 +231,22 @@ Tries that were not kept, each against the form in brackets:
   the flag then drives the sharer write enables and the tracker. It was
   not kept, because it changes the pipeline for 0.1 to 0.2 points.
 
+One more form was measured on 2026-12-22 in the same way (scratch
+copies, not kept), against the adopted form at 5.92%:
+
+- The flags written back a word at a time. Each group of 16 flags
+  loads one shared next-state word, its group's flags with the cleared
+  line taken out, so the 256 next-state cells give way to a 16-bit
+  select of the cleared line's group. Alone the module synthesized to
+  664 cells against 794 for the adopted form (both with the same
+  stand-in constraints), and the update added 911 and removed 108
+  cells against 1,011 and 111. The repair rounds then faced 1,244 pins
+  over the slew limit and -291.0 ps of setup in their first round,
+  because each word bit now drives 16 flags spread over the array and
+  every flag feeds two selects. They swapped 191 thresholds and
+  buffered widely, and after three rounds 20 pins were still over the
+  limit: 1,256 added, 108 removed and 98 resized, 6.82%.
+
 The 5% limit (1,072 cells) is missed by 197 cells in the adopted form.
 The update alone, with its staged slew repair, changes 1,122 cells
 (5.23%), and the flag module is about 750 of them: 256 flip-flops, 256

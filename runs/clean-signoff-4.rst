@@ -103,6 +103,20 @@ SLVT 0.1%, no cell moved, macros and grid unchanged), which
 ``signoff/pending`` lists as ``c0-layout-home_bank``. The bank's flat
 timing (+4.9 ps setup at SS, +6.2 ps hold at FF) and the post engine's
 C0 layout (0.49%) and flat timing passed. The top's C0 flat check and
-the C0 reset check were still running when this record was written at
-03:37; the working build ran both on the same layouts and passed
-(``runs/c0-working-build.rst``).
+the C0 reset check were still running when the session that started the
+run ended, which stopped them. ``make checks-c0`` was run again in the
+same clone and build folder on 2026-12-22 (04:06 to 04:20, nothing
+rebuilt). The bank's layout check failed as before, and every other
+C0 check passed:
+
+::
+
+   check-c0-home_bank               FAIL
+   check-c0-post_engine             pass
+   check-c0-visalia_cq              pass
+   check-c0-reset-visalia_cq        pass
+
+The top's flat check across every copy gave +8.5 ps setup at SS (bank
+2's sharer file into its pending table) and +3.8 ps hold at FF, and the
+crossing skew was -41.6 to +29.7 ps at SS and -40.4 to +35.6 ps at FF
+against 60 ps, the figures of the working build on the same layouts.
