@@ -246,6 +246,21 @@ copies, not kept), against the adopted form at 5.92%:
   every flag feeds two selects. They swapped 191 thresholds and
   buffered widely, and after three rounds 20 pins were still over the
   limit: 1,256 added, 108 removed and 98 resized, 6.82%.
+- The recovery entry as entry 0 instead of entry 31. Writes never
+  request entry 0 from the allocation's priority tree, and a recovery
+  requests it alone, so the lowest request wins and the tree itself
+  gives the entry. The mux of the entry number in front of the snoop
+  scanner, the table's address and the write's hit entry goes, and the
+  update added 992 and removed 92 cells. After the repair rounds: 1,067
+  added, 92 removed and 75 resized, 5.75%, with +5.5 ps setup at SS and
+  +6.3 ps hold at FF. It was not adopted, since it still misses the
+  limit and would take the bench, mutant and sign-off runs again for
+  0.17 points.
+- As above, with the flag looked up for the request head alone (a
+  replay never reads a stale line): the update added 1,029 and removed
+  96 cells, and its detailed route of the touched nets took 906 s over
+  a spot of 195% demand beside the request queue. The repair rounds
+  were not run.
 
 The 5% limit (1,072 cells) is missed by 197 cells in the adopted form.
 The update alone, with its staged slew repair, changes 1,122 cells
