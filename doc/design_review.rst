@@ -333,9 +333,10 @@ a new read of a stale line only once the recovery entry was allocated.
        recovery entry. With 31 write entries live the allocation finds
        no free entry and overwrites a live one.
      - high
-     - The recovery entry is a fixed entry (31) that writes never take,
-       and no new read enters B1 while it is held or while B2 allocates
-       it. The hold is taken from registers alone.
+     - The recovery entry is a fixed entry that writes never take
+       (entry 31 in the first fixed form, entry 0 since the allocation
+       tree gives it), and no new read enters B1 while it is held or
+       while B2 allocates it. The hold is taken from registers alone.
      - pipeline model (at most one recovery entry),
        ``+test=reset_core +stepping=c0`` (two stale lines of one bank)
    * - C2

@@ -605,7 +605,7 @@ be free by the time its data arrives.
 Credits: the top starts with 8 request and 8 acknowledge credits for
 each bank, the bank starts with 4 snoop credits, and the post engine
 starts with ``PENDING_ENTRIES`` (32) pending credits for each bank at
-A0 and B0, and 31 at C0, where the bank keeps its last entry for the
+A0 and B0, and 31 at C0, where the bank keeps one entry for the
 recovery of stale lines. A
 ``*_credit`` pulse returns one credit. A write that allocates no entry
 returns its pending credit at once. A write that allocates one returns

@@ -334,17 +334,10 @@ Where the recovery wait applies
 
 The recovery entry's vector
   The pipeline model gives the recovery entry the sharer row that B1
-  read. The RTL writes all ones instead and does not read the row, which
-  is the same vector by the models' invariant that a stale line without
-  a live entry has every sharer bit set.
-
-Tracker entries of a read parked for recovery
-  In the models such a read takes no tracker entry. In the RTL it takes
-  one in B1, as a served read does, and gives it back in B2, which keeps
-  the flag off the tracker's paths. For that one cycle the entry may
-  hold back a snoop of the same line to the same core, which the models
-  allow as a delay. The bench's runs of stale reads with ExpCompAck
-  cover it.
+  read, and so does the RTL. By the models' invariant that a stale line
+  without a live entry has every sharer bit set, that row is all ones.
+  As in the models, a read parked for recovery neither sets its bit nor
+  takes a tracker entry.
 
 Flag clear and replays
   In the pipeline model a replay can leave B1 in the cycle of its

@@ -889,11 +889,11 @@ copy is gone.
 Writes and line clears are handled as at B0, and so is every read of a
 line that is not stale. A read whose line is stale and that matches
 neither a live entry nor the entry that B2 is allocating is not served.
-It is parked on the *recovery entry*, the last of the 32 entries, which
-writes never take, and B2 allocates that entry for the line with all
-64 cores outstanding, which is what the line's sharer vector holds,
-exactly as for a write that finds sharers but without writing the line
-SRAMs. The entry snoops every core. Its
+It is parked on the *recovery entry*, entry 0, which writes never take,
+and B2 allocates that entry for the line with the cores of the line's
+sharer vector outstanding, which are all 64, exactly as for a write
+that finds sharers but without writing the line SRAMs. The entry snoops
+every core. Its
 release clears the flag and drains the parked read, whose replay is then
 served with the line as the SRAM holds it. Other reads of the line, and
 a line clear or post that arrives meanwhile, meet the recovery entry
@@ -912,8 +912,12 @@ Pending entries and credits
 A write's allocation has no free-entry test, because the post engine's
 pending credit guarantees a free entry. In C0 the post engine lends each
 bank PENDING_ENTRIES - 1 = 31 pending credits instead of 32, and writes
-allocate only among entries 0 to 30. Entry 31 is the recovery entry, so
-writes and recovery together never need more than 32 entries.
+allocate only among entries 1 to 31. Entry 0 is the recovery entry, so
+writes and recovery together never need more than 32 entries. The
+allocation's priority tree gives the lowest requested entry. Writes
+never request entry 0, and a recovery's allocation requests it alone,
+so the same tree and the same entry number serve both, and the snoop
+scanner and the pending table see a recovery as a write's allocation.
 
 While the recovery entry is held (from its allocation in B2 until its
 last replay) no new read enters B1, whatever its line, so that a second
@@ -934,22 +938,22 @@ The B1 check
 The flag is looked up with the read's line (a 256-to-1 select from the
 flag registers) beside the CAM check, and the two results meet only in
 the served and parked decisions, whose ends are registers of B2, the
-tracker and the parked-read slots. The flag cleared in the current cycle
-has not reached its register yet, so the line being cleared is compared
-with the read's line and masks it. The flag is kept off every path to a
-macro pin and off the request queue's pop:
+tracker, the parked-read slots and the sharer files' enables. The flag
+cleared in the current cycle has not reached its register yet, so the
+line being cleared is compared with the read's line and masks it.
 
-* the line SRAMs and the request queue see a read in B1 as at B0, and
-  the wait while the recovery entry is held comes from registers alone;
-* the sharer vector bit that a served read sets is also set by a read
-  parked for recovery, which changes nothing, because a stale line with
-  no live entry has every bit set;
-* a read parked for recovery takes its tracker entry in B1 as a served
-  read does, and B2 gives it back;
-* the recovery entry's vector is all ones and is not read from the
-  sharer file. Reading it would also meet the bit that the parked read
-  sets in the same row in the same cycle, and the register file's read
-  data is undefined when its read and write ports meet on one row.
+* The line SRAMs and the request queue see a read in B1 as at B0, and
+  the wait while the recovery entry is held comes from registers alone,
+  so the flag stays off the SRAMs' pins and the request queue's pop.
+* A read parked for recovery reads its line's sharer row in B1, through
+  the read port that only writes use at B0, and B2 writes that row into
+  the recovery entry as the vector. Only a served read sets its bit in
+  the row, so the two ports of the register file never meet on one row
+  (its read data is undefined when they do). The flag therefore reaches
+  the read and write enables of the two sharer files, whose addresses,
+  data and masks stay as at B0.
+* A read parked for recovery takes no tracker entry. Its replay takes
+  one, as any replay does.
 
 The flags stand in 16 groups of 16 registers, each group behind a clock
 gate that opens for reset or for a clear of one of its lines, so that a
@@ -998,7 +1002,7 @@ that each bank lends 31 pending credits.
 Cost
 ~~~~
 
-Synthesis of the patched bank gives 17,383 cells against 16,401 for
+Synthesis of the patched bank gives 17,396 cells against 16,401 for
 release 1.0, with 274 more flip-flops (256 flags, the registered line
 and valid of the flag being cleared, the line of the acknowledge in B2
 and the recovery flag of B2) and 16 more clock gates. Each flag's
