@@ -54,14 +54,18 @@ $(call c0_dir,$(1))/update.odb: $(call c0_dir,$(1))/update.hash
 	grep "^c0 update:" $$(@D)/logs/update.log; \
 	echo "$(1): C0 netlist update took $$$$(( $$$$(date +%s) - start )) s"
 
-# Repair rounds of the B0 ECO, on the updated database
-$(call c0_dir,$(1))/final.odb: $(call c0_dir,$(1))/update.odb flow/lib/eco.tcl flow/$(1)/eco.tcl
+# Repair rounds of the B0 ECO, on the updated database, then the closing swaps on the hand-off
+# views' extraction
+$(call c0_dir,$(1))/final.odb: $(call c0_dir,$(1))/update.odb flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/c0_close.tcl
 	@echo "$(1): C0 repair"
 	@start=$$$$(date +%s); \
-	FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(abspath $$(@D)) LEVEL=$(1) \
-	A0_DATABASE=$$(abspath $$(@D))/update.odb SDC=$$(CURDIR)/$(call b0_sdc,$(1),func) BUILD_DIR=$$(abspath $(BUILD)) \
+	export FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(abspath $$(@D)) LEVEL=$(1) \
+	A0_DATABASE=$$(abspath $$(@D))/update.odb SDC=$$(CURDIR)/$(call b0_sdc,$(1),func) BUILD_DIR=$$(abspath $(BUILD)); \
 	$$(call pnr_run,flow/lib/eco.tcl,$$(@D)/logs/eco.log) \
 	|| { tail -n 40 $$(@D)/logs/eco.log; rm -f $$@; exit 1; }; \
+	$$(call pnr_run,flow/lib/c0_close.tcl,$$(@D)/logs/close.log) \
+	|| { tail -n 40 $$(@D)/logs/close.log; rm -f $$@; exit 1; }; \
+	grep "^c0 close: worst" $$(@D)/logs/close.log; \
 	echo "$(1): C0 repair took $$$$(( $$$$(date +%s) - start )) s"
 
 c0-update-$(1): $(call c0_dir,$(1))/update.odb ;
