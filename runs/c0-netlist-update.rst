@@ -96,10 +96,11 @@ about 80 more. The count moves by about 500 cells between RTL forms that
 differ in a few lines, because synthesis restructures the bank's cones
 and the update keeps only the nets that it proves equal.
 
-The last form is the C0 patch: reading the sharer row for the recovery
-entry gave wrong vectors (``runs/c0-case-d.rst``), so the vector is all
-ones, and that form came out at 8.74%. The change limit of 5% is missed
-in every form, by the fix's own size plus the repair of its nets. Two
+The last form of these runs was the C0 patch of 2026-12-21: reading
+the sharer row for the recovery entry gave wrong vectors while the
+parked read set its own bit in the same row (``runs/c0-case-d.rst``),
+so the vector was all ones, and that form came out at 8.74%. The
+change limit of 5% was missed in every form of that day. Two
 tries that did not help: keeping the flag module's hierarchy in
 synthesis (1,167 cells at the update against 1,189) and building the
 operators like the A0 run (the same cell count). Skipping the update's
@@ -231,8 +232,11 @@ Tries that were not kept, each against the form in brackets:
   the flag then drives the sharer write enables and the tracker. It was
   not kept, because it changes the pipeline for 0.1 to 0.2 points.
 
-One more form was measured on 2026-12-22 in the same way (scratch
-copies, not kept), against the adopted form at 5.92%:
+Entry 0 and the vector from the sharer row
+-------------------------------------------
+
+Forms measured on 2026-12-22, in scratch copies first, against the form
+at 5.92%. The first one did not help:
 
 - The flags written back a word at a time. Each group of 16 flags
   loads one shared next-state word, its group's flags with the cleared
@@ -246,29 +250,70 @@ copies, not kept), against the adopted form at 5.92%:
   every flag feeds two selects. They swapped 191 thresholds and
   buffered widely, and after three rounds 20 pins were still over the
   limit: 1,256 added, 108 removed and 98 resized, 6.82%.
-- The recovery entry as entry 0 instead of entry 31. Writes never
-  request entry 0 from the allocation's priority tree, and a recovery
-  requests it alone, so the lowest request wins and the tree itself
-  gives the entry. The mux of the entry number in front of the snoop
-  scanner, the table's address and the write's hit entry goes, and the
-  update added 992 and removed 92 cells. After the repair rounds: 1,067
-  added, 92 removed and 75 resized, 5.75%, with +5.5 ps setup at SS and
-  +6.3 ps hold at FF. It was not adopted, since it still misses the
-  limit and would take the bench, mutant and sign-off runs again for
-  0.17 points.
-- As above, with the flag looked up for the request head alone (a
-  replay never reads a stale line): the update added 1,029 and removed
-  96 cells, and its detailed route of the touched nets took 906 s over
-  a spot of 195% demand beside the request queue. The repair rounds
-  were not run.
 
-The 5% limit (1,072 cells) is missed by 197 cells in the adopted form.
-The update alone, with its staged slew repair, changes 1,122 cells
-(5.23%), and the flag module is about 750 of them: 256 flip-flops, 256
-next-state cells, 16 clock gates and the select. None of the forms tried
-came under 5.7% once its nets met the slew limit and its paths the setup
-margin. The limit is reported as missed, with this cause and the best
-figure, in ``signoff/pending``.
+The cells that the update removed pointed at the rest. Most of them
+were AO22, AO32 and AO33 gates that load the snoop scanner's 32 slots
+and the tracker's live bits. The recovery entry's number came into the
+scanner's push, the table's address and the write's hit entry through
+a mux (entry 31 or the allocation's pick), and the tracker gave back
+the entry that a parked read had taken, so synthesis built those cones
+anew. The all-ones vector, ORed into the 64 data bits of the pending
+table, added a gate a bit.
+
+- The recovery entry as entry 0. Writes never request entry 0 from the
+  allocation's priority tree, and a recovery requests it alone, so the
+  lowest request wins and the tree itself gives the entry, and the mux
+  goes.
+- The vector read from the sharer row, as the pipeline model has it
+  (the form that gave 5.72% to 5.82% before). A read parked for
+  recovery reads its row in B1 through the port that writes use, only
+  served reads set their bit, so the two ports never meet on one row,
+  and only served reads take a tracker entry, so nothing is given back.
+- The flag looked up with the read header's line, as before. With the
+  request head's line the update's route met a spot of 195% demand
+  beside the request queue (906 s of detailed routing, 1,029 cells
+  added and 96 removed for entry 0 alone), and with the sharer-row
+  vector the repair rounds buffered 125 nets.
+
+=============================================  ================  =======  =======  =======  =======  ==============
+Bank C0 layout                                 Update            Added    Removed  Resized  Share    Setup / hold
+=============================================  ================  =======  =======  =======  =======  ==============
+flags x2, slew at 300 and 150 ps (5.92%)       1,011 / 111       1,088    111      70       5.92%    +5.5 / +6.3 ps
+recovery on entry 0                            992 / 92          1,067    92       75       5.75%    +5.5 / +6.3 ps
+entry 0, sharer-row vector, head lookup        937 / 25          1,068    25       70       5.42%    +5.1 / +5.2 ps
+entry 0, sharer-row vector (adopted)           870 / 7           930      7        106      4.86%    +5.5 / +6.3 ps
+=============================================  ================  =======  =======  =======  =======  ==============
+
+In the adopted form the update keeps every B0 cell but 7, and adds 870:
+the flag module, the 18 new pipeline flops and the changed decisions.
+The flag now reaches the sharer files' read and write enables, and the
+first repair round found -158.0 ps of setup at SS, which 142 threshold
+swaps (106 of them B0 cells) closed; it buffered the nets over the slew
+limit with 60 buffers. The make flow rebuilt this form from the patch
+with the same counts (``make c0-home_bank``, 05:48 to 05:50), 1,043
+changes against the 1,072 that the limit allows.
+
+The own flat check of that layout then failed at SS by 8.1 ps, at the
+tracker's ``taken_blocks`` register behind the flag select, where the
+repair rounds had read +10.0 ps on the same path. The rounds time on
+OpenROAD's extraction, as sign-off does, and the hand-off SPEF, which
+the flat check and the chip read, comes from the layout tool's, whose
+wire capacitances along that path came out 2 to 5% higher, 18 ps over
+25 stages. The C0 repair now ends with a closing stage
+(``flow/lib/c0_close.tcl``): it extracts the final database as the
+hand-off does and swaps the cells of every path under 2 ps of setup to
+the next faster flavor, where the end gains and hold keeps its margin.
+The flavors share footprint and pins, so no wire changes. On the bank
+it found -8.8 ps and made 11 swaps, to +4.5 ps; each swapped cell was
+new or already resized, so the count stayed at 930 + 7 + 106. On the
+post engine it found +10.7 ps and changed nothing, and its C0 layout
+kept its bytes.
+
+The pipeline model already gave the recovery entry the sharer row and
+no tracker entry, so it needed no change. The C0 bench passed its 16
+items on the patched top in Verilator (``signoff run
+signoff/visalia_cq_c0.toml --only design,bench``) before the layout
+was built.
 
 Equivalence against the A0 RTL
 ------------------------------
@@ -279,7 +324,19 @@ see that the change is in the netlist, the same two checks were run
 once on the bank's C0 layout with the A0 design description and A0's
 synthesized netlist (a copy of ``signoff/home_bank_c0.toml`` with those
 two entries changed, not kept in the repository). Both failed, as they
-must:
+must. On the layout of the adopted form (2026-12-22, with the closing
+swaps):
+
+::
+
+   FAIL  equiv        4 of 6 items passed, 120 s
+           fail registers: 839 of 3973 registers' next states differ from the synthesised netlist: b2_park, ...
+           fail macros: 170 of 1204 macro inputs differ from the synthesised netlist: g_sharer[1].u_sharer.u_macro/raddr_in[0], ...
+   FAIL  rtl          4 of 6 items passed, 274 s
+           fail registers: 832 of 3966 registers' next states differ from the RTL: b2_park, ...
+           note: 277 registers of the final netlist have no partner: b2_recovery, b2_snoop_line[0], ...
+
+The first run, on the layout of the all-ones form (2026-12-21):
 
 ::
 

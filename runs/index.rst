@@ -118,11 +118,15 @@ c0-working-build        2026-12-21  visalia_cq   sign-off      +52.8            
 c0-update-no-repair     2026-12-21  home_bank    C0 ECO        -- / +5.1         --             +6.3    --        --      --          update repairs nothing; 7.31% changed
 c0-next-state-cells     2026-12-21  home_bank    C0 ECO        -- / +5.6         --             +6.2    --        --      --          OAI21 cells for the flags; 6.66%
 c0-slew-steps           2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +5.6    --        --      --          worst nets first; 6.28%
-c0-flags-x2             2026-12-21  home_bank    C0 ECO        -- / +5.5         --             +6.3    --        --      --          adopted; 5.92% changed
+c0-flags-x2             2026-12-21  home_bank    C0 ECO        -- / +5.5         --             +6.3    --        --      --          5.92% changed; adopted before entry 0
 c0-sharer-vector        2026-12-21  home_bank    C0 ECO        -- / +5.2         --             +6.2    --        --      --          row read for recovery; 5.82%, not kept
 c0-word-write-back      2026-12-22  home_bank    C0 ECO        -291.0 / +5.1     --             +6.3    --        --      --          flags written a word at a time; 6.82%
 c0-recovery-entry-0     2026-12-22  home_bank    C0 ECO        -186.2 / +5.5     --             +6.3    --        --      --          recovery on entry 0; 5.75%, not kept
 c0-head-lookup          2026-12-22  home_bank    C0 update     --                --             --      --        --      --          request head lookup; 1,029 / 96, stopped
+c0-sharer-row-entry-0   2026-12-22  home_bank    C0 ECO        -158.0 / +5.5     --             +6.3    --        --      --          adopted: entry 0, row vector; 4.86%
+c0-close                2026-12-22  home_bank    C0 ECO        -8.8 / +4.5       --             --      --        --      --          hand-off extraction, 11 swaps
+c0-working-build        2026-12-22  home_bank    sign-off      +6.4              0              +6.3    0         0       3,224.8     PASS, C0 of 28bdaeb, 4.86%
+c0-working-build        2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0 of 28bdaeb
 clean-signoff-4         2026-12-22  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS, A0, byte for byte release 1.0
 clean-signoff-4         2026-12-22  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS, A0
 clean-signoff-4         2026-12-22  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS, A0
@@ -165,7 +169,7 @@ crossings on straight tracks* (b0-top-beside to b0-top-second-plan).
 
 C0 records: *C0: the netlist update on the routed B0 bank* (c0-pop-flag
 to c0-vector-ones, c0-post-engine, c0-update-no-repair to
-c0-head-lookup), *C0: design-review case d at the
+c0-close), *C0: design-review case d at the
 ports* (c0-case-d), *Clean sign-off of the three steppings*
 (clean-signoff-3), *Clean sign-off of the three steppings, second run*
 (clean-signoff-4) and *C0: checks in the working build*
