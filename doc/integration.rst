@@ -86,13 +86,6 @@ What the chip sees:
   because the chains are frozen at B0, so the chains and their lengths
   are B0's.
 
-The bank's C0 views come from a layout that is not signed off. Its ECO
-changes 5.92% of the bank's B0 cells against a limit of 5%, and every
-other check of the bank and of the top passes on it, timing, slew, DRC
-and LVS among them. The chip times and checks C0 with these views as it
-would with signed-off ones, but should not take C0 of the bank or the
-top as signed off.
-
 The state of each configuration, and what is still open in any
 stepping, is in the README and ``signoff/pending``.
 
