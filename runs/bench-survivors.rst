@@ -149,3 +149,26 @@ which no bank queue could send. The order of writes to different banks is
 free at the ports, each queue's own order is kept by the order fence, and a
 bank that keeps requesting never sees the idle cycle, so no bank starves.
 It was left at A0 for the same reason and no port shows it.
+
+Top at C0
+~~~~~~~~~
+
+The top's C0 run (``signoff/visalia_cq_c0.toml``) draws its own mutants
+over the whole design. In the working build of commit 28bdaeb and in run
+``clean-signoff-4`` it left three survivors, and none is caught yet:
+
+- Survivor 18: the stale flag of line 51 of bank 0 (group 3, position 3)
+  stuck at 0. The line then never counts as stale, and a read of it
+  after a core reset is served without the 64 snoops. No bench case
+  reads that line of bank 0 before a clear reaches it, so this is a gap
+  in the bench, of the kind that the per-line cases above close for
+  other lines. A case that reads every line of one bank once after a
+  core reset, each with its 64 snoops checked, would catch it; it has
+  not been written yet.
+- Survivor 25: the AHB bridge's synchronized reset stuck released in the
+  logic of ``command_post``.
+- Survivor 100 (101 in ``clean-signoff-4``): bank 2's acknowledge queue
+  reading empty with one entry.
+
+Survivors 25 and 100 stood in ``clean-signoff-4`` before this form and
+were not analysed again in this run; survivor 18 stood there too.

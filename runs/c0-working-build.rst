@@ -7,6 +7,59 @@ those of the clean run (the same final DEFs by hash). Its B0 top was
 built again there after script changes and is also byte for byte the
 clean run's.
 
+The adopted C0 form (2026-12-22)
+--------------------------------
+
+Commit 28bdaeb: the recovery on entry 0 with the sharer-row vector
+(``eco/c0.patch``) and the closing swaps (``flow/lib/c0_close.tcl``),
+with ``signoff/pending`` empty. ``make c0-home_bank handoff-c0-home_bank
+c0-post_engine handoff-c0-post_engine c0-visalia_cq`` rebuilt the C0
+layouts from the B0 databases of this build, which are release 1.0's.
+The post engine's C0 layout kept its bytes (final DEF de3830fb0a29) and
+the bank's is new (96b414ded816). The runs below used those layouts.
+
+================================  ==========================================================
+Run                               Result
+================================  ==========================================================
+``home_bank_c0``, ``--record``    SIGNOFF PASS, 29 checks passed; eco_cells_pct 4.8618,
+(06:18 to 06:37)                  setup +6.4 ps at SS, hold +6.3 ps at FF; mutants pass,
+                                  survivor 11 as before
+``post_engine_c0``                SIGNOFF PASS, 30 checks passed; eco_cells_pct 0.4937,
+(06:40 to 07:07)                  setup +11.7 ps, hold +3.2 ps; mutants pass, survivors 9
+                                  and 29 as before
+``visalia_cq_c0``, ``--record``   SIGNOFF PASS, 30 checks passed; setup +52.8 ps at SS, hold
+(07:23 to 08:10)                  +5.4 ps at FF; levels pass on both partitions; mutants pass,
+                                  survivors 18, 25 and 100 (``runs/bench-survivors.rst``)
+``make checks-c0``                every check passes (table below)
+(06:18 to 06:40)
+================================  ==========================================================
+
+The post engine's run was made again because this build's earlier
+report of it had failed on its record row, and the top's levels check
+reads that report. It ran to a folder of its own and replaced the old
+report at 07:08. A first top run (06:37 to 07:22) had already read the
+old report, whose GDS hash was that of the post engine's GDS before the
+rebuild wrote it again, and failed only on levels ("no run of its own
+has judged this GDS"), with 29 checks passed and the same slack. The
+run in the table was made after it.
+
+=============================  ================  ================  ===================
+Check                          home_bank         post_engine       visalia_cq
+=============================  ================  ================  ===================
+C0 layout against B0           pass: 4.86%       pass: 0.49%       --
+                               (930 + 7 + 106)   (50 + 19 + 0)
+hold cells, SLVT               3.2%, 0.2%        5.0%, 0.0%        --
+flat setup at SS / hold at FF  +4.9 / +6.3 ps    +9.0 / +2.8 ps    +9.6 / +3.8 ps
+crossing skew, SS / FF         --                --                -41.6 to +29.7 /
+                                                                   -40.4 to +35.6 ps
+reset outputs on the C0 RTL    --                --                pass
+=============================  ================  ================  ===================
+
+Before the closing swaps the bank's flat check at SS failed by 8.1 ps at
+``u_tracker.taken_blocks`` (``runs/c0-netlist-update.rst``), and the
+first ``home_bank_c0`` run on that layout failed only on the stale
+pending row and on its record row. These are not the recorded runs.
+
 Own checks on the adopted C0 bank (2026-12-22)
 ----------------------------------------------
 

@@ -127,6 +127,7 @@ c0-sharer-row-entry-0   2026-12-22  home_bank    C0 ECO        -158.0 / +5.5    
 c0-close                2026-12-22  home_bank    C0 ECO        -8.8 / +4.5       --             --      --        --      --          hand-off extraction, 11 swaps
 c0-working-build        2026-12-22  home_bank    sign-off      +6.4              0              +6.3    0         0       3,224.8     PASS, C0 of 28bdaeb, 4.86%
 c0-working-build        2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0 of 28bdaeb
+c0-working-build        2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, C0 of 28bdaeb
 clean-signoff-4         2026-12-22  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS, A0, byte for byte release 1.0
 clean-signoff-4         2026-12-22  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS, A0
 clean-signoff-4         2026-12-22  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS, A0

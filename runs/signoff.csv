@@ -33,19 +33,19 @@ home_bank_b0,wire_length_um,180456
 home_bank_c0,bench_post_permille,1000
 home_bank_c0,bench_read_latency_cycles,7
 home_bank_c0,bench_read_permille,1000
-home_bank_c0,cell_area_um2,3231.09
+home_bank_c0,cell_area_um2,3224.82
 home_bank_c0,core_area_um2,18351
 home_bank_c0,die_area_um2,19000
-home_bank_c0,eco_cells_pct,5.91526
+home_bank_c0,eco_cells_pct,4.86179
 home_bank_c0,excepted_endpoints,4
 home_bank_c0,exceptions,3
-home_bank_c0,hold_slack_ns,0.006308
+home_bank_c0,hold_slack_ns,0.006307
 home_bank_c0,period_ns,1.111
-home_bank_c0,power_mw,51.417
-home_bank_c0,setup_slack_ns,0.006306
-home_bank_c0,synth_cells,17383
+home_bank_c0,power_mw,51.4144
+home_bank_c0,setup_slack_ns,0.006408
+home_bank_c0,synth_cells,17396
 home_bank_c0,timed_endpoints,19754
-home_bank_c0,wire_length_um,192836
+home_bank_c0,wire_length_um,191612
 post_engine,bench_post_permille,1000
 post_engine,bench_read_latency_cycles,7
 post_engine,bench_read_permille,1000
@@ -138,7 +138,7 @@ visalia_cq_c0,exceptions,8
 visalia_cq_c0,hold_slack_ns,0.005406
 visalia_cq_c0,max_delays_ns,11.111
 visalia_cq_c0,period_ns,1.111
-visalia_cq_c0,power_mw,220.874
+visalia_cq_c0,power_mw,220.868
 visalia_cq_c0,setup_slack_ns,0.052761
 visalia_cq_c0,synth_cells,7115
 visalia_cq_c0,timed_endpoints,11624
