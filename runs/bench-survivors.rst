@@ -155,20 +155,40 @@ Top at C0
 
 The top's C0 run (``signoff/visalia_cq_c0.toml``) draws its own mutants
 over the whole design. In the working build of commit 28bdaeb and in run
-``clean-signoff-4`` it left three survivors, and none is caught yet:
+``clean-signoff-4`` it left three survivors: 18, 25 and 100 (101 in
+``clean-signoff-4``).
 
-- Survivor 18: the stale flag of line 51 of bank 0 (group 3, position 3)
-  stuck at 0. The line then never counts as stale, and a read of it
-  after a core reset is served without the 64 snoops. No bench case
-  reads that line of bank 0 before a clear reaches it, so this is a gap
-  in the bench, of the kind that the per-line cases above close for
-  other lines. A case that reads every line of one bank once after a
-  core reset, each with its 64 snoops checked, would catch it; it has
-  not been written yet.
-- Survivor 25: the AHB bridge's synchronized reset stuck released in the
-  logic of ``command_post``.
-- Survivor 100 (101 in ``clean-signoff-4``): bank 2's acknowledge queue
-  reading empty with one entry.
+Survivor 18 holds the stale flag of line 51 of bank 0 (group 3,
+position 3) at 0. The line then never counts as stale, and a read of it
+after a core reset is served without the 64 snoops. The bench read that
+line of bank 0 only after a clear had reached it, so this was a gap in
+the bench. A new case of ``+test=reset_core`` at C0
+(``stale_rest_of_bank0``, commit 483d4e3) reads, after the reads of the
+per-line cases above, every line of bank 0 that is still stale (223 of
+256), sixteen reads of sixteen cores at a time; each must take its own
+64 snoops, and the host model fails any CompData of a line that is
+still stale. The run grew from 19,379 to 41,789 core cycles (46 us of
+the 80 us watchdog), 1.4 s in Verilator. The same flag forced to 0 by
+hand in the C0 RTL (in every bank) made the new bench fail on line 204,
+bank 0's line 51, with 0 of 64 snoops, while the bench of commit 91f5c63
+passed with it. In run ``clean-signoff-5`` the top's C0 mutants check
+caught survivor 18 in ``test=reset_core,stepping=c0``. Flags of the
+other three banks are read after a reset only at the lines that the
+other cases name, so the same fault there is seen only at those lines;
+reading every line of all four banks would take about 73 us of snoops.
 
-Survivors 25 and 100 stood in ``clean-signoff-4`` before this form and
-were not analysed again in this run; survivor 18 stood there too.
+Survivor 25 holds ``bridge_rst_n`` at 1 in the logic of
+``command_post`` in ``bridge_hclk``. It is the A0 draw's mutant 24,
+which the table above lists as equivalent: the core half reads
+``command_post`` only while the request is up, the same reset clears
+the request, and the launch that raises it again loads the command.
+This was read in the RTL, not proved.
+
+Survivor 100 makes bank 2's acknowledge queue read empty with one entry,
+as mutant 100 at A0. It delays an acknowledge, which *Visalia-CQ
+interface*, section "Acknowledge timing", leaves unbounded at the
+ports, as described above.
+
+In run ``clean-signoff-5`` the top's C0 mutants check caught 29 of 30
+(1 more proved equivalent by the check) and 19 of 20 in control logic,
+with survivors 25 and 100.
