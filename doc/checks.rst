@@ -10,42 +10,59 @@ target that reads a level's final files, prints its figures in a small
 table and fails when a figure misses its limit, when an input file is
 missing or when a tool stops early.
 
-==================================  ===========================================
-Target                              Checks
-==================================  ===========================================
-``check-scan-LEVEL``                scan shift through every chain
-``check-reset-visalia_cq``          control outputs of the top's RTL around
-                                    reset
-``check-reset-gates-visalia_cq``    the same on the routed top netlist with the
-                                    partitions' netlists
-``check-flat-LEVEL``                flat timing at SS and FF
-                                    (``check-flat-LEVEL-SS`` for one corner)
-``check-targets-LEVEL``             SLVT share, hold cells, utilization,
-                                    outline, channels and over-bank slew
-``checks``                          all of the above for every level, with a
-                                    summary in ``build/checks/summary.txt``
-``check-b0-LEVEL``                  the B0 layout against A0's
-                                    (``check-b0-layout-LEVEL``) and flat timing
-                                    with the B0 constraints
-                                    (``check-b0-flat-LEVEL-CORNER``)
-``checks-b0``                       ``check-b0-LEVEL`` for every level, with a
-                                    summary in ``build/checks/b0_summary.txt``
-``check-cases``                     every check against its bad inputs in
-                                    ``tests/cases``
-``check-straight-bands``            the B0 ECO's straight-track script on a
-                                    small layout, with bad outputs (in CI)
-==================================  ===========================================
+=====================================  ==========================================
+Target                                 Checks
+=====================================  ==========================================
+``check-scan-LEVEL``                   every flip-flop on a chain or a listed
+                                       synchronizer, and scan shift through
+                                       every chain
+``check-reset-visalia_cq``             control outputs of the top's RTL around
+                                       reset
+``check-reset-gates-visalia_cq``       the same on the routed top netlist with
+                                       the partitions' netlists
+``check-flat-LEVEL``                   flat timing at SS and FF
+                                       (``check-flat-LEVEL-SS`` for one corner)
+``check-targets-LEVEL``                SLVT share, hold cells, utilization,
+                                       outline, channels and over-bank slew
+``checks``                             all of the above for every level, with a
+                                       summary in ``build/checks/summary.txt``
+``check-b0-LEVEL``                     the B0 layout against A0's
+                                       (``check-b0-layout-LEVEL``) and flat
+                                       timing with the B0 constraints
+                                       (``check-b0-flat-LEVEL-CORNER``)
+``check-b0-scan-LEVEL``,               scan chains and reset outputs on the B0
+``check-b0-reset-gates-visalia_cq``    netlists
+``checks-b0``                          the B0 checks of every level, with a
+                                       summary in ``build/checks/b0_summary.txt``
+``check-c0-LEVEL``                     the C0 layout against B0's and flat
+                                       timing (*C0 layout and flat timing*)
+``check-c0-scan-LEVEL``,               scan chains and reset outputs on the C0
+``check-c0-reset-gates-visalia_cq``    netlists
+``check-c0-reset-visalia_cq``          control outputs of the C0 RTL around
+                                       reset
+``checks-c0``                          the C0 checks of every level, with a
+                                       summary in ``build/checks/c0_summary.txt``
+``check-cases``                        every check against its bad inputs in
+                                       ``tests/cases``
+``check-straight-bands``               the B0 ECO's straight-track script on a
+                                       small layout, with bad outputs (in CI)
+=====================================  ==========================================
 
 A level's own files are ``build/LEVEL/pnr/final.v`` and ``final.def``
 and its parasitics ``build/LEVEL/handoff/LEVEL.CORNER.spef``. At the top
 the partitions stand as they were handed off, so their netlists are
 ``build/PARTITION/handoff/PARTITION.v``. The B0 files stand beside them
-in ``build/LEVEL/b0/`` and ``build/LEVEL/b0/handoff/``. Results go to
-``build/checks/LEVEL/`` and ``build/checks/LEVEL/b0/``. The simulator is
-named in ``tools/checks.mk``.
+in ``build/LEVEL/b0/`` and ``build/LEVEL/b0/handoff/``, and the C0 files
+of the partitions in ``build/PARTITION/c0/`` and
+``build/PARTITION/c0/handoff/``. The top keeps its B0 layout at C0, so
+its C0 checks read the top's B0 netlist with the partitions' C0
+netlists beneath it. Results go to ``build/checks/LEVEL/``,
+``build/checks/LEVEL/b0/`` and ``build/checks/LEVEL/c0/``, so the
+steppings never overwrite each other's. The simulator is named in
+``tools/checks.mk``.
 
-Scan shift
-----------
+Scan chains
+-----------
 
 ``scripts/scan_chains.py`` first traces each chain in the netlist,
 backwards from ``scan_out[k]`` to the ``scan_in`` port it starts from.
@@ -53,10 +70,45 @@ A chain may pass scan flops (entered at SI, left at QN), buffers, delay
 cells, inverters and, at the top, a partition's own chain from its
 ``scan_out`` pin back to its ``scan_in`` pin. Anything else on the way,
 a net with no driver or a constant fails the trace. The trace gives the
-chain's length and its number of inversions, and it also counts the scan
-flops of the netlists that no chain reaches, which must be none.
+chain's length, its number of inversions and the full path of every
+flop that it passes (``u_bank2/u_tracker.taken_blocks$_SDFF_PP0_`` at
+the top, for example).
 
-The script then writes a testbench that holds ``scan_en`` at 1, ties
+The script then counts every flip-flop of the netlists by its full
+path. That is every instance of a DFF, SDF or ASYNC cell, and of the
+latches DHL and DLL, of which the design has none. Clock gates (ICG)
+are not counted. A flip-flop that no chain passes must be one of the
+synchronizers that the scan swap (``flow/lib/scan.tcl``) keeps plain,
+which means that its name must match a pattern of ``scan_exclude`` in
+``flow/LEVEL/setup.tcl``. The script reads that list from the file and
+matches it as the swap does, with Tcl's ``string match`` on the
+instance name within its level and on its module path (empty, since
+the netlists are flat). Each level's flip-flops are judged by that
+level's own list, so at the top a bank's flops are judged by the bank's
+list and the top's by the top's.
+
+=============  ======================================  ==========================================
+Level          ``scan_exclude``                        Flip-flops that it lists
+=============  ======================================  ==========================================
+home_bank,     ``*sync_2ff* *reset_sync*``             none, since neither partition holds a
+post_engine    ``*sync.stage1* *sync.stage2*``         synchronizer
+visalia_cq     ``*sync.stage1* *sync.stage2*``         10: both stages of the bridge's
+               ``*_reset.stage1* *_reset.stage2*``     ``u_bridge_core.u_request_sync``,
+                                                       ``u_bridge_hclk.u_ack_sync`` and
+                                                       ``u_bridge_hclk.u_ready_sync``, and of the
+                                                       reset synchronizers ``u_core_reset`` and
+                                                       ``u_bridge_reset``
+=============  ======================================  ==========================================
+
+The report gives a table per level copy (the level itself, then each
+partition instance) of its flip-flops, those on the chains, the listed
+synchronizers off the chains and the unlisted flip-flops off the
+chains, and then names every listed synchronizer with the pattern that
+lists it. Any unlisted flip-flop off the chains fails the check, and the
+failure gives their count and the first five paths. A scan flop that no
+chain passes and a flop that two chains pass fail it too.
+
+It then writes a testbench that holds ``scan_en`` at 1, ties
 every other input low and runs ``core_clk`` and ``hclk`` together at the
 scan shift period of 10 ns. Each chain shifts a pattern from a 16-bit
 LFSR of its own. Once a chain is full, the next 256 bits at its
@@ -65,7 +117,13 @@ inverted when the chain inverts an odd number of times. The netlist runs
 from X on the kit's cell models with their timing left out, and the
 macros on the project's own models. The kit has models of the RVT cells
 only, so copies renamed to the LVT and SLVT cells are made in
-``build/checks/models`` at run time.
+``build/checks/models`` at run time. The simulation runs whatever the
+count of flip-flops found, so a failing report still gives the shift's
+verdict on every chain.
+
+The same check runs on every stepping: ``check-scan-LEVEL`` on A0,
+``check-b0-scan-LEVEL`` on B0 and ``check-c0-scan-LEVEL`` on C0, each
+top with its partitions' netlists of the same stepping.
 
 This is a flush test. It shows that every chain is connected, that its
 clocks reach every flop in shift and that the length is what the
@@ -109,6 +167,12 @@ caught only at time 0, because all 16 RXREQ credits have been granted
 before the mid-run reset, so a start from random values rather than X
 would miss it. The sed script names the gate by its output net, so it
 must change the netlist, or the case reports that it was not applied.
+
+The same run is made on the B0 top with the partitions' B0 netlists
+(``check-b0-reset-gates-visalia_cq``), and on the top's B0 netlist with
+the partitions' C0 netlists (``check-c0-reset-gates-visalia_cq``). The
+testbench drives only the top's ports, so the partitions are checked
+as the top sees them and never alone.
 
 Flat timing
 -----------
@@ -260,9 +324,10 @@ C0 layout and flat timing
 ``make checks-c0`` runs the B0 layout check on each changed partition's
 C0 layout against its routed B0 layout (``B0_STEPPING=C0``), and the
 flat timing of every level with the B0 constraints on the C0 netlists
-and SPEFs; at the top that is the top's B0 netlist and SPEF with the
-partitions' C0 views below it. Three figures are counted differently at
-C0:
+and SPEFs. At the top that is the top's B0 netlist and SPEF with the
+partitions' C0 views below it. The group also holds the scan chains of
+every level and the reset outputs on the C0 RTL and netlists. Three
+figures are counted differently at C0:
 
 =============================  =========================================  ==================
 Target                         Measured as                                Limit
@@ -320,6 +385,8 @@ Case                            Input                                           
 ==============================  ==============================================  ===========================
 ``scan_gated_chain``,           a chain behind a gated clock, a chain           the chain trace
 ``scan_tied_chain``             through a tied input
+``scan_plain_flop``             a plain flop off the chains beside a reset      unlisted flip-flops off
+                                synchronizer, judged by the top's list          the chains
 ``reset_ungated_credit``        a credit output not gated by reset              control outputs in reset
 ``flat_timing_fast_clock``      the bank with 400 ps of setup uncertainty       setup, with its worst ends
                                                                                 listed
@@ -343,6 +410,29 @@ Case                            Input                                           
 
 Results
 -------
+
+Scan chains and reset outputs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layouts of release 1.1 (run ``clean-signoff-5``), every chain of
+every level and stepping shifted without a mismatch, and the reset
+outputs passed on the routed top of A0, B0 and C0. The count of
+flip-flops fails at C0 on the bank's new flops
+(``runs/scan-every-stepping.rst``). Each entry below gives the
+flip-flops on the chains, the listed synchronizers off them and the
+unlisted flip-flops off them.
+
+==========  ====================  ====================  ====================
+Stepping    home_bank             post_engine           visalia_cq
+==========  ====================  ====================  ====================
+A0, B0      3,973, 0, 0           4,083, 0, 0           21,859, 10, 0
+C0          3,973, 0, 274 (FAIL)  4,083, 0, 0           21,859, 10, 1,096
+                                                        (FAIL)
+==========  ====================  ====================  ====================
+
+The chains are 994, 993, 993 and 993 flops long in the bank, 1,021 x 3
+and 1,020 in the post engine, and at the top the partitions' 20 chains
+with the top's own 879, 879 and 126 (``hclk``).
 
 Clean sign-off run
 ~~~~~~~~~~~~~~~~~~

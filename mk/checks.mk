@@ -60,13 +60,20 @@ $(CELL_MODEL_DIR)/models.f:
 	    done; \
 	done > $@.new && mv $@.new $@
 
-# Scan shift through every chain of a level's final netlists
+# Scan chains of a level's netlists, with every flip-flop on a chain or listed as a
+# synchronizer, and a shift through every chain
+# $(call run_scan_check,LEVEL,DIR,NETLISTS)
+define run_scan_check
+for netlist in $(3); do $(call need,$$netlist,scan shift); done; \
+mkdir -p $(2); \
+python3 scripts/scan_chains.py trace --level $(1) --netlist $(3) --lef $(KIT_LEFS) \
+    --exclude $(foreach module,$(1) $(call level_partitions,$(1)),$(module)=flow/$(module)/setup.tcl) \
+    --json $(2)/chains.json --testbench $(2)/scan_shift_tb.sv || exit 1; \
+$(call run_scan_shift,$(2),$(3))
+endef
+
 check-scan-%: $(CELL_MODEL_DIR)/models.f
-	@$(foreach netlist,$(call level_netlists,$*),$(call need,$(netlist),scan shift);)
-	@mkdir -p $(CHECKS_DIR)/$*/scan
-	@python3 scripts/scan_chains.py trace --level $* --netlist $(call level_netlists,$*) --lef $(KIT_LEFS) \
-	    --json $(CHECKS_DIR)/$*/scan/chains.json --testbench $(CHECKS_DIR)/$*/scan/scan_shift_tb.sv
-	@$(call run_scan_shift,$(CHECKS_DIR)/$*/scan,$(call level_netlists,$*))
+	@$(call run_scan_check,$*,$(CHECKS_DIR)/$*/scan,$(call level_netlists,$*))
 
 # $(call run_scan_shift,DIR,NETLISTS)
 define run_scan_shift
@@ -176,6 +183,9 @@ check-b0-flat-$(1)-$(corner):
 	    $$(call b0_level_netlists,$(1)),$$(call b0_level_spefs,$(1),$(corner)))
 )
 
+check-b0-scan-$(1): $$(CELL_MODEL_DIR)/models.f
+	@$$(call run_scan_check,$(1),$$(CHECKS_DIR)/$(1)/b0/scan,$$(call b0_level_netlists,$(1)))
+
 check-b0-$(1):
 	@failed=0; \
 	for target in check-b0-layout-$(1) $(foreach corner,$(CHECK_CORNERS),check-b0-flat-$(1)-$(corner)); do \
@@ -183,12 +193,14 @@ check-b0-$(1):
 	done; \
 	test $$$$failed = 0
 
-.PHONY: check-b0-$(1) check-b0-layout-$(1) $(foreach corner,$(CHECK_CORNERS),check-b0-flat-$(1)-$(corner))
+.PHONY: check-b0-$(1) check-b0-layout-$(1) check-b0-scan-$(1) $(foreach corner,$(CHECK_CORNERS),check-b0-flat-$(1)-$(corner))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call b0_rules,$(level))))
 
+B0_CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-b0-$(level) check-b0-scan-$(level))
+
 checks-b0:
-	@$(call run_check_group,$(foreach level,$(CHECK_LEVELS),check-b0-$(level)),$(CHECKS_DIR)/b0_summary.txt)
+	@$(call run_check_group,$(B0_CHECK_TARGETS),$(CHECKS_DIR)/b0_summary.txt)
 
 # Bad inputs: each must make its check fail with the message that the case expects
 CASES_DIR = $(CHECKS_DIR)/cases
@@ -217,10 +229,10 @@ endef
 check-cases: $(CELL_MODEL_DIR)/models.f
 	@mkdir -p $(CASES_DIR)
 	@failed=0; \
-	for case in scan_gated_chain scan_tied_chain; do \
+	for case in scan_gated_chain scan_tied_chain scan_plain_flop; do \
 	    dir=$(CASES_DIR)/$$case; mkdir -p $$dir; \
 	    ( python3 scripts/scan_chains.py trace --level scan_case --netlist tests/cases/$$case.v --lef $(KIT_LEFS) \
-	          --json $$dir/chains.json --testbench $$dir/scan_shift_tb.sv \
+	          --exclude scan_case=flow/visalia_cq/setup.tcl --json $$dir/chains.json --testbench $$dir/scan_shift_tb.sv \
 	      && { $(call run_scan_shift,$$dir,tests/cases/$$case.v); } ) > $$dir/check.log 2>&1 \
 	    && { echo "not detected: $$case passed"; failed=1; } \
 	    || $(call expect_failure,$$case,$$dir/check.log,$$(sed -n 's,^// expect ,,p' tests/cases/$$case.v)); \

@@ -24,6 +24,9 @@ check-c0-flat-$(1)-$(corner):
 	    $$(call c0_level_netlists,$(1)),$$(call c0_level_spefs,$(1),$(corner)))
 )
 
+check-c0-scan-$(1): $$(CELL_MODEL_DIR)/models.f
+	@$$(call run_scan_check,$(1),$$(CHECKS_DIR)/$(1)/c0/scan,$$(call c0_level_netlists,$(1)))
+
 check-c0-$(1):
 	@failed=0; \
 	for target in $(if $(filter visalia_cq,$(1)),,check-c0-layout-$(1)) $(foreach corner,$(CHECK_CORNERS),check-c0-flat-$(1)-$(corner)); do \
@@ -31,7 +34,7 @@ check-c0-$(1):
 	done; \
 	test $$$$failed = 0
 
-.PHONY: check-c0-$(1) check-c0-layout-$(1) $(foreach corner,$(CHECK_CORNERS),check-c0-flat-$(1)-$(corner))
+.PHONY: check-c0-$(1) check-c0-layout-$(1) check-c0-scan-$(1) $(foreach corner,$(CHECK_CORNERS),check-c0-flat-$(1)-$(corner))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call c0_check_rules,$(level))))
 
@@ -42,6 +45,8 @@ check-c0-reset-visalia_cq: c0-src
 	@$(call run_reset_outputs,$(CHECKS_DIR)/visalia_cq/c0/reset,$(C0_RTL_FILES))
 .PHONY: check-c0-reset-visalia_cq
 
+C0_CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-c0-$(level) check-c0-scan-$(level)) check-c0-reset-visalia_cq
+
 checks-c0:
-	@$(call run_check_group,$(foreach level,$(CHECK_LEVELS),check-c0-$(level)) check-c0-reset-visalia_cq,$(CHECKS_DIR)/c0_summary.txt)
+	@$(call run_check_group,$(C0_CHECK_TARGETS),$(CHECKS_DIR)/c0_summary.txt)
 .PHONY: checks-c0

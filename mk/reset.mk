@@ -1,4 +1,4 @@
-# Control outputs of the routed top around reset, on its netlists
+# Control outputs of the routed top around reset, on its netlists of each stepping
 
 RESET_GATES_DIR = $(CHECKS_DIR)/visalia_cq/reset_gates
 RESET_GATES_SECONDS := 900
@@ -22,6 +22,13 @@ endef
 check-reset-gates-visalia_cq: $(CELL_MODEL_DIR)/models.f
 	@$(call run_reset_gates,$(RESET_GATES_DIR),$(call level_netlists,visalia_cq))
 
+# B0, and C0 with the top's B0 netlist over the partitions' C0 netlists
+check-b0-reset-gates-visalia_cq: $(CELL_MODEL_DIR)/models.f
+	@$(call run_reset_gates,$(CHECKS_DIR)/visalia_cq/b0/reset_gates,$(call b0_level_netlists,visalia_cq))
+
+check-c0-reset-gates-visalia_cq: $(CELL_MODEL_DIR)/models.f
+	@$(call run_reset_gates,$(CHECKS_DIR)/visalia_cq/c0/reset_gates,$(call c0_level_netlists,visalia_cq))
+
 # Bad inputs
 check-reset-gates-cases: $(CELL_MODEL_DIR)/models.f
 	@$(call need,$(call final_netlist,visalia_cq),reset gates cases)
@@ -41,7 +48,9 @@ check-reset-gates-cases: $(CELL_MODEL_DIR)/models.f
 	|| $(call expect_failure,reset_gates_no_top,$$dir/check.log,absent/final.v is missing); \
 	test $$failed = 0
 
-.PHONY: check-reset-gates-visalia_cq check-reset-gates-cases
+.PHONY: check-reset-gates-visalia_cq check-b0-reset-gates-visalia_cq check-c0-reset-gates-visalia_cq check-reset-gates-cases
 
 CHECK_TARGETS += check-reset-gates-visalia_cq
+B0_CHECK_TARGETS += check-b0-reset-gates-visalia_cq
+C0_CHECK_TARGETS += check-c0-reset-gates-visalia_cq
 check-cases: check-reset-gates-cases

@@ -6,10 +6,12 @@ import json
 import re
 import sys
 
-SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_FLOP = re.compile(r"^SDF")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 COMPARE_BITS = 256
+FIRST_NAMES = 5
 
 
 class ChainError(Exception):
@@ -36,6 +38,59 @@ def read_lef_directions(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == cell:
                     cell = pin = None
     return directions
+
+
+# Synchronizer lists of the scan swap
+def read_scan_exclude(path):
+    with open(path) as setup:
+        found = re.search(r"^\s*set\s+scan_exclude\s+\{([^}]*)\}", setup.read(), re.M)
+    if not found:
+        raise ChainError(f"{path} sets no scan_exclude list")
+    return found.group(1).split()
+
+
+def tcl_pattern(pattern):
+    """Regular expression for a Tcl string match pattern."""
+    parts = []
+    at = 0
+    while at < len(pattern):
+        char = pattern[at]
+        if char == "*":
+            parts.append(".*")
+        elif char == "?":
+            parts.append(".")
+        elif char == "\\" and at + 1 < len(pattern):
+            at += 1
+            parts.append(re.escape(pattern[at]))
+        elif char == "[" and "]" in pattern[at + 1:]:
+            end = pattern.index("]", at + 1)
+            body = pattern[at + 1:end]
+            members = []
+            index = 0
+            while index < len(body):
+                if index + 2 < len(body) and body[index + 1] == "-":
+                    low, high = sorted((body[index], body[index + 2]))
+                    members.append(re.escape(low) + "-" + re.escape(high))
+                    index += 3
+                else:
+                    members.append(re.escape(body[index]))
+                    index += 1
+            parts.append("[" + "".join(members) + "]" if members else "(?!)")
+            at = end
+        else:
+            parts.append(re.escape(char))
+        at += 1
+    return re.compile("".join(parts) + r"\Z", re.S)
+
+
+def scan_lists(entries):
+    lists = {}
+    for entry in entries:
+        module, separator, path = entry.partition("=")
+        if not separator:
+            raise ChainError(f"--exclude wants MODULE=FILE, not {entry}")
+        lists[module] = [(pattern, tcl_pattern(pattern)) for pattern in read_scan_exclude(path)]
+    return lists
 
 
 # Structural Verilog
@@ -227,7 +282,7 @@ class Level:
         module = self.modules[module_name]
         drivers, pin_nets = self.connections(module)
         cells = {name: cell for cell, name, pins in module.instances}
-        flops = 0
+        flops = []
         inversions = 0
         through = []
         visited = set()
@@ -249,12 +304,12 @@ class Level:
             cell = cells[source]
             if cell in self.modules:
                 inner = self.walk_back(cell, pin)
-                flops += inner[0]
+                flops += [f"{source}/{name}" for name in inner[0]]
                 inversions += inner[1]
-                through.append(f"{source} ({cell} {inner[2]} to {pin}, {inner[0]} flops)")
+                through.append(f"{source} ({cell} {inner[2]} to {pin}, {len(inner[0])} flops)")
                 net = pin_nets[(source, inner[2])]
             elif SCAN_FLOP.match(cell) and pin == "QN":
-                flops += 1
+                flops.append(source)
                 inversions += 1
                 net = pin_nets.get((source, "SI"))
             elif BUFFER.match(cell) and pin == "Y":
@@ -267,15 +322,24 @@ class Level:
         self.memo[key] = result
         return result
 
-    def scan_flops(self, module_name):
-        module = self.modules[module_name]
-        count = 0
-        for cell, name, pins in module.instances:
+    def flip_flops(self, module_name, lists, path="", owner=None, local="", enclosing=()):
+        """Sequential cells by full path, each with its level copy and the pattern that lists it."""
+        owner = owner or (path.rstrip("/"), module_name)
+        found = []
+        for cell, name, pins in self.modules[module_name].instances:
             if cell in self.modules:
-                count += self.scan_flops(cell)
-            elif SCAN_FLOP.match(cell):
-                count += 1
-        return count
+                if cell in lists:
+                    found += self.flip_flops(cell, lists, f"{path}{name}/", (f"{path}{name}", cell))
+                else:
+                    found += self.flip_flops(cell, lists, f"{path}{name}/", owner, f"{local}{name}/",
+                                             ((name, cell),) + enclosing)
+            elif SEQUENTIAL.match(cell):
+                module_path = "/".join(f"{instance}/{module}" for instance, module in enclosing)
+                names = [local + name, module_path]
+                listed = next((pattern for pattern, expression in lists.get(owner[1], [])
+                               if any(expression.match(text) for text in names)), None)
+                found.append((path + name, cell, owner, listed))
+        return found
 
 
 def trace(args):
@@ -284,19 +348,43 @@ def trace(args):
         parse_netlist(path, modules)
     if args.level not in modules:
         raise ChainError(f"no module {args.level} in {' '.join(args.netlist)}")
+    lists = scan_lists(args.exclude)
+    for module in [args.level] + sorted(lists):
+        if module not in modules or module not in lists:
+            raise ChainError(f"the scan_exclude list of {module} and its netlist must both be given")
     level = Level(modules, read_lef_directions(args.lef))
     top = modules[args.level]
     if "scan_out" not in top.direction or "scan_in" not in top.direction:
         raise ChainError(f"{args.level} has no scan_in and scan_out ports")
     chains = []
+    on_chains = {}
     for output in reversed(top.bits("scan_out")):
         flops, inversions, origin, through = level.walk_back(args.level, output)
         if not origin.startswith("scan_in"):
             raise ChainError(f"{output} starts at port {origin}, not at a scan input")
-        chains.append({"out": output, "in": origin, "flops": flops,
+        chains.append({"out": output, "in": origin, "flops": len(flops),
                        "inversions": inversions, "through": through})
+        for name in flops:
+            on_chains.setdefault(name, []).append(output)
     inputs = [name for name in top.ports if top.direction[name] == "input"]
-    summary = {"level": args.level, "chains": chains, "scan_flops": level.scan_flops(args.level),
+
+    # Every flip-flop, on the chains or off them
+    copies = {}
+    scan_flops = 0
+    for path, cell, (copy, module), listed in level.flip_flops(args.level, lists):
+        entry = copies.setdefault(copy, {"instance": copy or "--", "module": module, "flops": 0,
+                                         "on_chains": 0, "listed": [], "unlisted": []})
+        entry["flops"] += 1
+        scan_flops += bool(SCAN_FLOP.match(cell))
+        if path in on_chains:
+            entry["on_chains"] += 1
+        elif listed:
+            entry["listed"].append([path, cell, listed])
+        else:
+            entry["unlisted"].append([path, cell])
+    shared = sorted(f"{name} ({', '.join(outputs)})" for name, outputs in on_chains.items() if len(outputs) > 1)
+    summary = {"level": args.level, "chains": chains, "scan_flops": scan_flops,
+               "flip_flops": list(copies.values()), "shared": shared,
                "inputs": inputs, "widths": {name: top.width.get(name) for name in top.ports}}
     with open(args.json, "w") as out:
         json.dump(summary, out, indent=1)
@@ -412,10 +500,44 @@ def judge(args):
     if off != 0:
         print("FAIL: every scan flop must sit on a chain")
         failures += 1
+    for name in summary["shared"]:
+        print(f"FAIL: {name} is on more than one chain")
+        failures += 1
+    failures += judge_flip_flops(summary)
     if failures:
-        print(f"FAIL scan shift of {summary['level']}")
+        print(f"FAIL scan chains of {summary['level']}")
         return 1
-    print(f"PASS scan shift of {summary['level']}")
+    print(f"PASS scan chains of {summary['level']}")
+    return 0
+
+
+def judge_flip_flops(summary):
+    copies = summary["flip_flops"]
+    print()
+    print(f"Flip-flops of {summary['level']} (DFF, SDF, ASYNC, DHL and DLL cells)")
+    print()
+    print(f"{'instance':<14} {'module':<12} {'flip-flops':>10} {'on chains':>10} {'listed off':>11} {'unlisted off':>13}")
+    totals = [0, 0, 0, 0]
+    for copy in copies:
+        figures = [copy["flops"], copy["on_chains"], len(copy["listed"]), len(copy["unlisted"])]
+        totals = [total + figure for total, figure in zip(totals, figures)]
+        print(f"{copy['instance']:<14} {copy['module']:<12} {figures[0]:>10} {figures[1]:>10} {figures[2]:>11} {figures[3]:>13}")
+    print(f"{'total':<27} {totals[0]:>10} {totals[1]:>10} {totals[2]:>11} {totals[3]:>13}")
+
+    listed = [entry for copy in copies for entry in copy["listed"]]
+    if listed:
+        print()
+        print("Listed synchronizers off the chains")
+        for path, cell, pattern in listed:
+            print(f"  {path}  {cell}  ({pattern})")
+
+    unlisted = [path for copy in copies for path, cell in copy["unlisted"]]
+    print()
+    if unlisted:
+        print(f"FAIL: unlisted flip-flops off the chains: {len(unlisted)} "
+              f"({', '.join(unlisted[:FIRST_NAMES])}{', ...' if len(unlisted) > FIRST_NAMES else ''})")
+        return 1
+    print("every flip-flop off the chains is a listed synchronizer")
     return 0
 
 
@@ -426,6 +548,8 @@ def main():
     tracer.add_argument("--level", required=True)
     tracer.add_argument("--netlist", nargs="+", required=True)
     tracer.add_argument("--lef", nargs="+", required=True)
+    tracer.add_argument("--exclude", nargs="+", required=True, metavar="MODULE=SETUP",
+                        help="a level's module and the flow setup file that holds its scan_exclude list")
     tracer.add_argument("--clock", nargs="+", default=["core_clk", "hclk"])
     tracer.add_argument("--json", required=True)
     tracer.add_argument("--testbench", required=True)
