@@ -16,8 +16,8 @@ post_engine     9        reset value of one ``older`` bit of bank    equivalent
 post_engine     29       reset value of ``update_qid`` bit 4         equivalent
 post_engine     103      bank-queue pick restarts from bank 0 after  not caught, order free
                          an idle cycle
-visalia_cq      24       bridge reset left out of                    equivalent
-                         ``command_post``
+visalia_cq      24       bridge reset left out of                    equal under the reset
+                         ``command_post``                            rule, proved
 visalia_cq      100      bank 2's acknowledge queue reads empty      not caught, a delay left free
                          with one entry
 home_bank       10       first sharer register file written on the   equivalent
@@ -39,9 +39,11 @@ Mutants 9 and 29 change reset values that are overwritten before any
 use. A slot's ``older`` bits are read only while the slot is occupied,
 and the edge that fills it also loads them. ``update_qid`` is masked by
 its valid bits while reset is held and in the first cycle after it, and
-is reloaded from the grant every cycle. Mutant 24 is of the same kind:
-the core half reads ``command_post`` only with the request toggle high,
-which the same reset clears and whose rising edge reloads the command.
+is reloaded from the grant every cycle. Mutant 24 was taken to be of the
+same kind, because the core half reads ``command_post`` only with the
+request toggle high, which the same reset clears and whose rising edge
+reloads the command. A later proof showed this to hold only while every
+core reset lasts until hclk has risen (survivor 25 below).
 Mutant 10 makes one register file write at the falling clock edge
 inside the cycle. Its address, data and mask come from flops and are the
 same at both edges, and the only read that could see the early write is
@@ -178,11 +180,19 @@ other cases name, so the same fault there is seen only at those lines;
 reading every line of all four banks would take about 73 us of snoops.
 
 Survivor 25 holds ``bridge_rst_n`` at 1 in the logic of
-``command_post`` in ``bridge_hclk``. It is the A0 draw's mutant 24,
-which the table above lists as equivalent: the core half reads
-``command_post`` only while the request is up, the same reset clears
-the request, and the launch that raises it again loads the command.
-This was read in the RTL, not proved.
+``command_post`` in ``bridge_hclk``. It is the A0 draw's mutant 24.
+Both are proved equal to the RTL at the ports of the bridge, and so at
+the top's ports, provided that every core reset lasts until hclk has
+risen once (``make prove-bridge-reset``, run
+``runs/bridge-command-reset.rst``). Without that rule they are not
+equal. After a core reset that ends before hclk rises, the core side
+can take the request left from before the reset. If hclk rises while
+the core is taking it, the RTL reads WINBASE and the mutant reads
+QCFG[0]. The equivalence checker found the same difference and cannot
+take the rule. The documents state no such rule, so this survivor stays
+listed until the rule is stated or the bridge is changed. At the top's
+ports the difference is expected to be a few wait states, which the
+interface leaves free, so no bench case is proposed.
 
 Survivor 100 makes bank 2's acknowledge queue read empty with one entry,
 as mutant 100 at A0. It delays an acknowledge, which *Visalia-CQ

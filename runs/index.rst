@@ -156,6 +156,7 @@ release-1.1             2026-12-22  home_bank    sign-off      +6.4             
 release-1.1             2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS with --release, C0
 release-1.1             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, C0
 scan-every-stepping     2026-12-22  visalia_cq   own checks    --                --             --      --        --      --          scan: C0 has 1,096 flops off the chains
+bridge-command-reset    2026-12-22  visalia_cq   RTL proof     --                --             --      --        --      --          survivor 25 equal only under a reset rule
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -194,9 +195,10 @@ ports* (c0-case-d), *Clean sign-off of the three steppings*
 (clean-signoff-3), *Clean sign-off of the three steppings, second run*
 (clean-signoff-4), *C0: checks in the working build*
 (c0-working-build), *Clean sign-off of the three steppings, third
-run* (clean-signoff-5), *Release 1.1* (release-1.1) and *Scan chains
-and reset outputs on every stepping* (scan-every-stepping). WNS there is
-at the update's first setup repair and after the B0 repair rounds
-(update / final), on OpenROAD's extraction of the last round, and hold
-is at FF.
+run* (clean-signoff-5), *Release 1.1* (release-1.1), *Scan chains
+and reset outputs on every stepping* (scan-every-stepping) and *Bridge:
+the top's mutant survivor 25 under the core reset rule*
+(bridge-command-reset). WNS there is at the update's first setup repair
+and after the B0 repair rounds (update / final), on OpenROAD's
+extraction of the last round, and hold is at FF.
 
