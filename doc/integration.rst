@@ -82,9 +82,12 @@ What the chip sees:
 * The post engine lends each bank 31 pending credits instead of 32,
   which the chip sees only as a snoop round trip of up to 416 cycles,
   instead of 432, before full-rate posting slows.
-* The new stale-flag registers of each bank are not on the scan chains,
-  because the chains are frozen at B0, so the chains and their lengths
-  are B0's.
+* The 274 flip-flops that C0 adds to each bank are on the bank's scan
+  chains. The scan pins, their order and the number of chains are B0's,
+  and so is the chain that each port pair carries. Three of each bank's
+  four chains are longer, so the chip's test program needs the C0 chain
+  lengths and the patterns generated from the C0 netlists (see "Scan").
+  Release 1.1 had these flip-flops off the chains.
 
 The state of each configuration, and what is still open in any
 stepping, is in the README and ``signoff/pending``.
@@ -166,7 +169,24 @@ The block has 23 scan chains on ``scan_in[22:0]`` and
 ``scan_out[22:0]``, with chains kept separate per clock domain. During
 shift ``scan_en`` is high and both clocks run at 100 MHz. In functional
 mode ``scan_en`` must be held low. The reset and crossing synchronizers
-are not on the chains. The chain lengths come with the delivered views.
+are not on the chains. The chain lengths come with the delivered views,
+and are these:
+
+=====================================  =========  ======
+Chains at the top's ports              A0 and B0  C0
+=====================================  =========  ======
+0, 4, 8, 12 (chain 0 of each bank)     994        1,093
+1, 5, 9, 13 (chain 1 of each bank)     993        993
+2, 6, 10, 14 (chain 2 of each bank)    993        1,092
+3, 7, 11, 15 (chain 3 of each bank)    993        1,069
+16, 17, 19 (post engine)               1,021      1,021
+18 (post engine)                       1,020      1,020
+20, 21 (top, core_clk)                 879        879
+22 (top, hclk)                         126        126
+=====================================  =========  ======
+
+A full load takes as many shift cycles as the longest chain, 1,021 at A0
+and B0 and 1,093 at C0 (10.9 us at 100 MHz).
 
 Power
 -----

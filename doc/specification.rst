@@ -651,6 +651,27 @@ shift. The reset and crossing synchronizers are left off the chains,
 and the scan script lists them. ``scan_en`` gets a buffer tree in each
 level.
 
+At C0 the 274 flip-flops that the fix adds to each bank are scan flops
+as well (see "C0 stepping"). The ECO orders them by placement and
+splices them into the bank's chains in three runs, each at the link of
+B0 that passes closest, and leaves every other link as B0 has it. No
+chain grows by more than 10%:
+
+=================  =====  =====
+Bank chain         B0     C0
+=================  =====  =====
+``scan_out[0]``    994    1,093
+``scan_out[1]``    993    993
+``scan_out[2]``    993    1,092
+``scan_out[3]``    993    1,069
+=================  =====  =====
+
+The top's chains through the banks grow by the same counts, and its
+other chains are as at B0. The longest chain at the top's ports then has
+1,093 flops instead of the post engine's 1,021, so a full load shifts in
+10.9 us at 100 MHz instead of 10.2 us. The post engine and the top add
+no flip-flop at C0.
+
 Timing margins
 --------------
 
@@ -1011,8 +1032,8 @@ freely in the whole bank 87 flags took an AO21 on their complement, and
 the netlist update then needed an inverter for each. The post engine's
 synthesis differs only in the reset values of its four credit counters.
 The counts of the C0 ECO on the routed B0 databases are given with its
-runs. The new flip-flops are not on the scan chains, because the chains
-of B0 are frozen.
+runs. The new flip-flops are scan flops on the bank's chains, as every
+other flip-flop is (see "Test").
 
 Sizing at first synthesis
 -------------------------

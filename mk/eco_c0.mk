@@ -32,7 +32,7 @@ c0-src: $(C0_SRC)/applied
 
 # Netlist update on the routed B0 database
 # The synthesized netlist takes the B0 scan chains first, so that the update keeps them.
-c0_update_inputs = flow/lib/c0_update.tcl flow/lib/carry_scan.py flow/$(1)/setup.tcl flow/$(1)/c0.tcl tools/pnr_hooks.tcl tools/c0_hooks.tcl $(B0_FLOW_LIB) \
+c0_update_inputs = flow/lib/c0_update.tcl flow/lib/c0_scan.tcl flow/lib/carry_scan.py flow/$(1)/setup.tcl flow/$(1)/c0.tcl tools/pnr_hooks.tcl tools/c0_hooks.tcl $(B0_FLOW_LIB) \
 	$(B0_SDC) $(call b0_dir,$(1))/final.odb $(call c0_synth_dir,$(1))/$(1).v
 
 define c0_update_rules
@@ -151,3 +151,15 @@ $(c0_top_dir)/final.def: $(call b0_dir,visalia_cq)/final.odb
 
 c0-visalia_cq: $(c0_top_dir)/final.def $(c0_top_dir)/final.gds $(foreach partition,$(C0_LEVELS),$(BUILD)/visalia_cq/c0/views/$(partition).TT.lib) ;
 .PHONY: c0-visalia_cq
+
+# Picture of the bank's C0 cells on its routed layout, at 0.25 um a pixel, for the C0 run record
+doc/images/home_bank_c0_eco.png: $(call c0_dir,home_bank)/final.odb $(call b0_dir,home_bank)/final.odb flow/lib/eco_image.py
+	@mkdir -p $(@D)
+	@klayout -zz -r flow/lib/eco_image.py -rd before=$(call b0_dir,home_bank)/final.def \
+	    -rd after=$(call c0_dir,home_bank)/final.def -rd lefs="$(GDS_LEFS)" -rd out=$@ -rd pixel=0.25 \
+	    > $(call c0_dir,home_bank)/logs/eco_image.log 2>&1 \
+	|| { tail -n 20 $(call c0_dir,home_bank)/logs/eco_image.log; exit 1; }
+	@cat $(call c0_dir,home_bank)/logs/eco_image.log
+
+c0-picture: doc/images/home_bank_c0_eco.png
+.PHONY: c0-picture

@@ -10,11 +10,15 @@ set new_clock_gate ICGx5_ASAP7_75t_R
 set update_repair 0
 
 # The flags drive their next-state gate and a select gate across the flag block. At x1, 60 of
-# them needed a buffer in the repair rounds.
-set new_flop DFFHQNx2_ASAP7_75t_R
+# them needed a buffer in the repair rounds. The new flops take the scan twin of this drive.
+set new_flop DFFHQNx3_ASAP7_75t_R
 
 # Nets with many new loads (the bank reset into 256 next-state gates, the decodes, the select's
 # line bits) are repaired first at 300 and 150 ps, since the nets behind them inherit their
 # slew. Without this the first repair round buffered 183 nets, 171 of them with four loads or
 # fewer, and setup needed 162 B0 cells swapped; with it, 71 nets and 70 B0 cells.
 set update_slew_steps {300 150}
+
+# scan_en of the new flops: one leaf buffer for each run of this many along their chain order
+set scan_leaf_buffer BUFx12f_ASAP7_75t_R
+set scan_leaf_loads 40

@@ -95,17 +95,8 @@ foreach inst [$block getInsts] {
     puts [format "c0 update: %s with %d registers at %.1f %.1f um, fed from %s" [$inst getName] $sinks \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName]]
 }
-# Drive of the new flip-flops
-if {[info exists new_flop]} {
-    set flop_master [[ord::get_db] findMaster $new_flop]
-    set sized 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $b0_cells [$inst getName]] || [[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} continue
-        $inst swapMaster $flop_master
-        incr sized
-    }
-    puts "c0 update: $sized new flip-flops take $new_flop"
-}
+# Scan of the new flip-flops, at the drive that the level gives them
+source $::env(FLOW_DIR)/lib/c0_scan.tcl
 
 # Slew of the new nets, the worst first
 # A net over the limit slows every net behind it, and one repair buffers all nets over the
