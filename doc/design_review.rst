@@ -385,3 +385,30 @@ a new read of a stale line only once the recovery entry was allocated.
      - Figures corrected in the specification.
      - none (documentation)
 
+Found by the bridge proof
+-------------------------
+
+A proof of the register bridge against one of the top's mutants,
+after release 1.1, found a case that no reading had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A core reset shorter than about 280 ps, or one during which
+       ``hclk`` is stopped, meets a bridge request that is up. The core
+       side takes the request raised before the reset and carries out
+       its command after the sweep, although the AHB access ended with
+       ERROR.
+     - low
+     - *Visalia-CQ interface*, section "Core reset", and the integration
+       notes require ``core_rst_n`` to stay low until ``hclk`` has risen
+       once. The bridge's RTL is frozen and is not changed.
+     - ``make prove-bridge-reset`` (no stale command under the rule);
+       its bad case without the rule reaches the stale command

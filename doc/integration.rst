@@ -134,7 +134,12 @@ In scan shift both clocks run at 100 MHz.
 Resets
 ------
 
-``core_rst_n`` may be asserted at any time, without a clock. Its
+``core_rst_n`` may be asserted at any time, without ``core_clk``. It
+must stay low until ``hclk`` has risen at least once, so ``hclk`` must run
+during a core reset, which then lasts at least 2.5 ns. The register
+bridge clears an AHB request raised before the reset only at an hclk
+edge, and with a shorter reset, or with ``hclk`` stopped, the core side
+can carry out that request's command after the sweep. Its
 release may be asynchronous, because the block synchronizes it. While
 it is low, and from the moment it falls, every ``lcrdv``, every TX
 ``flitv`` and every ``postN_ready`` is low. After release the block

@@ -409,6 +409,10 @@ scan_out       out  23     scan chain outputs
 Core reset
 ~~~~~~~~~~
 
+``core_rst_n`` must stay low until ``hclk`` has risen at least once. With
+a shorter core reset, or with ``hclk`` stopped through it, a bridge
+access launched before the reset can be carried out after the sweep.
+
 While ``core_rst_n`` is low, and from the moment it falls,
 every ``lcrdv``, every TX ``flitv`` and every ``postN_ready`` is low. The
 release is synchronized into ``core_clk``. After release each bank sets

@@ -189,10 +189,12 @@ equal. After a core reset that ends before hclk rises, the core side
 can take the request left from before the reset. If hclk rises while
 the core is taking it, the RTL reads WINBASE and the mutant reads
 QCFG[0]. The equivalence checker found the same difference and cannot
-take the rule. The documents state no such rule, so this survivor stays
-listed until the rule is stated or the bridge is changed. At the top's
-ports the difference is expected to be a few wait states, which the
-interface leaves free, so no bench case is proposed.
+take the rule. The rule is now stated in *Visalia-CQ interface*, section
+"Core reset", and the integration notes, section "Resets", so the
+survivor is equal for every use that the interface allows. Outside the
+rule the RTL itself can carry out a stale bridge command (design review
+P1). At the top's ports the difference is expected to be a few wait
+states, which the interface leaves free, so no bench case is proposed.
 
 Survivor 100 makes bank 2's acknowledge queue read empty with one entry,
 as mutant 100 at A0. It delays an acknowledge, which *Visalia-CQ

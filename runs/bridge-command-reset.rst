@@ -124,13 +124,12 @@ Without it               not considered                      differs at the brid
 Open
 ----
 
-* The reset rule is not stated in the documents. Without it, survivor 25
-  differs at the bridge's ports, and the RTL itself can carry out a
-  stale command when hclk is stopped through a core reset. Two fixes
-  are possible: state the rule for the chip (``core_rst_n`` held low
-  until hclk has risen once), or change the bridge so that the core side
-  waits for a low request that was sampled after its reset. Neither has
-  been done.
+* The reset rule was not stated in the documents when these runs were
+  made. It is now stated in *Visalia-CQ interface*, section "Core
+  reset", and the integration notes, section "Resets": ``core_rst_n``
+  stays low until hclk has risen once. The bridge was not changed, so a
+  chip that breaks the rule can see the stale command (design review
+  P1).
 * Without the rule, the difference at the top's ports should be a delay
   only. The mutant's QCFG[0] read is served when the post engine's sweep
   ends, and it keeps the bridge busy for a few cycles around
@@ -141,4 +140,6 @@ Open
   the interface leaves free. A case that stops hclk through a core reset
   while a QCFG write with ENABLE waits would catch the RTL's stale write
   (the queue reads enabled after the reset). It was not written, because
-  the bench is edited elsewhere, and it would fail on the current RTL.
+  it breaks the reset rule that the interface now states, and it would
+  fail on the current RTL. The bench's core resets last 8 to 20 core
+  cycles with hclk running, which keeps the rule.
