@@ -165,19 +165,74 @@ position 3) at 0. The line then never counts as stale, and a read of it
 after a core reset is served without the 64 snoops. The bench read that
 line of bank 0 only after a clear had reached it, so this was a gap in
 the bench. A new case of ``+test=reset_core`` at C0
-(``stale_rest_of_bank0``, commit 483d4e3) reads, after the reads of the
-per-line cases above, every line of bank 0 that is still stale (223 of
-256), sixteen reads of sixteen cores at a time; each must take its own
+(``stale_rest_of_bank0``, commit 483d4e3) read, after the reads of the
+per-line cases above, every line of bank 0 that was still stale (223 of
+256), sixteen reads of sixteen cores at a time; each had to take its own
 64 snoops, and the host model fails any CompData of a line that is
 still stale. The run grew from 19,379 to 41,789 core cycles (46 us of
 the 80 us watchdog), 1.4 s in Verilator. The same flag forced to 0 by
 hand in the C0 RTL (in every bank) made the new bench fail on line 204,
 bank 0's line 51, with 0 of 64 snoops, while the bench of commit 91f5c63
 passed with it. In run ``clean-signoff-5`` the top's C0 mutants check
-caught survivor 18 in ``test=reset_core,stepping=c0``. Flags of the
-other three banks are read after a reset only at the lines that the
-other cases name, so the same fault there is seen only at those lines;
-reading every line of all four banks would take about 73 us of snoops.
+caught survivor 18 in ``test=reset_core,stepping=c0``.
+
+That case still read the flags of the other three banks only at the
+lines that the other cases name, so a flag stuck at 0 elsewhere in banks
+1 to 3 went unseen. The case now reads every line of the four banks that
+is still stale (``stale_rest_of_banks``): 223 lines of bank 0 and 256 of
+each other bank, 991 in all, each of which must take its own 64 snoops.
+The banks are read side by side with four reads open in each. A bank
+that waits for its SnpResps leaves TXSNP to the other three, so four
+keep the channel busy. More would be wrong, since a bank takes no new
+read while its recovery entry is held, and once its 8-slot request queue
+filled, its next read would stop every bank's reads at the head of the
+top's request queue. The 991 lines took 63,472 cycles against 63,424
+snoops at one TXSNP flit per cycle, so the case runs at the channel's
+rate. Bank 0 alone, sixteen reads at a time, had taken about 100 cycles
+a line.
+
+At that rate the run can't end inside the 80 us watchdog: the snoops
+alone take 70.5 us and the rest of the run 19,375 cycles (21.5 us). We
+raised the watchdog of ``reset_core`` to 120 us, as for ``workload``, and
+that of ``reset_stale`` too, which runs the same cases but is not one of
+the twelve runs. The A0 bench is unchanged.
+
+==========================================  ================  ================
+``+test=reset_core +stepping=c0``           Before            After
+==========================================  ================  ================
+Core cycles                                 41,694            82,847
+Simulated time (watchdog)                   46 us (80 us)     92 us (120 us)
+Stale lines read in turn                    223, bank 0       991, four banks
+Wall time, own Verilator build              1.42 s            3.18 s
+Twelve runs together, own Verilator build   7.5 s             9.2 s
+==========================================  ================  ================
+
+The before column is the bench of commit 838761f, and its 41,694 cycles
+are also what run ``clean-signoff-5`` printed (the 41,789 above came
+from an earlier build of the case). In the sign-off run after the change
+the twelve runs took 5.8 s together on the top's C0 configuration and
+6.4 s on the bank's, against the 40 s allowed, and ``reset_core`` took
+2.2 s.
+
+To see the new case fail, we forced the stale flag of line 51 of bank 3
+(group 3, position 3, global line 207) to 0 in a scratch copy of the C0
+sources. The flag register was cleared at every edge of its group's
+clock, reset included, through a parameter set on ``u_bank3`` alone.
+The copy was not committed. With this fault the new bench failed in
+``reset_core`` alone, and the bench of commit 838761f passed all twelve
+runs::
+
+   BENCH FAIL cycle 29965: TXDAT line 207 to core 15 while it is stale: 0 of 64 cores have answered its SnpMakeInvalid since the core reset
+   BENCH FAIL time 33328864 cycle 29971: the read of stale line 207 of bank 3 was answered after 0 snoops, expected 64
+   stale: 991 lines of the four banks read in 63419 cycles
+   BENCH FAIL run reset_core: 2 errors
+
+After the change, ``signoff run signoff/visalia_cq_c0.toml --only
+lock,design,bench,coverage`` passed (coverage 98.8% of lines and 98.7%
+of branches, as before), and so did the bank's C0 bench. The top's C0
+mutants check caught 29 of 30 (1 more proved equivalent) and 19 of 20
+in control logic, survivor 18 in ``test=reset_core,stepping=c0``, with
+survivors 25 and 100 left. The gate-level runs were not repeated.
 
 Survivor 25 holds ``bridge_rst_n`` at 1 in the logic of
 ``command_post`` in ``bridge_hclk``. It is the A0 draw's mutant 24.
