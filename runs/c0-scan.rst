@@ -91,3 +91,37 @@ purple, repair buffers and hold cells blue, the fix's logic orange and
 resized B0 cells green. The new cells sit in the channel between the
 macro columns at the bank's middle, where the flag block was placed at
 release 1.1.
+
+Sign-off in the working build
+-----------------------------
+
+With the adopted update, ``signoff run --record`` gave SIGNOFF PASS on
+``home_bank_c0``, ``post_engine_c0`` and ``visalia_cq_c0`` in the
+working build, and renewed their rows of ``runs/signoff.csv``.
+
+================================  ==================  ==================
+Figure (home_bank_c0)             Release 1.1         With scan
+================================  ==================  ==================
+setup at SS, func                 +6.4 ps             +6.2 ps
+hold at FF, func and scan_shift   +6.3 ps             +6.3 ps
+setup at SS, scan_shift           +7,085 ps           +7,085 ps
+changed cells (share)             930 / 7 / 106       956 / 7 / 107
+                                  (4.86%)             (4.99%)
+placed cells                      22,367              22,393
+cell area                         3,224.8 um2         3,252.8 um2
+power (workload, TT)              51.41 mW            51.42 mW
+flops off the chains              274                 0
+================================  ==================  ==================
+
+The share is now taken against B0's 21,444 standard cells. The
+configuration divided by 21,453 before, which counted the nine SRAM
+macros, and the same count of the post engine's two macros is taken
+out of its C0 configuration (13,974). The worst hold in scan_shift is
+the B0 link from ``u_snoop_scan.snp_core[0]`` to ``snp_core[1]``, as at
+release 1.1. The bank's equivalence proofs ran with scan_en at 0 and
+passed on all 4,247 registers. The post engine's C0 layout came out
+byte for byte as before, since it has no new flip-flop, and the top's
+C0 run passed with the bank's new views (setup +52.8 ps, hold +5.4 ps,
+220.88 mW). The own scan check (``make check-c0-scan-home_bank``)
+traced all 4,247 flip-flops on the four chains, 1,093, 993, 1,092 and
+1,069 long, and shifted 256 bits through each with no mismatch.

@@ -33,19 +33,19 @@ home_bank_b0,wire_length_um,180456
 home_bank_c0,bench_post_permille,1000
 home_bank_c0,bench_read_latency_cycles,7
 home_bank_c0,bench_read_permille,1000
-home_bank_c0,cell_area_um2,3224.82
+home_bank_c0,cell_area_um2,3252.81
 home_bank_c0,core_area_um2,18351
 home_bank_c0,die_area_um2,19000
-home_bank_c0,eco_cells_pct,4.86179
+home_bank_c0,eco_cells_pct,4.98974
 home_bank_c0,excepted_endpoints,4
 home_bank_c0,exceptions,3
 home_bank_c0,hold_slack_ns,0.006307
 home_bank_c0,period_ns,1.111
-home_bank_c0,power_mw,51.4144
-home_bank_c0,setup_slack_ns,0.006408
+home_bank_c0,power_mw,51.4183
+home_bank_c0,setup_slack_ns,0.006207
 home_bank_c0,synth_cells,17396
-home_bank_c0,timed_endpoints,19754
-home_bank_c0,wire_length_um,191612
+home_bank_c0,timed_endpoints,20302
+home_bank_c0,wire_length_um,193055
 post_engine,bench_post_permille,1000
 post_engine,bench_read_latency_cycles,7
 post_engine,bench_read_permille,1000
@@ -83,7 +83,7 @@ post_engine_c0,bench_read_permille,1000
 post_engine_c0,cell_area_um2,2412.98
 post_engine_c0,core_area_um2,5493.92
 post_engine_c0,die_area_um2,5826.6
-post_engine_c0,eco_cells_pct,0.493703
+post_engine_c0,eco_cells_pct,0.493774
 post_engine_c0,excepted_endpoints,4
 post_engine_c0,exceptions,3
 post_engine_c0,hold_slack_ns,0.003151
@@ -138,7 +138,7 @@ visalia_cq_c0,exceptions,8
 visalia_cq_c0,hold_slack_ns,0.005406
 visalia_cq_c0,max_delays_ns,11.111
 visalia_cq_c0,period_ns,1.111
-visalia_cq_c0,power_mw,220.868
+visalia_cq_c0,power_mw,220.884
 visalia_cq_c0,setup_slack_ns,0.052761
 visalia_cq_c0,synth_cells,7115
 visalia_cq_c0,timed_endpoints,11624
