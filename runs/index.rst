@@ -157,6 +157,13 @@ release-1.1             2026-12-22  post_engine  sign-off      +11.7            
 release-1.1             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, C0
 scan-every-stepping     2026-12-22  visalia_cq   own checks    --                --             --      --        --      --          scan: C0 has 1,096 flops off the chains
 bridge-command-reset    2026-12-22  visalia_cq   RTL proof     --                --             --      --        --      --          survivor 25 equal only under a reset rule
+c0-scan-leaves          2026-12-22  home_bank    C0 ECO        -167.3 / +5.0     --             +6.3    --        --      --          scan_en on B0 leaves; 5.25%, not kept
+c0-scan-path-leaves     2026-12-22  home_bank    C0 ECO        -174.8 / +2.7     --             +6.3    --        --      --          a leaf per 20 flops; 5.13%, not kept
+c0-scan-x3              2026-12-22  home_bank    C0 ECO        -159.3 / +5.4     --             +6.3    --        --      --          x3 twins, 8 leaves; 5.04%, not kept
+c0-scan-gated-first     2026-12-22  home_bank    C0 ECO        -162.9 / +5.4     --             +6.3    --        --      --          gated flops first; 4.99%, adopted
+c0-scan-working         2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS, full scan, 4.99%
+c0-scan-working         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, layout as release 1.1
+c0-scan-working         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with the bank's scan views
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -198,7 +205,8 @@ ports* (c0-case-d), *Clean sign-off of the three steppings*
 run* (clean-signoff-5), *Release 1.1* (release-1.1), *Scan chains
 and reset outputs on every stepping* (scan-every-stepping) and *Bridge:
 the top's mutant survivor 25 under the core reset rule*
-(bridge-command-reset). WNS there is at the update's first setup repair
+(bridge-command-reset), and *C0: the new flip-flops on the scan chains*
+(c0-scan-leaves to c0-scan-working). WNS there is at the update's first setup repair
 and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
