@@ -2,7 +2,12 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 12
+
+# The parts run side by side in slots. Each part keeps to the threads of one slot (sign-off takes
+# CI_JOBS, synthesis, layout and the equivalence checker their own 4), so three slots of five
+# fill a 15-core machine. A shared machine can set both lower.
+CI_SLOTS ?= 3
+CI_JOBS ?= 5
 
 # function checks on the RTL, each level in a folder of its own
 ci-function-%:
@@ -29,13 +34,62 @@ ci-early-post_engine: place-post_engine
 ci-early-visalia_cq: synth-visalia_cq
 	signoff run signoff/visalia_cq.toml -j $(CI_JOBS) --early $(BUILD)/visalia_cq/synth/visalia_cq.v --out $(SIGNOFF_OUT)/early_visalia_cq
 
-ci: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-function-c0-,$(LEVELS)) \
-    place-home_bank equiv-placed-home_bank \
-    check-floorplan-home_bank check-floorplan-cases check-flow-cases check-straight-bands \
-    $(addprefix ci-early-,$(LEVELS))
-	@echo "CI: every check passed"
+# Parts, longest first, so that the short ones fill the slots at the end. The bank's checks are
+# one part and run one after the other, because each make that reads the bank's synthesis and
+# layout rewrites their stamps.
+ci_part_targets.bank := place-home_bank equiv-placed-home_bank check-floorplan-home_bank check-flow-cases ci-early-home_bank
+CI_PARTS := ci-function-c0-visalia_cq ci-function-visalia_cq bank \
+    ci-early-post_engine ci-early-visalia_cq ci-function-c0-post_engine ci-function-c0-home_bank \
+    ci-function-post_engine ci-function-home_bank check-floorplan-cases check-straight-bands
+CI_TARGETS := $(foreach part,$(CI_PARTS),$(or $(ci_part_targets.$(part)),$(part)))
+CI_DIR := $(BUILD)/ci
 
-.PHONY: ci
+# One part: each of its targets in a make of its own (-j1, so that it takes no other slot), with
+# its log, result and wall time in the CI folder. A part stops at its first failed target. The C0
+# copy is made before the parts start, and their makes take it as it is, so that two C0 parts
+# never remake it at once.
+$(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
+	@for target in $(or $(ci_part_targets.$*),$*); do \
+	    echo "ci: $$target started $$(date +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j1 -o $(C0_SRC)/applied $$target > $(CI_DIR)/$$target.log 2>&1; \
+	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
+	    echo "$$result $$seconds" > $(CI_DIR)/$$target.result; \
+	    echo "ci: $$target $$result in $$seconds s"; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# Every part runs to its end or its first failure. The summary gives each target's result and
+# wall time, and the end of every failed target's log.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_TARGETS)) checks in $(words $(CI_PARTS)) parts, $(CI_SLOTS) parts at a time, $(CI_JOBS) threads each, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory c0-src > $(CI_DIR)/c0-src.log 2>&1 \
+	|| { cat $(CI_DIR)/c0-src.log; echo "ci: the C0 copy could not be made"; exit 1; }; \
+	$(MAKE) --no-print-directory --keep-going -j $(CI_SLOTS) $(addprefix ci-part-,$(CI_PARTS)); \
+	wall=$$(( $$(date +%s) - start )); \
+	passed=0; failed=0; skipped=0; failed_targets=; \
+	echo; printf "%-28s %-8s %8s\n" check result "wall s"; \
+	for target in $(CI_TARGETS); do \
+	    if [ -f $(CI_DIR)/$$target.result ]; then read result seconds < $(CI_DIR)/$$target.result; \
+	    else result="not run"; seconds=-; fi; \
+	    printf "%-28s %-8s %8s\n" $$target "$$result" $$seconds; \
+	    case $$result in \
+	        passed) passed=$$((passed + 1));; \
+	        failed) failed=$$((failed + 1)); failed_targets="$$failed_targets $$target";; \
+	        *) skipped=$$((skipped + 1));; \
+	    esac; \
+	done; \
+	for target in $$failed_targets; do \
+	    echo; echo "ci: end of $(CI_DIR)/$$target.log"; tail -n 30 $(CI_DIR)/$$target.log; \
+	done; \
+	echo; echo "ci: wall time $$wall s"; \
+	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0 -a $$skipped -eq 0
+
+.PHONY: ci $(addprefix ci-part-,$(CI_PARTS))
 
 # Small picture of the placed top for the README, at 0.4 um a pixel
 doc/images/visalia_cq_placed.png: $(BUILD)/visalia_cq/pnr/place.odb flow/lib/image.tcl
