@@ -42,6 +42,9 @@ Target                                 Checks
                                        reset
 ``checks-c0``                          the C0 checks of every level, with a
                                        summary in ``build/checks/c0_summary.txt``
+``prove-bridge-reset``                 the register bridge at its ports, with
+                                       the top's survivor 25 and without it,
+                                       under the core reset rule (a proof)
 ``check-cases``                        every check against its bad inputs in
                                        ``tests/cases``
 ``check-straight-bands``               the B0 ECO's straight-track script on a
@@ -388,6 +391,10 @@ Case                            Input                                           
 ``scan_plain_flop``             a plain flop off the chains beside a reset      unlisted flip-flops off
                                 synchronizer, judged by the top's list          the chains
 ``reset_ungated_credit``        a credit output not gated by reset              control outputs in reset
+``bridge_*``                    the bridge with ``command_post`` at 0, its      the bridge proof
+                                request's reset removed, its launch ignored,
+                                and the survivor and the RTL without the
+                                core reset rule
 ``flat_timing_fast_clock``      the bank with 400 ps of setup uncertainty       setup, with its worst ends
                                                                                 listed
 ``flat_timing_no_top``          the top without its own netlist                 a missing netlist
