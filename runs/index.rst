@@ -164,6 +164,15 @@ c0-scan-gated-first     2026-12-22  home_bank    C0 ECO        -162.9 / +5.4    
 c0-scan-working         2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS, full scan, 4.99%
 c0-scan-working         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, layout as release 1.1
 c0-scan-working         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with the bank's scan views
+clean-signoff-6         2026-12-22  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS, A0, byte for byte release 1.0
+clean-signoff-6         2026-12-22  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS, A0
+clean-signoff-6         2026-12-22  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS, A0
+clean-signoff-6         2026-12-22  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS, B0
+clean-signoff-6         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS, B0
+clean-signoff-6         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, B0
+clean-signoff-6         2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS, C0 at full scan (4.99%)
+clean-signoff-6         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0
+clean-signoff-6         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, C0, every own check passes
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -206,7 +215,8 @@ run* (clean-signoff-5), *Release 1.1* (release-1.1), *Scan chains
 and reset outputs on every stepping* (scan-every-stepping) and *Bridge:
 the top's mutant survivor 25 under the core reset rule*
 (bridge-command-reset), and *C0: the new flip-flops on the scan chains*
-(c0-scan-leaves to c0-scan-working). WNS there is at the update's first setup repair
+(c0-scan-leaves to c0-scan-working), and *Clean sign-off of the three
+steppings, with C0 at full scan* (clean-signoff-6). WNS there is at the update's first setup repair
 and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
