@@ -173,6 +173,15 @@ clean-signoff-6         2026-12-22  visalia_cq   sign-off      +52.8            
 clean-signoff-6         2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS, C0 at full scan (4.99%)
 clean-signoff-6         2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS, C0
 clean-signoff-6         2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS, C0, every own check passes
+release-1.2             2026-12-22  home_bank    sign-off      +12.5             0              +4.7    0         0       3,056.1     PASS with --release, A0
+release-1.2             2026-12-22  post_engine  sign-off      +12.5             0              +5.7    0         0       2,406.6     PASS with --release, A0
+release-1.2             2026-12-22  visalia_cq   sign-off      +52.8             0              +4.0    0         0       2,672.0     PASS with --release, A0
+release-1.2             2026-12-22  home_bank    sign-off      +4.2              0              +3.7    0         0       3,066.9     PASS with --release, B0
+release-1.2             2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,411.4     PASS with --release, B0
+release-1.2             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, B0
+release-1.2             2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS with --release, C0
+release-1.2             2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS with --release, C0
+release-1.2             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, C0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -212,11 +221,12 @@ ports* (c0-case-d), *Clean sign-off of the three steppings*
 (clean-signoff-4), *C0: checks in the working build*
 (c0-working-build), *Clean sign-off of the three steppings, third
 run* (clean-signoff-5), *Release 1.1* (release-1.1), *Scan chains
-and reset outputs on every stepping* (scan-every-stepping) and *Bridge:
+and reset outputs on every stepping* (scan-every-stepping), *Bridge:
 the top's mutant survivor 25 under the core reset rule*
-(bridge-command-reset), and *C0: the new flip-flops on the scan chains*
-(c0-scan-leaves to c0-scan-working), and *Clean sign-off of the three
-steppings, with C0 at full scan* (clean-signoff-6). WNS there is at the update's first setup repair
+(bridge-command-reset), *C0: the new flip-flops on the scan chains*
+(c0-scan-leaves to c0-scan-working), *Clean sign-off of the three
+steppings, with C0 at full scan* (clean-signoff-6) and *Release 1.2*
+(release-1.2). WNS there is at the update's first setup repair
 and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
