@@ -350,7 +350,8 @@ domain answer with no wait state. Registers in the core domain are
 reached through the register bridge, which holds ``ahb_hreadyout`` low
 until the core side has carried out the access. While the core side is
 in reset or sweeping, such an access ends with ERROR and changes
-nothing.
+nothing. A write to a read-only register (ID, STATUS, QSTAT) is answered
+OKAY and changes nothing.
 
 Registers
 ~~~~~~~~~
@@ -372,7 +373,11 @@ QSTAT[q]           0x1004   core    RO     [9:0] PI, [10] PHASE, [11] ENABLE,
                    + 8q                    [12] INIT
 =================  =======  ======  =====  ====================================
 
-The drop counters saturate at 0xFFFF and are cleared by any write.
+CORE_READY reaches hclk through a two-flop synchronizer, so it may lag
+the core side by up to three hclk cycles.
+
+The drop counters saturate at 0xFFFF and are cleared by any write. A
+drop in the cycle of the clearing write may or may not be counted.
 Reads of QCFG return the fields as written, with bits [30:18] zero.
 
 Writing QCFG with ENABLE set starts an initialization of that queue: PI
@@ -381,10 +386,13 @@ of its lines, which writes zero to all four entries of the line and
 snoops its sharers like any write. INIT stays 1, and posts to the queue
 wait, until every one of those clears is complete, which means that
 each cleared line's sharers have all sent SnpResp. Only one queue
-initializes at a time: a QCFG write with ENABLE set while another queue
-is initializing holds the AHB transfer in wait states until that
+initializes at a time: a QCFG write with ENABLE set while any queue,
+itself included, is initializing holds the AHB transfer in wait states until that
 initialization ends. Writing QCFG with ENABLE clear disables the queue
-at once.
+at once. A disable leaves PI and PHASE as they were. An initialization
+runs until its clears are complete even if its queue is disabled
+meanwhile, and until then that queue's INIT reads 1, posts to it wait,
+and a new enable is held.
 
 A register-bridge access to QCFG or QSTAT enters the post arbiter as its
 fifth requester, so a setup write and a post to the same queue take
@@ -419,7 +427,8 @@ release is synchronized into ``core_clk``. After release each bank sets
 every line's sharer vector to all ones, and the post engine clears every
 queue's ENABLE, by sweeping the register files for 128 cycles. Until the
 sweep ends no credit is granted, no post port is ready and STATUS
-CORE_READY reads 0. Every queue is then disabled, every pending entry,
+CORE_READY reads 0. Every queue is then disabled, with QCFG and QSTAT
+reading zero, every pending entry,
 tracker entry and credit count is reset, and the drop counters and
 WINBASE are 0.
 
@@ -466,9 +475,10 @@ AHB reset
 
 ``hresetn`` is taken as a synchronous reset of the hclk domain with no
 synchronizer. A transfer in the first cycle after its release is served.
-A bridge access that was under way is abandoned on the hclk side. If the
-core side had already taken it, it is carried out exactly once, and the
-hclk side starts no new bridge access until the old handshake has ended.
+A bridge access that was under way is abandoned on the hclk side. A
+bridge access that hresetn cuts short is carried out once or not at all,
+and the hclk side starts no new bridge access until the old handshake
+has ended.
 
 If the core side enters reset while a bridge access waits for it, the
 access ends with ERROR. Everything it may have changed is cleared by the
@@ -511,10 +521,11 @@ of its line                             complete only when the entry is
 Two reads of one line                   Order of CompData is free between
                                         cores; each sees a line state no older
                                         than the one at its bank cycle.
-Parked reads of one line                Replayed in parking order after the
-                                        release. A replay that meets a newer
-                                        entry of the line parks again, behind
-                                        the reads already parked there.
+Parked reads of one line                Replayed, and answered with CompData,
+                                        in parking order after the release.
+                                        A replay that meets a newer entry of
+                                        the line parks again, behind the
+                                        reads already parked there.
 A write and the final SnpResp of its    The write joins the entry and returns
 line's entry in one bank cycle          its credit at once.
 Evict and a read of one line            Independent; Evict never touches the

@@ -287,8 +287,9 @@ Read latency
 ~~~~~~~~~~~~
 
 The table follows an uncontended ReadShared to the far bank (bank 3).
-An uncontended read meets no other operation in the bank, and its line
-has no live entry and, from C0 on, is not stale. Each row is one core
+An uncontended read meets no other operation in the bank, its line
+has no live entry and, from C0 on, is not stale, and its bank has a free
+parked slot. Each row is one core
 cycle and names the register that captures at its end.
 
 =====  ===========================================================  ===================
@@ -299,18 +300,17 @@ Cycle  Work                                                         Captured by
 2      request bus across the bank row                              bank B0 register
 3      B1: CAM, tracker and return-buffer checks, SRAM read         ``ret_valid``
                                                                     register
-4      ``ret_valid`` to the top, return arbiter (B2 fills the       grant register
-       return buffer meanwhile)
+4      ``ret_valid`` to the top, return arbiter (B2 loads the       grant register
+       read into the empty return buffer's output register
+       meanwhile)
 5      ``ret_grant`` to the bank                                    bank grant register
-6      oldest return-buffer entry selected                          bank output
-                                                                    register
-7      response chain west through the merge muxes                  TXDAT register
-8      DAT flit on the port
+6      response chain west through the merge muxes                  TXDAT register
+7      DAT flit on the port
 =====  ===========================================================  ===================
 
-That is 8 cycles from REQ to the first DAT flit, against a limit of 9.
-The spare cycle is kept for a pipeline register on the request bus or
-the response chain, should the far bank's path of about 370 um miss
+That is 7 cycles from REQ to the first DAT flit, against a limit of 9.
+The two spare cycles are kept for pipeline registers on the request bus
+or the response chain, should the far bank's path of about 370 um miss
 900 MHz after routing. The read is uncontended when its bank's request
 queue is empty, no write or acknowledge takes its B1 cycle, no
 other bank wins the grant and the top holds a TXDAT credit.
@@ -366,8 +366,9 @@ other limit. A new line every 4 cycles for
 the unit allows at most 4 snoops per line, so full-rate posting holds
 with up to four sharers per line.
 
-A read that would park while all 64 parked slots of its bank are used
-is not taken into B1 and stays in the request queue. Acknowledges have
+While all 64 parked slots of a bank are used, no new read enters its
+B1, whether or not it would park, and reads wait in the request queue
+until a slot frees. Acknowledges have
 first claim on B1 and need no parked slot, so the slots always drain.
 
 Protocol models
