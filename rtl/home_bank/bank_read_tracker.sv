@@ -51,6 +51,9 @@ module bank_read_tracker
     assign release_live = live[release_index];
 
     // entry state
+    // A take and a release may come in one cycle. A live release never names
+    // the free entry being taken, and a stray CompAck that names it is
+    // dropped, so the take wins there.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             live <= '0;
@@ -125,6 +128,8 @@ module bank_read_tracker
     assign blocked = blocked_base | (taken_blocks ? taken_mask : '0);
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(take && !any_free));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(take && release_request));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1) !(take && release_request && release_live && release_index == free_index));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_rst_n !== 1'b1)
+                     take && release_request && release_index != free_index |=> live[$past(free_index)] && !live[$past(release_index)]);
 
 endmodule

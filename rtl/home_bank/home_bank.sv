@@ -1,8 +1,10 @@
 // Home bank of 256 lines. Every cycle the line pipeline takes the write from
-// the post engine and one acknowledge, replay or read, checks the line against
-// the pending entries in B1 and updates the tables in B2. A write to a line
-// with sharers takes a pending entry that snoops them, and reads of the line
-// park on that entry until its last SnpResp, after which they are replayed.
+// the post engine, the head acknowledge and a replay or read, checks the line
+// against the pending entries in B1 and updates the tables in B2. A read
+// yields B1 to a write and to a SnpResp, but not to a CompAck. A write to a
+// line with sharers takes a pending entry that snoops them, and reads of the
+// line park on that entry until its last SnpResp, after which they are
+// replayed.
 module home_bank
     import visalia_pkg::*;
 (
@@ -307,7 +309,10 @@ module home_bank
     // fills its entry at the end of the next cycle.
     assign buffer_ready = 3'(buffer_occupancy) + 3'(b2_serve) <= 3'd2 + 3'(grant_taken);
 
-    assign read_allowed = cfg_ready && !write_valid && !ack_go && buffer_ready && slot_ready;
+    // A SnpResp takes the pending table and the sharer write port, so it
+    // keeps reads out of B1. A CompAck only frees a tracker entry and goes
+    // alongside a read.
+    assign read_allowed = cfg_ready && !write_valid && !snpresp_go && buffer_ready && slot_ready;
     assign replay_go = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
     assign request_go = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
     assign read_go = replay_go || request_go;
