@@ -1,4 +1,5 @@
-// Backlog counter: up to three returns a cycle leave as one pulse a cycle
+// Backlog counter: up to three returns a cycle leave as one pulse a cycle,
+// and none leaves while hold is high
 module bank_pulse_backlog #(
     parameter int COUNT_BITS = 6
 ) (
@@ -8,6 +9,7 @@ module bank_pulse_backlog #(
     // flop holds no known value before the first clock edge.
     input  logic       check_rst_n,
     input  logic [2:0] returns,
+    input  logic       hold,
     output logic       pulse
 );
 
@@ -21,7 +23,7 @@ module bank_pulse_backlog #(
     // decide whether a pulse leaves. The backlog is backlog + late_count, so
     // backlog alone may wrap below zero for a cycle.
     assign waiting = backlog + COUNT_BITS'(late_count) + COUNT_BITS'(returns[0]);
-    assign send = waiting != '0 || returns[2:1] != 2'd0;
+    assign send = (waiting != '0 || returns[2:1] != 2'd0) && !hold;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

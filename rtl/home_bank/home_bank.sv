@@ -293,6 +293,8 @@ module home_bank
     logic         snpresp_go;
     logic         buffer_ready;
     logic         read_allowed;
+    logic         replay_ready;
+    logic         request_ready;
     logic         replay_go;
     logic         read_go;
     read_header_t read_header;
@@ -312,11 +314,37 @@ module home_bank
     // A SnpResp takes the pending table and the sharer write port, so it
     // keeps reads out of B1. A CompAck only frees a tracker entry and goes
     // alongside a read.
-    assign read_allowed = cfg_ready && !write_valid && !snpresp_go && buffer_ready && slot_ready;
-    assign replay_go = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
-    assign request_go = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
+    assign read_allowed = cfg_ready && !snpresp_go && buffer_ready && slot_ready;
+    assign replay_ready = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
+    assign request_ready = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
+    assign replay_go = replay_ready && !write_valid;
+    assign request_go = request_ready && !write_valid;
     assign read_go = replay_go || request_go;
     assign read_header = replay_valid ? replay_header : request_head;
+
+    // write hold
+    // A write always takes B1, so a read or replay counts each cycle in which
+    // only a write keeps it out. From WRITE_HOLD_WAIT such cycles on, the
+    // credit returns are held until it has entered B1. The post engine then
+    // runs dry for this bank after the credits that it holds or has in
+    // flight, at most PENDING_ENTRIES - 1 more writes.
+    localparam int WRITE_HOLD_WAIT = 16;
+    localparam int READ_WAIT_BOUND = WRITE_HOLD_WAIT + PENDING_ENTRIES - 1;
+
+    logic [$clog2(READ_WAIT_BOUND + 1)-1:0] read_wait;
+    logic                                   write_hold;
+
+    always_ff @(posedge core_clk) begin
+        if (!bank_rst_n) begin
+            read_wait <= '0;
+        end else if (read_go) begin
+            read_wait <= '0;
+        end else if ((replay_ready || request_ready) && write_valid) begin
+            read_wait <= read_wait + 1'b1;
+        end
+    end
+
+    assign write_hold = read_wait >= WRITE_HOLD_WAIT;
 
     // B1 pending line checks
     // A read never shares B1 with a write, so each has its own compare and
@@ -863,6 +891,7 @@ module home_bank
         .rst_n   (bank_rst_n),
         .check_rst_n (rst_n),
         .returns (credit_returns),
+        .hold    (write_hold),
         .pulse   (wr_credit)
     );
 
@@ -873,6 +902,7 @@ module home_bank
         .rst_n   (bank_rst_n),
         .check_rst_n (rst_n),
         .returns (done_returns),
+        .hold    (1'b0),
         .pulse   (wr_done)
     );
 
@@ -946,5 +976,6 @@ module home_bank
     assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(b2_park && fetch_pending && b2_read_entry == fetch_entry));
     assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) (write_match & (write_match - 1'b1)) == '0);
     assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) !(scan_load_request && snpresp_go));
+    assert property (@(posedge core_clk) disable iff (bank_rst_n !== 1'b1 || rst_n !== 1'b1) read_wait <= READ_WAIT_BOUND);
 
 endmodule
