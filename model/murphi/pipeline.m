@@ -124,6 +124,7 @@ var
   b2_write_vector: array[Core] of boolean;
   b2_op: enum { NoOp, AckOp, ServeOp, ParkOp, RecoverOp };
   b2_ack: Ack;
+  b2_compack: boolean;
   b2_read: Read;
   b2_age: Age;
   b2_entry: Entry;
@@ -352,35 +353,35 @@ begin
     end;
   end;
 
+  if b2_compack then
+    assert trackers[0].valid & trackers[0].core = b2_ack.core "CompAck names a free tracker entry";
+    undefine trackers[0];
+    trackers[0].valid := false;
+  end;
+
   switch b2_op
   case AckOp:
-    if b2_ack.compack then
-      assert trackers[0].valid & trackers[0].core = b2_ack.core "CompAck names a free tracker entry";
-      undefine trackers[0];
-      trackers[0].valid := false;
-    else
-      e := b2_ack.entry;
-      assert entries[e].state = Live "SnpResp names an entry that is not live";
-      assert entries[e].line = b2_ack.line "SnpResp for another line";
-      assert entries[e].outstanding[b2_ack.core] & entries[e].snooped[b2_ack.core] "SnpResp from a core not snooped";
-      entries[e].outstanding[b2_ack.core] := false;
-      sharers[b2_ack.line][b2_ack.core] := false;
-      if forall c: Core do !entries[e].outstanding[c] end then
-        released := true;
-        released_entry := e;
-        released_line := b2_ack.line;
-        flag_clear := true;
-        flag_clear_line := b2_ack.line;
-        done_count := done_count + entries[e].clears;
-        entries[e].clears := 0;
-        if !CREDIT_AT_FREE & !entries[e].recovery then
-          write_credits := write_credits + 1;
-        end;
-        if entries[e].parked_count = 0 then
-          free_entry(e);
-        else
-          entries[e].state := Draining;
-        end;
+    e := b2_ack.entry;
+    assert entries[e].state = Live "SnpResp names an entry that is not live";
+    assert entries[e].line = b2_ack.line "SnpResp for another line";
+    assert entries[e].outstanding[b2_ack.core] & entries[e].snooped[b2_ack.core] "SnpResp from a core not snooped";
+    entries[e].outstanding[b2_ack.core] := false;
+    sharers[b2_ack.line][b2_ack.core] := false;
+    if forall c: Core do !entries[e].outstanding[c] end then
+      released := true;
+      released_entry := e;
+      released_line := b2_ack.line;
+      flag_clear := true;
+      flag_clear_line := b2_ack.line;
+      done_count := done_count + entries[e].clears;
+      entries[e].clears := 0;
+      if !CREDIT_AT_FREE & !entries[e].recovery then
+        write_credits := write_credits + 1;
+      end;
+      if entries[e].parked_count = 0 then
+        free_entry(e);
+      else
+        entries[e].state := Draining;
       end;
     end;
   case ServeOp:
@@ -486,6 +487,7 @@ begin
   undefine b2_frees_entry;
   b2_write := NoWrite;
   b2_op := NoOp;
+  b2_compack := false;
   b2_frees := false;
 
   -- write, always taken
@@ -517,10 +519,14 @@ begin
     end;
   end;
 
-  -- then one of acknowledge, replay, new read
+  -- the head acknowledge
   if ack_count > 0 & !ack_queue[0].fresh then
-    b2_op := AckOp;
     b2_ack := ack_queue[0];
+    if b2_ack.compack then
+      b2_compack := true;
+    else
+      b2_op := AckOp;
+    end;
     for i: AckIndex do
       if i + 1 < ack_count then
         ack_queue[i] := ack_queue[i + 1];
@@ -529,7 +535,12 @@ begin
     undefine ack_queue[ack_count - 1];
     ack_count := ack_count - 1;
     ack_credits := ack_credits + 1;
-  elsif !b0_write & exists e: Entry do entries[e].state = Draining end then
+  end;
+
+  -- then a replay or new read, unless a write or a SnpResp holds B1
+  if b0_write | b2_op = AckOp then
+    -- no read this cycle
+  elsif exists e: Entry do entries[e].state = Draining end then
     found := false;
     for e: Entry do
       if !found & entries[e].state = Draining then
@@ -564,7 +575,7 @@ begin
         end;
       end;
     end;
-  elsif !b0_write & request_count > 0 & !request_queue[0].fresh then
+  elsif request_count > 0 & !request_queue[0].fresh then
     r := request_queue[0].read;
     if request_can_go(r) then
       if released_in_b2(r.line) then
@@ -658,6 +669,7 @@ begin
   undefine b2_write_vector;
   b2_op := NoOp;
   undefine b2_ack;
+  b2_compack := false;
   undefine b2_read;
   undefine b2_age;
   undefine b2_entry;
