@@ -528,6 +528,15 @@ Parked reads of one line                Replayed, and answered with CompData,
                                         reads already parked there.
 A write and the final SnpResp of its    The write joins the entry and returns
 line's entry in one bank cycle          its credit at once.
+A write and a read or replay in one     The write goes first. A read or replay
+bank cycle, any lines                   waits at most 47 bank cycles behind
+                                        writes (46 at C0), because the bank
+                                        holds back pending credits once the
+                                        read has waited 16.
+A SnpResp and a read or replay in one   The SnpResp goes first and the read
+bank cycle                              waits.
+A CompAck and a read or replay in one   Both are taken.
+bank cycle
 Evict and a read of one line            Independent; Evict never touches the
                                         sharer vector.
 C0: a read of a stale line with no      SnpMakeInvalid to all 64 cores, then
@@ -619,15 +628,16 @@ be free by the time its data arrives.
 
 Credits: the top starts with 8 request and 8 acknowledge credits for
 each bank, the bank starts with 4 snoop credits, and the post engine
-starts with ``PENDING_ENTRIES`` (32) pending credits for each bank at
-A0 and B0, and 31 at C0, where the bank keeps one entry for the
-recovery of stale lines. A
-``*_credit`` pulse returns one credit. A write that allocates no entry
-returns its pending credit at once. A write that allocates one returns
-it when the entry becomes free, which is after its last SnpResp and after
-its last parked read has left for replay (a draining entry still holds
-its credit). ``wr_done`` pulses at the last SnpResp of the entry that a
-clear allocated or joined.
+starts with ``PENDING_ENTRIES`` (32) pending credits for each bank at A0
+and B0, and 31 at C0, where the bank keeps one entry for the recovery of
+stale lines. A ``*_credit`` pulse returns one credit. A write that
+allocates no entry returns its pending credit at once, except that a
+bank whose read or replay has been kept out of B1 by writes for 16
+cycles holds back every pending credit until that read has entered B1. A
+write that allocates one returns it when the entry becomes free, which
+is after its last SnpResp and after its last parked read has left for
+replay (a draining entry still holds its credit). ``wr_done`` pulses at
+the last SnpResp of the entry that a clear allocated or joined.
 
 post_engine
 ~~~~~~~~~~~

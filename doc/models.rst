@@ -76,8 +76,9 @@ counts every write as a line clear for ``wr_done``.
 
 The model contains:
 
-- the write, taken in B1 in every cycle, and one of acknowledge, replay
-  and new read, in that order, with no read beside a write;
+- the write, taken in B1 in every cycle, the acknowledge at the head of
+  its queue, and a replay or else a new read, with no read beside a
+  write or a SnpResp (a CompAck goes beside a read);
 - the pending entries with their free, live and draining states,
   recovery bits, outstanding and snooped vectors, parked-read lists and
   the count of clears that wait for the entry's release;
@@ -90,9 +91,9 @@ The model contains:
   count and grant flop and the bank's grant capture;
 - the pending, request, acknowledge and snoop credits, and ``wr_done``.
 
-A read in B1 waits (and so does the rest of the acknowledge, replay and
-read group) when its line has no live entry and either the return buffer
-is full after this edge or it needs a tracker entry and none is free.
+A read in B1 waits (and no other read takes its place) when its line
+has no live entry and either the return buffer is full after this edge
+or it needs a tracker entry and none is free.
 
 A new read of a stale line that matches neither a live entry (the entry
 that B2 allocates in this cycle included) nor the release of this cycle
@@ -396,8 +397,10 @@ Pipeline model:
   error responses, all of which the message model covers;
 - at most two posts in a run, so the pending credit rule is only shown
   with the switch and three posts (not repeated for C0);
-- one tracker entry, request and acknowledge queues of two, and ages
-  that saturate at 1;
+- one tracker entry, so a take and a release never meet in one cycle,
+  request and acknowledge queues of two, and ages that saturate at 1;
+- the hold of pending credits while a read waits behind writes, since
+  the credits return at once and two posts cannot keep a read out;
 - TXDAT credits appear only as an unbounded delay of the top's grant,
   and a snoop credit returns when the host takes the snoop;
 - no core reset and no sweep, which did not fit in the state budget;

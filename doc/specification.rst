@@ -183,9 +183,26 @@ Bank line pipeline
 The bank has three stages. B0 holds the input registers. B1 selects the
 operation, makes the CAM check and accesses the SRAMs and register
 files. B2 takes the SRAM data and updates the tables. Each cycle the
-bank takes the write, if there is one, and one other operation, chosen
-in the order acknowledge, replay, new read. A read cannot share a cycle
-with a write or a line clear, because it needs all four line SRAMs.
+bank takes the write, if there is one, the acknowledge at the head of
+its queue, and a replay or else a new read. A read cannot share a cycle
+with a write or a line clear, because it needs all four line SRAMs, nor
+with a SnpResp, which needs the pending table and the sharer write port.
+A CompAck only frees a tracker entry, so it shares B1 with a read.
+
+A write always takes B1, so writes alone could keep a read or replay out
+for as long as posts reach the bank every cycle. Once they have kept it
+out for 16 cycles, the bank sends no pending credit back until it has
+entered B1. The post engine has at most 32 credits for the bank (31 at
+C0), counting those on their way back to it and the writes on their way
+to the bank. The write in B1 in the sixteenth cycle holds one of them
+inside the bank, so at most 31 more writes follow (30 at C0). A read or
+replay therefore waits at most 16 + 31 = 47 cycles behind writes (46 at
+C0), on top of cycles lost to SnpResps or a full return buffer. The
+threshold of 16 lets a burst of up to 16 writes pass at full rate.
+Beyond it, each hold costs about one credit round trip, six write
+cycles, so posting into a bank keeps about 47 of every 53 cycles even
+with a read always waiting. A lower threshold could shorten the bound by
+at most 16 of its 47 cycles.
 
 Reads and writes make the same one-cycle check in B1, against every
 valid pending line, against the entry that B2 is allocating and against
@@ -312,7 +329,7 @@ That is 7 cycles from REQ to the first DAT flit, against a limit of 9.
 The two spare cycles are kept for pipeline registers on the request bus
 or the response chain, should the far bank's path of about 370 um miss
 900 MHz after routing. The read is uncontended when its bank's request
-queue is empty, no write or acknowledge takes its B1 cycle, no
+queue is empty, no write or SnpResp takes its B1 cycle, no
 other bank wins the grant and the top holds a TXDAT credit.
 
 Credits and queues
@@ -335,7 +352,7 @@ TXDAT credits              up to 15 held         unit's share 5 cycles (credit c
                                                  register), leaving 10
 request and acknowledge    8 each per bank       loop 4 cycles (top register, B0 register, credit
 slots                                            register, top capture), 4 spare for B1 cycles
-                                                 taken by writes, acknowledges and replays
+                                                 taken by writes, SnpResps and replays
 snoop slots in the top     4 per bank            loop 4 cycles (bank register, top queue, credit
                                                  register, bank capture), so a lone bank can send
                                                  one snoop per cycle. TXSNP carries one per cycle
