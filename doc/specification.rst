@@ -186,8 +186,9 @@ files. B2 takes the SRAM data and updates the tables. Each cycle the
 bank takes the write, if there is one, the acknowledge at the head of
 its queue, and a replay or else a new read. A read cannot share a cycle
 with a write or a line clear, because it needs all four line SRAMs, nor
-with a SnpResp, which needs the pending table and the sharer write port.
-A CompAck only frees a tracker entry, so it shares B1 with a read.
+with a SnpResp, which clears its sharer bit through the write port that
+a served read sets its bit through. A CompAck only frees a tracker
+entry, so it shares B1 with a read.
 
 A write always takes B1, so writes alone could keep a read or replay out
 for as long as posts reach the bank every cycle. Once they have kept it

@@ -311,9 +311,9 @@ module home_bank
     // fills its entry at the end of the next cycle.
     assign buffer_ready = 3'(buffer_occupancy) + 3'(b2_serve) <= 3'd2 + 3'(grant_taken);
 
-    // A SnpResp takes the pending table and the sharer write port, so it
-    // keeps reads out of B1. A CompAck only frees a tracker entry and goes
-    // alongside a read.
+    // A SnpResp clears its sharer bit through the write port that a served
+    // read sets its bit through, so it keeps reads out of B1. A CompAck only
+    // frees a tracker entry and goes alongside a read.
     assign read_allowed = cfg_ready && !snpresp_go && buffer_ready && slot_ready;
     assign replay_ready = read_allowed && replay_valid && (!replay_header.expack || tracker_any_free);
     assign request_ready = read_allowed && !replay_valid && request_head_valid && (!request_head.expack || tracker_any_free);
