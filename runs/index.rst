@@ -182,6 +182,8 @@ release-1.2             2026-12-22  visalia_cq   sign-off      +52.8            
 release-1.2             2026-12-22  home_bank    sign-off      +6.2              0              +6.3    0         0       3,252.8     PASS with --release, C0
 release-1.2             2026-12-22  post_engine  sign-off      +11.7             0              +3.2    0         0       2,413.0     PASS with --release, C0
 release-1.2             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, C0
+bank-read-bounds        2026-12-23  home_bank    placement     +73.7             0              --      --        --      2,875.6     before: RTL of release 1.2
+bank-read-bounds        2026-12-23  home_bank    placement     +79.6             0              --      --        --      2,867.2     CompAcks beside reads, write-credit hold
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -230,3 +232,5 @@ steppings, with C0 at full scan* (clean-signoff-6) and *Release 1.2*
 and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
+After release 1.2: *Bank: CompAcks beside reads, and a bound on a
+read's wait behind writes* (bank-read-bounds).
