@@ -4,6 +4,8 @@
 // ahb_hreadyout low until the core side has acknowledged and CORE_READY has been seen
 // high for one more cycle. That last cycle covers a core reset that clears the
 // acknowledge and the read data just before the acknowledge is seen here.
+// hresetn may fall between hclk edges, so it forces HREADYOUT high and HRESP to OKAY
+// directly for as long as it is low.
 module ahb_slave (
     input  logic        hclk,
     input  logic        hresetn,
@@ -76,14 +78,20 @@ module ahb_slave (
 
     // transfer state
     state_t state;
+    logic   ready;
+    logic   response;
 
     assign launch = state == STATE_LAUNCH && core_ready_seen && bridge_idle;
+
+    // response, forced from the moment hresetn falls
+    assign ahb_hreadyout = ready || !hresetn;
+    assign ahb_hresp = response && hresetn;
 
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
             state <= STATE_READY;
-            ahb_hreadyout <= 1'b1;
-            ahb_hresp <= 1'b0;
+            ready <= 1'b1;
+            response <= 1'b0;
             ahb_hrdata <= '0;
             launch_post <= 1'b0;
             launch_address <= '0;
@@ -92,14 +100,14 @@ module ahb_slave (
         end else begin
             case (state)
                 STATE_READY: begin
-                    ahb_hreadyout <= 1'b1;
-                    ahb_hresp <= 1'b0;
+                    ready <= 1'b1;
+                    response <= 1'b0;
                     if (accept && error) begin
-                        ahb_hreadyout <= 1'b0;
-                        ahb_hresp <= 1'b1;
+                        ready <= 1'b0;
+                        response <= 1'b1;
                         state <= STATE_ERROR;
                     end else if (accept && core_register) begin
-                        ahb_hreadyout <= 1'b0;
+                        ready <= 1'b0;
                         launch_post <= !is_top_register;
                         launch_address <= command_address;
                         launch_write <= ahb_hwrite;
@@ -109,7 +117,7 @@ module ahb_slave (
                     end
                 end
                 STATE_ERROR: begin
-                    ahb_hreadyout <= 1'b1;
+                    ready <= 1'b1;
                     state <= STATE_READY;
                 end
                 STATE_WRITE_DATA: begin
@@ -118,7 +126,7 @@ module ahb_slave (
                 end
                 STATE_LAUNCH: begin
                     if (!core_ready_seen) begin
-                        ahb_hresp <= 1'b1;
+                        response <= 1'b1;
                         state <= STATE_ERROR;
                     end else if (bridge_idle) begin
                         state <= STATE_WAIT_ACK;
@@ -126,7 +134,7 @@ module ahb_slave (
                 end
                 STATE_WAIT_ACK: begin
                     if (!core_ready_seen) begin
-                        ahb_hresp <= 1'b1;
+                        response <= 1'b1;
                         state <= STATE_ERROR;
                     end else if (ack_seen) begin
                         ahb_hrdata <= bridge_rdata;
@@ -135,10 +143,10 @@ module ahb_slave (
                 end
                 default: begin
                     if (!core_ready_seen) begin
-                        ahb_hresp <= 1'b1;
+                        response <= 1'b1;
                         state <= STATE_ERROR;
                     end else begin
-                        ahb_hreadyout <= 1'b1;
+                        ready <= 1'b1;
                         state <= STATE_READY;
                     end
                 end
