@@ -109,6 +109,16 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# hresetn is released in step with hclk and keeps its AHB budget into the
+# slave's flops, but it may be asserted at any time, and it then forces
+# ahb_hreadyout high and ahb_hresp low at once. Bound that path by one hclk
+# period, less the AHB budgets at both ends, and leave out its hold check,
+# because a release after at least one hclk edge in reset changes neither
+# output (the flops already hold ready and OKAY).
+set ahb_reset_outputs [get_ports {ahb_hreadyout ahb_hresp}]
+set_max_delay $ahb_period -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_outputs
+set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_outputs
+
 # hclk and core_clk are asynchronous. The bridge handshake, its held data
 # and the core-ready flag cross through two-flop synchronizers, so each
 # crossing is bounded by one period of the faster clock and has no hold
