@@ -137,19 +137,30 @@ Control outputs around reset
 ----------------------------
 
 ``scripts/reset_outputs_tb.sv`` runs the top's RTL in four states with
-every input idle. Both resets are asserted at time 0. ``core_rst_n`` is
-released between clock edges, asserted again in mid-run between edges
-for eight cycles and released again, and ``hresetn`` is then pulsed for
-three ``hclk`` cycles in step with ``hclk``. Each core release is
-followed by 300 core cycles, which cover the 128-cycle sweep and the
-first credits.
+every input idle but two AHB reads. Both resets are asserted at time 0.
+``core_rst_n`` is released between clock edges, asserted again in
+mid-run between edges for eight cycles and released again. Each core
+release is followed by 300 core cycles, which cover the 128-cycle sweep
+and the first credits. ``hresetn`` is released in step with ``hclk`` and
+asserted twice more between ``hclk`` edges. The first time, a read of
+WINBASE during the sweep is in the first cycle of its ERROR response,
+and ``hresetn`` is held for three ``hclk`` edges. The second time, after
+the sweep, the same read waits for the bridge, ``hclk`` then stops low
+for 40 core cycles, and ``hresetn`` is released two ``hclk`` edges after
+the clock runs again.
 
 The nine core outputs (both RX ``lcrdv``, the three TX ``flitv`` and the
 four ``postN_ready``) are sampled at every falling edge of ``core_clk``
 and 10 ps after every fall of ``core_rst_n``. They must never be unknown
 and must be 0 whenever ``core_rst_n`` is low. ``ahb_hreadyout`` and
 ``ahb_hresp`` are sampled at every falling edge of ``hclk`` from the
-third rising edge with ``hresetn`` low, and must never be unknown.
+third rising edge with ``hresetn`` low, and must never be unknown. While
+``hresetn`` is low they must be 1 and 0 at every falling edge of either
+clock and 10 ps after each fall of ``hresetn``, and they must still be 1
+and 0 10 ps after each release. This last sample backs the constraints'
+missing hold check from ``hresetn`` to the two outputs. The check also
+fails unless ``ahb_hreadyout`` was 0 (or ``ahb_hresp`` 1) just before
+each of the two assertions, so that the forcing is really exercised.
 
 The check leaves out traffic during reset, which the testbench's
 ``reset_core`` and ``reset_ahb`` runs cover.
@@ -391,6 +402,10 @@ Case                            Input                                           
 ``scan_plain_flop``             a plain flop off the chains beside a reset      unlisted flip-flops off
                                 synchronizer, judged by the top's list          the chains
 ``reset_ungated_credit``        a credit output not gated by reset              control outputs in reset
+``reset_ungated_hreadyout``,    ``ahb_hreadyout`` or ``ahb_hresp`` not forced   AHB outputs busy in reset
+``reset_ungated_hresp``         by ``hresetn``
+``reset_ready_kept``            HREADYOUT's flop kept through the AHB reset     AHB outputs moved at
+                                                                                release
 ``bridge_*``                    the bridge with ``command_post`` at 0, its      the bridge proof
                                 request's reset removed, its launch ignored,
                                 and the survivor and the RTL without the

@@ -54,3 +54,27 @@ CHECK_TARGETS += check-reset-gates-visalia_cq
 B0_CHECK_TARGETS += check-b0-reset-gates-visalia_cq
 C0_CHECK_TARGETS += check-c0-reset-gates-visalia_cq
 check-cases: check-reset-gates-cases
+
+# Bad inputs on the RTL: the AHB slave without one of its reset forces, each seen busy in reset,
+# and with a reset that leaves HREADYOUT's flop low, seen to move at release
+reset_ahb_cases := reset_ungated_hreadyout:"ahb_hreadyout *0 *[1-9]" reset_ungated_hresp:"ahb_hresp *0 *[1-9]" \
+    reset_ready_kept:"ahb_hreadyout *[0-9][0-9]* *0 *[1-9]"
+
+check-reset-ahb-cases:
+	@mkdir -p $(CASES_DIR)
+	@failed=0; \
+	for entry in $(reset_ahb_cases); do \
+	    case=$${entry%%:*}; pattern=$$(echo "$${entry#*:}" | tr -d '"'); \
+	    dir=$(CASES_DIR)/$$case; mkdir -p $$dir; \
+	    sed -f tests/cases/$$case.sed rtl/top/ahb_slave.sv > $$dir/ahb_slave.sv; \
+	    if cmp -s rtl/top/ahb_slave.sv $$dir/ahb_slave.sv; then \
+	        echo "not detected: $$case changed nothing in the RTL"; failed=1; continue; \
+	    fi; \
+	    ( $(call run_reset_outputs,$$dir,$(filter-out rtl/top/ahb_slave.sv,$(RTL_FILES)) $$dir/ahb_slave.sv) ) > $$dir/check.log 2>&1 \
+	    && { echo "not detected: $$case passed"; failed=1; continue; }; \
+	    $(call expect_failure,$$case,$$dir/check.log,$$pattern); \
+	done; \
+	test $$failed = 0
+
+.PHONY: check-reset-ahb-cases
+check-cases: check-reset-ahb-cases

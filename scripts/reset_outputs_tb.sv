@@ -11,9 +11,16 @@ module reset_outputs_tb;
   logic hclk = 0;
   logic core_rst_n;
   logic hresetn;
+  bit hclk_running = 1;
 
+  // A stopped hclk stays low
   always #(CORE_HALF) core_clk = ~core_clk;
-  always #(AHB_HALF) hclk = ~hclk;
+  always #(AHB_HALF) if (hclk_running || hclk) hclk = ~hclk;
+
+  // AHB master
+  logic ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
 
   // Idle inputs
   wire chi_rxreq_lcrdv;
@@ -65,9 +72,9 @@ module reset_outputs_tb;
     .post3_ready(post_ready[3]),
     .post3_qid('0),
     .post3_entry('0),
-    .ahb_hsel(1'b0),
-    .ahb_haddr('0),
-    .ahb_htrans(2'b00),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
     .ahb_hwrite(1'b0),
     .ahb_hsize(3'b010),
     .ahb_hwdata('0),
@@ -90,6 +97,10 @@ module reset_outputs_tb;
   int high_in_reset [CORE_OUTPUTS];
   int ones_after [CORE_OUTPUTS];
   int unknown_ahb [2];
+  int busy_in_reset [2];
+  int moved_at_release [2];
+  bit error_before_reset = 0;
+  bit wait_before_reset = 0;
   int core_samples = 0;
   int reset_samples = 0;
   int ahb_samples = 0;
@@ -118,6 +129,42 @@ module reset_outputs_tb;
     end
   end
 
+  // While hresetn is low, with or without hclk, the slave shows ready and OKAY
+  task automatic check_ahb_reset();
+    if (!hresetn) begin
+      if (ahb_hreadyout !== 1'b1) busy_in_reset[0]++;
+      if (ahb_hresp !== 1'b0) busy_in_reset[1]++;
+    end
+  endtask
+
+  always @(negedge core_clk) check_ahb_reset();
+  always @(negedge hclk) check_ahb_reset();
+
+  always @(negedge hresetn) begin
+    #0.01;
+    check_ahb_reset();
+  end
+
+  // Release in step with hclk leaves both outputs at ready and OKAY until the next edge
+  always @(posedge hresetn) begin
+    #0.01;
+    if (ahb_hreadyout !== 1'b1) moved_at_release[0]++;
+    if (ahb_hresp !== 1'b0) moved_at_release[1]++;
+  end
+
+  // One AHB read in its address phase
+  task automatic ahb_read(input logic [15:0] address);
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
   // An asynchronous assertion must force the outputs low before any clock edge
   always @(negedge core_rst_n) begin
     #0.01;
@@ -140,6 +187,15 @@ module reset_outputs_tb;
     @(posedge hclk);
     #0.1 hresetn = 1;
     #0.37 core_rst_n = 1;
+
+    // AHB reset between edges in the first cycle of an ERROR response, while the core sweeps
+    repeat (2) @(posedge hclk);
+    ahb_read(16'h0100);
+    #0.5;
+    error_before_reset = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
+    hresetn = 0;
+    repeat (3) @(posedge hclk);
+    #0.1 hresetn = 1;
     repeat (SWEEP_MARGIN) @(posedge core_clk);
 
     // Core reset alone in mid-run, asserted between edges
@@ -148,10 +204,16 @@ module reset_outputs_tb;
     #0.41 core_rst_n = 1;
     repeat (SWEEP_MARGIN) @(posedge core_clk);
 
-    // AHB reset alone
-    @(posedge hclk);
-    #0.1 hresetn = 0;
-    repeat (3) @(posedge hclk);
+    // AHB reset alone, between edges while a bridge read holds a wait state, then hclk stopped
+    // low for 40 core cycles and released two hclk edges after it runs again
+    ahb_read(16'h0100);
+    #0.5;
+    wait_before_reset = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0;
+    hresetn = 0;
+    hclk_running = 0;
+    repeat (40) @(posedge core_clk);
+    hclk_running = 1;
+    repeat (2) @(posedge hclk);
     #0.1 hresetn = 1;
     repeat (20) @(posedge hclk);
 
@@ -168,11 +230,14 @@ module reset_outputs_tb;
                ones_after[index]);
       failures += unknown_core[index] + high_in_reset[index];
     end
-    $display("RESET %18s %8d %14s %10s", "ahb_hreadyout", unknown_ahb[0], "-", "-");
-    $display("RESET %18s %8d %14s %10s", "ahb_hresp", unknown_ahb[1], "-", "-");
-    failures += unknown_ahb[0] + unknown_ahb[1];
-    if (failures || !reset_samples || !core_samples || !ahb_samples)
-      $error("RESET FAIL: %0d samples unknown, or high in core reset", failures);
+    $display("RESET %18s %8s %14s %10s", "output", "unknown", "busy_in_reset", "moved");
+    $display("RESET %18s %8d %14d %10d", "ahb_hreadyout", unknown_ahb[0], busy_in_reset[0], moved_at_release[0]);
+    $display("RESET %18s %8d %14d %10d", "ahb_hresp", unknown_ahb[1], busy_in_reset[1], moved_at_release[1]);
+    $display("RESET AHB reset met an ERROR response: %0d, a wait state: %0d", error_before_reset, wait_before_reset);
+    for (int index = 0; index < 2; index++)
+      failures += unknown_ahb[index] + busy_in_reset[index] + moved_at_release[index];
+    if (failures || !reset_samples || !core_samples || !ahb_samples || !error_before_reset || !wait_before_reset)
+      $error("RESET FAIL: %0d samples unknown, high in core reset, busy in AHB reset or moved at release", failures);
     else
       $display("RESET PASS control outputs of visalia_cq around reset");
   endtask
