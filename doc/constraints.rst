@@ -87,8 +87,9 @@ Ports                              Clock     func            scan_shift
 ``scan_en``                        none      held at 0       held at 1
 =================================  ========  ==============  ==============
 
-``hresetn`` is a synchronous reset of the hclk domain, released in step
-with ``hclk`` as AHB requires, so it carries the AHB input budget.
+``hresetn`` is released in step with ``hclk``, so on its paths into the
+AHB slave's flip-flops it carries the AHB input budget. Its assertion
+path to the AHB response outputs is bounded below.
 
 Chains 0 to 21 shift on ``core_clk`` and chain 22 is the top's own hclk
 chain. In func the scan ports carry nothing, but their paths still exist
@@ -129,6 +130,18 @@ forcing gates to the outputs, where the output budget is taken out of
 it. For example ``core_rst_n`` to ``chi_rxreq_lcrdv`` must stay under
 1111 - 500 = 611 ps.
 
+``hresetn`` may be asserted at any time and then forces
+``ahb_hreadyout`` high and ``ahb_hresp`` low through one gate each. That
+path gets a ``set_max_delay`` of one hclk period with
+``-ignore_clock_latency``. Because ``hresetn`` keeps its AHB input
+delay, both AHB budgets are taken out of the bound, which leaves
+2500 - 1000 - 1000 = 500 ps in func. The path has no hold check. A
+release comes after at least one ``hclk`` edge in reset, when the
+slave's flops already hold ready and OKAY, so neither output moves. The
+reset check on the RTL and on the routed top samples both outputs 10 ps
+after each release to confirm it (*Own checks*, section
+"Control outputs around reset").
+
 Paths between ``hclk`` and ``core_clk`` are the bridge's request and
 acknowledge, its held command and data, the core-ready flag and the
 ``core_rst_n`` release into the hclk half. All of them enter a two-flop
@@ -146,6 +159,10 @@ Exception                                       Reason
                                                 bounded like a crossing
 ``set_false_path -hold`` from ``core_rst_n``    no hold relation to any
                                                 clock
+``set_max_delay`` from ``hresetn`` to           asynchronous assertion,
+``ahb_hreadyout`` and ``ahb_hresp``             bounded like a crossing
+``set_false_path -hold`` from ``hresetn`` to    release leaves both
+``ahb_hreadyout`` and ``ahb_hresp``             outputs unchanged
 ``set_max_delay`` hclk to core_clk and back     asynchronous clocks,
                                                 synchronized crossings
 ``set_false_path -hold`` hclk to core_clk       no hold relation between

@@ -160,9 +160,12 @@ and dropped (counted in ``DROP_POST``) until software enables the queues
 again. The engines should therefore be held off until software has set
 the queues up again.
 
-``hresetn`` must be asserted and released in step with ``hclk``, as AHB
-requires. The block takes it as a synchronous reset with no
-synchronizer, and serves a transfer in the first cycle after release.
+``hresetn`` may be asserted at any time and must be released in step
+with ``hclk``, after at least one rising edge of ``hclk`` with it low.
+While it is low, from the moment it falls and even with ``hclk``
+stopped, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The block
+takes the release as a synchronous reset with no synchronizer, and
+serves a transfer in the first cycle after release.
 
 Either reset may be applied alone. What that does to the other domain
 is given in *Visalia-CQ interface*, section "Clocks, resets and scan".

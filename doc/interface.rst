@@ -408,7 +408,7 @@ Port           Dir  Width  Description
 core_clk       in   1      core clock, 900 MHz
 core_rst_n     in   1      core reset, asserted asynchronously, low active
 hclk           in   1      AHB clock, 400 MHz, asynchronous to core_clk
-hresetn        in   1      AHB reset, low active, released in step with hclk
+hresetn        in   1      AHB reset, asserted asynchronously, low active
 scan_en        in   1      scan shift enable
 scan_in        in   23     scan chain inputs
 scan_out       out  23     scan chain outputs
@@ -473,8 +473,12 @@ the response would be taken as the answer to a new snoop.
 AHB reset
 ~~~~~~~~~
 
-``hresetn`` is taken as a synchronous reset of the hclk domain with no
-synchronizer. A transfer in the first cycle after its release is served.
+``hresetn`` may be asserted at any time, with or without ``hclk``
+running, and is released in step with ``hclk`` after at least one rising
+edge of ``hclk`` with it low. From the moment it falls and for as long
+as it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The
+hclk domain takes the release as a synchronous reset with no
+synchronizer, so a transfer in the first cycle after release is served.
 A bridge access that was under way is abandoned on the hclk side. A
 bridge access that hresetn cuts short is carried out once or not at all,
 and the hclk side starts no new bridge access until the old handshake

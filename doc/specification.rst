@@ -641,9 +641,13 @@ at the end of its sweep. The top grants its first RX credits and
 opens the post ports only when all five partitions are ready, and the
 same condition, synchronized into hclk, is STATUS CORE_READY.
 
-``hresetn`` is released in step with ``hclk``, as AHB requires of the
-system, so the hclk domain takes it as a synchronous reset with no
+``hresetn`` may be asserted at any time and is released in step with
+``hclk``, so the hclk domain takes it as a synchronous reset with no
 synchronizer and serves a transfer in the first cycle after release.
+Because its assertion may come between ``hclk`` edges or with ``hclk``
+stopped, ``hresetn`` also forces ``ahb_hreadyout`` high and
+``ahb_hresp`` to OKAY after their flip-flops, as the core reset does
+for its nine outputs.
 What a reset of one domain alone does to the other is given in
 *Visalia-CQ interface*, section "Clocks, resets and scan". The rules for
 the chip, including the reset of the link controller's side of the
