@@ -77,6 +77,11 @@ scheme = "reset"
 from = ["core_rst_n"]
 reason = "asserted asynchronously, released through the reset synchronizers of each clock domain"
 
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "asserted at any time and released in step with hclk after at least one hclk edge with it low. The AHB slave's flops take it as a synchronous reset and hold their reset values from that edge on, and its assertion forces ahb_hreadyout and ahb_hresp at the ports"
+
 # Register bridge between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -115,8 +120,9 @@ names = ["chi_rxrsp_flit[18]", "chi_rxrsp_flit[19]", "chi_rxrsp_flit[20]", "chi_
 reason = "RespErr and Resp of a received response are ignored, since a SnpResp to SnpMakeInvalid always answers I"
 
 # Ports that the specification gives no func budget: hresetn is released in
-# step with hclk, as an AHB input, and the scan ports carry nothing in func
-# but keep the budgets of "Constraints and budgets" so their paths stay timed.
+# step with hclk and timed as an AHB input into the slave's flops, and the
+# scan ports carry nothing in func but keep the budgets of "Constraints and
+# budgets" so their paths stay timed.
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
