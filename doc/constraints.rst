@@ -135,9 +135,10 @@ it. For example ``core_rst_n`` to ``chi_rxreq_lcrdv`` must stay under
 path gets a ``set_max_delay`` of one hclk period with
 ``-ignore_clock_latency``. Because ``hresetn`` keeps its AHB input
 delay, both AHB budgets are taken out of the bound, which leaves
-2500 - 1000 - 1000 = 500 ps in func. The path has no hold check. A
-release comes after at least one ``hclk`` edge in reset, when the
-slave's flops already hold ready and OKAY, so neither output moves. The
+2500 - 1000 - 1000 = 500 ps in func. The path has no hold check.
+``hresetn`` is held low over at least two ``hclk`` edges, the first of
+which may meet it in its setup window, so at release the slave's flops
+already hold ready and OKAY and neither output moves. The
 reset check on the RTL and on the routed top samples both outputs 10 ps
 after each release to confirm it (*Own checks*, section
 "Control outputs around reset").

@@ -161,7 +161,7 @@ again. The engines should therefore be held off until software has set
 the queues up again.
 
 ``hresetn`` may be asserted at any time and must be released in step
-with ``hclk``, after at least one rising edge of ``hclk`` with it low.
+with ``hclk``, after at least two rising edges of ``hclk`` with it low.
 While it is low, from the moment it falls and even with ``hclk``
 stopped, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The block
 takes the release as a synchronous reset with no synchronizer, and

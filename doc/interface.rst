@@ -474,15 +474,16 @@ AHB reset
 ~~~~~~~~~
 
 ``hresetn`` may be asserted at any time, with or without ``hclk``
-running, and is released in step with ``hclk`` after at least one rising
-edge of ``hclk`` with it low. From the moment it falls and for as long
+running, and is released in step with ``hclk`` after at least two rising
+edges of ``hclk`` with it low. From the moment it falls and for as long
 as it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The
 hclk domain takes the release as a synchronous reset with no
 synchronizer, so a transfer in the first cycle after release is served.
 A bridge access that was under way is abandoned on the hclk side. A
-bridge access that hresetn cuts short is carried out once or not at all,
-and the hclk side starts no new bridge access until the old handshake
-has ended.
+bridge access that hresetn cuts short, or that is due to start at the
+hclk edge where hresetn falls, is carried out once, with its own address
+and data, or not at all, and the hclk side starts no new bridge access
+until the old handshake has ended.
 
 If the core side enters reset while a bridge access waits for it, the
 access ends with ERROR. Everything it may have changed is cleared by the

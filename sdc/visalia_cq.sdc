@@ -113,8 +113,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 # slave's flops, but it may be asserted at any time, and it then forces
 # ahb_hreadyout high and ahb_hresp low at once. Bound that path by one hclk
 # period, less the AHB budgets at both ends, and leave out its hold check,
-# because a release after at least one hclk edge in reset changes neither
-# output (the flops already hold ready and OKAY).
+# because hresetn is held low over two hclk edges, after which the flops
+# hold ready and OKAY, so its release changes neither output.
 set ahb_reset_outputs [get_ports {ahb_hreadyout ahb_hresp}]
 set_max_delay $ahb_period -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_outputs
 set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_outputs

@@ -57,7 +57,7 @@ reason = "asserted asynchronously, released through the reset synchronizers of e
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "asserted at any time and released in step with hclk after at least one hclk edge with it low. The AHB slave's flops take it as a synchronous reset and hold their reset values from that edge on, and its assertion forces ahb_hreadyout and ahb_hresp at the ports"
+reason = "asserted at any time and released in step with hclk after at least two hclk edges with it low. The AHB slave's flops take it as a synchronous reset, and an edge that meets the assertion in its setup window may leave them mixed for one cycle, in which only a launch that was due at that edge can reach the bridge. Its assertion forces ahb_hreadyout and ahb_hresp at the ports"
 
 # Register bridge between hclk and core_clk
 [[crossing]]

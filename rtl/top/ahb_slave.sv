@@ -87,16 +87,15 @@ module ahb_slave (
     assign ahb_hreadyout = ready || !hresetn;
     assign ahb_hresp = response && hresetn;
 
+    // The launch registers take no reset. They are read only with launch, and an hresetn
+    // that falls inside an edge's setup window could otherwise clear part of a command
+    // that state still launches in the next cycle.
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
             state <= STATE_READY;
             ready <= 1'b1;
             response <= 1'b0;
             ahb_hrdata <= '0;
-            launch_post <= 1'b0;
-            launch_address <= '0;
-            launch_write <= 1'b0;
-            launch_data <= '0;
         end else begin
             case (state)
                 STATE_READY: begin
