@@ -61,7 +61,10 @@ module post_engine
     logic [3:0]            head_valid;
     logic [3:0][7:0]       head_qid;
     logic [3:0][126:0]     head_entry;
+    logic [3:0]            next_valid;
+    logic [3:0][7:0]       next_qid;
     logic [3:0]            head_pop;
+    logic [3:0]            leaving;
     logic                  insert_valid;
     logic [1:0]            insert_bank;
     logic [7:0]            insert_line;
@@ -108,7 +111,10 @@ module post_engine
             .head_valid (head_valid[n]),
             .head_qid   (head_qid[n]),
             .head_entry (head_entry[n]),
-            .head_pop   (head_pop[n])
+            .next_valid (next_valid[n]),
+            .next_qid   (next_qid[n]),
+            .head_pop   (head_pop[n]),
+            .leaving    (leaving[n])
         );
     end
 
@@ -116,12 +122,16 @@ module post_engine
         .clk            (core_clk),
         .rst_n          (reset_n),
         .check_rst_n    (rst_n),
+        .scan_en        (scan_en),
         .swept          (swept),
         .cfg_ready      (cfg_ready),
         .head_valid     (head_valid),
         .head_qid       (head_qid),
         .head_entry     (head_entry),
+        .next_valid     (next_valid),
+        .next_qid       (next_qid),
         .head_pop       (head_pop),
+        .leaving        (leaving),
         .cfg_valid      (cfg_valid),
         .cfg_write      (cfg_write),
         .cfg_addr       (cfg_addr),

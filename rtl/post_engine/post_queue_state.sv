@@ -5,7 +5,9 @@
 // two operations ahead of it, gives the post its slot, which goes into a bank
 // queue, and the advanced state is written back one cycle later. A post whose
 // bank queue turns out to be full is not taken and tries again from its skid
-// buffer.
+// buffer, or from the retry register if that is free. While a port's post is
+// in the update stage, its next entry competes, so a lone port can win in
+// every cycle.
 module post_queue_state
     import visalia_pkg::*;
 (
@@ -14,13 +16,17 @@ module post_queue_state
     // The partition's pin reset, for the assertions alone: the local reset
     // flop holds no known value before the first clock edge.
     input  logic                    check_rst_n,
+    input  logic                    scan_en,
     output logic                    swept,
     output logic                    cfg_ready,
 
     input  logic [3:0]              head_valid,
     input  logic [3:0][7:0]         head_qid,
     input  logic [3:0][126:0]       head_entry,
+    input  logic [3:0]              next_valid,
+    input  logic [3:0][7:0]         next_qid,
     output logic [3:0]              head_pop,
+    output logic [3:0]              leaving,
 
     input  logic                    cfg_valid,
     input  logic                    cfg_write,
@@ -109,10 +115,15 @@ module post_queue_state
     logic [6:0] sweep_row;
 
     // Arbitration
+    logic [PORTS-1:0]  candidate_valid;
+    logic [PORTS-1:0][7:0] candidate_qid;
     logic [PORTS-1:0]  post_request;
     logic [PORTS-1:0]  init_hit;
     logic [PORTS-1:0]  init_blocked;
     logic              grant_cancelled;
+    logic              grant_void;
+    logic [PORTS-1:0]  from_retry;
+    logic              grant_retry;
     logic              bridge_request;
     logic              clear_request;
     logic              clear_has_room;
@@ -129,6 +140,10 @@ module post_queue_state
 
     // Update stage
     logic              update_valid;
+    logic [PORTS-1:0]  update_post;
+    logic              update_retry;
+    logic [PORTS-1:0]  skid_in_update;
+    logic [126:0]      update_entry;
     operation_kind_t   update_kind;
     logic [1:0]        update_port;
     logic [7:0]        update_qid;
@@ -158,6 +173,15 @@ module post_queue_state
     logic [31:0]       read_value;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0]       drop_count;
+
+    // Retry register
+    logic              retry_valid;
+    logic              retry_valid_next;
+    logic [1:0]        retry_port;
+    logic [7:0]        retry_qid;
+    logic [126:0]      retry_entry;
+    logic              retry_fill;
+    logic              retry_drain;
 
     // Write-back stages
     logic              writeback_valid;
@@ -223,13 +247,34 @@ module post_queue_state
         end
     end
 
+    // candidate of each port
+    // A refused post in the retry register goes before the port's skid
+    // buffer. A port whose skid head is in the update stage offers the entry
+    // behind it.
+    always_comb begin
+        for (int n = 0; n < PORTS; n++) begin
+            from_retry[n] = retry_valid && retry_port == 2'(n) && !update_retry;
+            skid_in_update[n] = update_post[n] && !update_retry;
+            if (from_retry[n]) begin
+                candidate_valid[n] = 1'b1;
+                candidate_qid[n] = retry_qid;
+            end else if (skid_in_update[n]) begin
+                candidate_valid[n] = next_valid[n];
+                candidate_qid[n] = next_qid[n];
+            end else begin
+                candidate_valid[n] = head_valid[n];
+                candidate_qid[n] = head_qid[n];
+            end
+        end
+    end
+
     // Posts to the queue under initialization wait. The arbiter sees last
     // cycle's check, to keep the qid compare off its path, and a grant that
     // this cycle's check refuses is cancelled. That costs one slot after a
-    // new head or a new initialization.
+    // new candidate or a new initialization.
     always_comb begin
         for (int n = 0; n < PORTS; n++) begin
-            init_hit[n] = init_busy && head_qid[n] == init_qid;
+            init_hit[n] = init_busy && candidate_qid[n] == init_qid;
         end
     end
 
@@ -243,15 +288,17 @@ module post_queue_state
 
     assign grant_cancelled = |(grant[PORTS-1:0] & init_hit);
 
+    // A grant to the port of a post that the update stage refuses is void,
+    // because the refused post must go first.
+    assign grant_void = |(grant[PORTS-1:0] & update_post) && !post_taken;
+    assign grant_retry = |(grant[PORTS-1:0] & from_retry);
+
     // requests
-    // A port whose previous post is still in the update stage waits,
-    // because that post may yet be refused. Ports take no post before the
-    // sweep ends, so only the bridge needs the sweep flag.
+    // Ports take no post before the sweep ends, so only the bridge needs the
+    // sweep flag.
     always_comb begin
         for (int n = 0; n < PORTS; n++) begin
-            post_request[n] = head_valid[n]
-                && !(update_valid && update_kind == KIND_POST && update_port == 2'(n))
-                && !init_blocked[n];
+            post_request[n] = candidate_valid[n] && !init_blocked[n];
         end
     end
 
@@ -296,7 +343,7 @@ module post_queue_state
     always_comb begin
         grant_qid = (grant_clear ? init_qid : 8'd0) | (grant_bridge ? bridge_qid : 8'd0);
         for (int n = 0; n < PORTS; n++) begin
-            grant_qid = grant_qid | (grant[n] ? head_qid[n] : 8'd0);
+            grant_qid = grant_qid | (grant[n] ? candidate_qid[n] : 8'd0);
         end
     end
 
@@ -389,12 +436,16 @@ module post_queue_state
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
+            update_post <= '0;
+            update_retry <= 1'b0;
             update_kind <= KIND_POST;
             update_port <= '0;
             update_qid <= '0;
             update_line <= '0;
         end else begin
-            update_valid <= |grant && !grant_cancelled;
+            update_valid <= |grant && !grant_cancelled && !grant_void;
+            update_post <= grant[PORTS-1:0] & {PORTS{!grant_cancelled && !grant_void}};
+            update_retry <= grant_retry && !grant_cancelled && !grant_void;
             update_kind <= grant_kind;
             update_port <= grant_port;
             update_qid <= grant_qid;
@@ -460,11 +511,46 @@ module post_queue_state
     assign config_write = bridge_op && bridge_write && bridge_select == SELECT_QCFG;
     assign drop_clear = bridge_op && bridge_write && bridge_select == SELECT_DROP_POST;
 
-    always_comb begin
-        for (int n = 0; n < PORTS; n++) begin
-            head_pop[n] = post_op && post_taken && update_port == 2'(n);
+    // retry register
+    // A refused post leaves its skid buffer for the retry register when that
+    // is free, and otherwise stays at its skid head. A grant may count on its
+    // entry leaving the skid buffer only while the register will be free in
+    // the update stage, since a refusal then has somewhere to go.
+    assign retry_fill = post_op && !post_taken && !update_retry && !retry_valid;
+    assign retry_drain = post_op && post_taken && update_retry;
+    assign retry_valid_next = retry_fill || (retry_valid && !retry_drain);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            retry_valid <= 1'b0;
+            retry_port <= '0;
+        end else begin
+            retry_valid <= retry_valid_next;
+            if (retry_fill) begin
+                retry_port <= update_port;
+            end
         end
     end
+
+    post_data_register #(
+        .WIDTH (135)
+    ) u_retry (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .load     (retry_fill),
+        .data_in  ({update_qid, head_entry[update_port]}),
+        .data_out ({retry_qid, retry_entry})
+    );
+
+    always_comb begin
+        for (int n = 0; n < PORTS; n++) begin
+            head_pop[n] = skid_in_update[n] && (post_taken || !retry_valid);
+            leaving[n] = grant[n] && !from_retry[n] && !grant_cancelled && !grant_void && !retry_valid_next;
+        end
+    end
+
+    assign update_entry = update_retry ? retry_entry : head_entry[update_port];
 
     // bank queue entry
     assign insert_valid = post_write || clear_op;
@@ -481,7 +567,7 @@ module post_queue_state
             insert_bank = target_bank;
             insert_line = slot_line[9:2];
             insert_word = current.producer_index[1:0];
-            insert_data = {current.phase, head_entry[update_port]};
+            insert_data = {current.phase, update_entry};
         end
     end
 
@@ -547,6 +633,9 @@ module post_queue_state
             assert (!(grant_bridge && grant_clear));
             assert (!(clear_op && init_qid != update_qid));
             assert (!post_write || slot_line[1:0] == target_bank);
+            assert ((update_post != '0) == post_op);
+            assert (!post_op || update_retry || (head_valid[update_port] && head_qid[update_port] == update_qid));
+            assert (!update_retry || (post_op && retry_valid && retry_port == update_port && retry_qid == update_qid));
         end
     end
 

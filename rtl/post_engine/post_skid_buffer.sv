@@ -1,4 +1,9 @@
-// Two-entry skid buffer of one post port
+// Two-entry skid buffer of one post port.
+// The head always sits in the first register, so the arbiter sees its qid
+// straight from flops, and the entry behind it competes while the head is in
+// the update stage. An entry leaves in its update stage, taken or moved to the
+// engine's retry register, and ready counts an entry granted this cycle as
+// leaving, so a lone port can post in every cycle.
 module post_skid_buffer (
     input  logic         clk,
     input  logic         rst_n,
@@ -14,11 +19,12 @@ module post_skid_buffer (
     output logic         head_valid,
     output logic [7:0]   head_qid,
     output logic [126:0] head_entry,
-    input  logic         head_pop
+    output logic         next_valid,
+    output logic [7:0]   next_qid,
+    input  logic         head_pop,
+    input  logic         leaving
 );
 
-    // The head always sits in the first register, so the arbiter sees its
-    // qid straight from flops. A pop moves the second entry up.
     logic         take;
     logic         head_full;
     logic         second_full;
@@ -27,6 +33,7 @@ module post_skid_buffer (
     logic         head_capture;
     logic         second_capture;
     logic [1:0]   count;
+    logic [1:0]   staying;
     logic [1:0]   count_bound;
     logic [134:0] head_next;
     logic [134:0] head_stored;
@@ -34,16 +41,20 @@ module post_skid_buffer (
 
     assign take = post_valid & post_ready;
 
-    assign head_load = (head_pop && second_full) || (take && (!head_full || head_pop));
-    assign second_load = take && head_full && !head_pop;
+    // A pop moves the second entry up, and a new post lands behind the
+    // entry that stays.
+    assign count = {1'b0, head_full} + {1'b0, second_full};
+    assign staying = count - {1'b0, head_pop};
+    assign head_load = (head_pop && second_full) || (take && staying == 2'd0);
+    assign second_load = take && staying == 2'd1;
     assign head_next = second_full ? second_stored : {post_qid, post_entry};
 
     // The registers load whenever a post could be taken, valid or not, and
     // only the full flags look at the pin's valid. Valid then reaches flops
     // alone and not the clock gates, whose enable is due well before the
     // edge. An entry loaded without valid lands in an empty register.
-    assign head_capture = (head_pop && second_full) || (post_ready && (!head_full || head_pop));
-    assign second_capture = post_ready && head_full && !head_pop;
+    assign head_capture = (head_pop && second_full) || (post_ready && staying == 2'd0);
+    assign second_capture = post_ready && staying == 2'd1;
 
     post_data_register #(
         .WIDTH (135)
@@ -70,12 +81,14 @@ module post_skid_buffer (
     assign head_valid = head_full;
     assign head_qid = head_stored[134:127];
     assign head_entry = head_stored[126:0];
+    assign next_valid = second_full;
+    assign next_qid = second_stored[134:127];
 
     // Ready counts a post in every cycle that ready is high, taken or not,
     // so the pin's valid never reaches the ready flop. A pop of this cycle
-    // is counted, so a buffer that is being drained stays open.
-    assign count = {1'b0, head_full} + {1'b0, second_full};
-    assign count_bound = count + {1'b0, post_ready} - {1'b0, head_pop};
+    // is counted, and so is the pop that this cycle's grant brings in the
+    // next, so a port that wins in every cycle stays open.
+    assign count_bound = staying + {1'b0, post_ready} - {1'b0, leaving};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -92,8 +105,9 @@ module post_skid_buffer (
     always_ff @(posedge clk) begin
         if (rst_n && check_rst_n) begin
             assert (!head_pop || head_full);
-            assert (!take || !second_full || head_pop);
-            assert (!post_ready || !second_full);
+            assert (!take || staying != 2'd2);
+            assert (!post_ready || staying != 2'd2);
+            assert (!leaving || staying != 2'd0);
         end
     end
 
