@@ -182,6 +182,7 @@ module post_queue_state
     logic [126:0]      retry_entry;
     logic              retry_fill;
     logic              retry_drain;
+    logic [PORTS-1:0]  leave_allowed;
 
     // Write-back stages
     logic              writeback_valid;
@@ -543,10 +544,18 @@ module post_queue_state
         .data_out ({retry_qid, retry_entry})
     );
 
+    // The terms beside the grant are formed per port, so that only the
+    // grant itself lies on the path to the ready flops.
+    always_comb begin
+        for (int n = 0; n < PORTS; n++) begin
+            leave_allowed[n] = !from_retry[n] && !init_hit[n] && !(update_post[n] && !post_taken) && !retry_valid_next;
+        end
+    end
+
     always_comb begin
         for (int n = 0; n < PORTS; n++) begin
             head_pop[n] = skid_in_update[n] && (post_taken || !retry_valid);
-            leaving[n] = grant[n] && !from_retry[n] && !grant_cancelled && !grant_void && !retry_valid_next;
+            leaving[n] = grant[n] && leave_allowed[n];
         end
     end
 

@@ -88,7 +88,7 @@ module post_skid_buffer (
     // so the pin's valid never reaches the ready flop. A pop of this cycle
     // is counted, and so is the pop that this cycle's grant brings in the
     // next, so a port that wins in every cycle stays open.
-    assign count_bound = staying + {1'b0, post_ready} - {1'b0, leaving};
+    assign count_bound = staying + {1'b0, post_ready};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -98,7 +98,7 @@ module post_skid_buffer (
         end else begin
             head_full <= head_load || (head_full && !head_pop);
             second_full <= second_load || (second_full && !head_pop);
-            post_ready <= port_open && count_bound < 2'd2;
+            post_ready <= port_open && (count_bound < 2'd2 || (leaving && count_bound != 2'd3));
         end
     end
 
