@@ -313,11 +313,14 @@ postN_entry          in   128    completion entry; bit 127 is overwritten
 ===================  ===  =====  =============================================
 
 A valid post must stay unchanged until it is taken. Each port has a
-two-entry skid buffer, so ``postN_ready`` depends only on the buffer
-state and never on ``postN_valid`` in the same cycle. The four ports and
-the register bridge share one round-robin arbiter, so each port gets at
-least one post in every five cycles and the four together sustain one
-post per cycle.
+two-entry skid buffer. ``postN_ready`` is registered from the state of
+the post engine (that buffer, this cycle's grant and the retry register)
+and never depends on ``postN_valid``. The four ports and the register
+bridge share one round-robin arbiter, so each port gets at least one
+post in every five cycles and the four together sustain one post per
+cycle. A lone port that offers a post in every cycle is taken in every
+cycle. While a post refused for a full bank queue waits in the retry
+register, a port is taken in at most two cycles of every three.
 
 A post to a disabled queue is taken, discarded and counted in
 ``DROP_POST``. A post to a queue that is initializing waits in its skid

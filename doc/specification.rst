@@ -170,12 +170,24 @@ three bank queues (twelve bits), and each bit clears as that entry
 leaves. A head may leave only when all its bits are clear, so no older
 entry of the same queue waits in another bank queue and the entries of a
 queue leave the engine in post order. A post whose bank queue is full is
-refused in the update stage and stays at its skid head to try again, so
-the pipeline never stalls and the other ports go on. A bank
-performs every write a fixed number of cycles after it arrives, because
-writes have first claim on the line SRAMs, so entries land in the order
-in which they left the engine. A write leaves only when its bank has a
-pending credit.
+refused in the update stage. It moves into the engine's one retry
+register if that is free, and otherwise stays at its skid head, and it
+is its port's next candidate either way. The pipeline never stalls and
+the other ports go on.
+
+While a port's post is in the update stage, the entry behind it competes
+in the arbiter, so a lone port is taken in every cycle. A grant made
+that way is void if the update stage refuses the post ahead of it,
+because that post must go first. ``postN_ready`` is registered, and it
+counts the entry granted in the cycle as leaving the skid buffer in the
+next. It does so only while the retry register will be free to take
+that entry if it is refused, so while the register holds a refused post
+ready counts no grant and a port is slower.
+
+A bank performs every write a fixed number of cycles after it arrives,
+because writes have first claim on the line SRAMs, so entries land in
+the order in which they left the engine. A write leaves only when its
+bank has a pending credit.
 
 Bank line pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -367,9 +379,13 @@ read tracker               16 per bank           one read per cycle with ExpComp
                                                  share of the loop is 9 cycles.
 error DBID pool            8                     error responses with ExpCompAck, which are rare
 parked-read slots          64 per bank           one re-poll by each of 64 cores of one line
-post skid buffer           2 per port            ready comes from the buffer state alone, so the
-                                                 second entry takes the post that arrives while
-                                                 the first waits for arbitration
+post skid buffer           2 per port            at one post per cycle an entry stays two cycles,
+                                                 from its arrival to its update stage. Ready
+                                                 counts the entry granted in a cycle as leaving,
+                                                 so two entries carry a lone port's post in
+                                                 every cycle
+post retry register        1                     one refused post, so that a grant can be counted
+                                                 as leaving before its update stage
 =========================  ====================  ===================================================
 
 The pending credits also bound how long the host may take to answer a
