@@ -13,6 +13,7 @@ module visalia_tb;
   real ahb_period = 2.5;
   logic core_clk = 0;
   logic hclk = 0;
+  bit hclk_stopped;
   logic core_rst_n = 1;
   logic hresetn = 0;
   logic scan_en = 0;
@@ -120,7 +121,9 @@ module visalia_tb;
   // The reset synchronizers act on a falling edge of core_rst_n, so the
   // bench gives them one at once rather than starting low.
   initial #0.01 core_rst_n = 0;
-  always #(ahb_period / 2.0) hclk = ~hclk;
+
+  // A stopped hclk stays low from its next falling edge on.
+  always #(ahb_period / 2.0) hclk = !hclk_stopped && !hclk;
 
   // bench state
   visalia_ref reference;
@@ -923,6 +926,97 @@ module visalia_tb;
     check_credits_full();
   endtask
 
+  // AHB reset asserted between hclk edges
+
+  bit ahb_reset_watch;
+  int ahb_reset_samples;
+  int ahb_reset_wrong;
+
+  // The slave drives HREADYOUT high and HRESP OKAY from the moment hresetn
+  // falls, whether or not hclk runs, so the watch samples on core_clk.
+  always @(posedge core_clk)
+    if (ahb_reset_watch) begin
+      ahb_reset_samples++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        ahb_reset_wrong++;
+    end
+
+  // Queue 'blocked' initializes and its line clear waits for core 61's
+  // SnpResp, so a QCFG write that enables queue 'held' is kept in wait
+  // states. hresetn falls a quarter period after a rising edge of hclk. With
+  // stop_clock, hclk then stays low for 40 core cycles, and hresetn is
+  // released two rising edges after it runs again.
+  task automatic ahb_reset_in_wait_states(int blocked, int held, int line, bit stop_clock);
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] enable_value = {1'b1, 13'b0, 8'd0, 10'(line + 8)};
+    bit error;
+    string part = stop_clock ? "with hclk stopped" : "with hclk running";
+    ahb_access(0, qcfg_address(held), 0, old_value, error);
+    host.hold_snpresp[61] = 1;
+    enable_queue(blocked, line, 1, 0);
+    wait_held_snoop(61, line);
+
+    // the QCFG write waits behind the initialization
+    @(negedge hclk);
+    ahb_address(1, qcfg_address(held), 3'b010);
+    @(negedge hclk);
+    ahb_data_phase = 1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = enable_value;
+    repeat (4) @(negedge hclk);
+    if (ahb_hreadyout !== 1'b0)
+      fail($sformatf("the QCFG[%0d] write is not in wait states while queue %0d initializes (%s)", held, blocked, part));
+
+    // assertion between two rising edges, checked before the next edge
+    @(posedge hclk);
+    #(ahb_period / 4.0);
+    hresetn = 0;
+    ahb_data_phase = 0;
+    hclk_stopped = stop_clock;
+    #0.05;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b 50 ps after hresetn fell between hclk edges during a QCFG write's wait states, expected 1 and 0 (%s)",
+                     ahb_hreadyout, ahb_hresp, part));
+    ahb_reset_samples = 0;
+    ahb_reset_wrong = 0;
+    ahb_reset_watch = 1;
+    if (stop_clock) begin
+      core_cycles(40);
+      hclk_stopped = 0;
+      repeat (2) @(posedge hclk);
+    end else begin
+      repeat (3) @(posedge hclk);
+    end
+    @(negedge hclk);
+    ahb_reset_watch = 0;
+    if (ahb_reset_wrong > 0)
+      fail($sformatf("ahb_hreadyout or ahb_hresp was wrong at %0d of %0d rising edges of core_clk while hresetn was low (%s), expected 1 and 0 throughout",
+                     ahb_reset_wrong, ahb_reset_samples, part));
+    hresetn = 1;
+    reg_read(REG_ID, value);
+
+    // The abandoned write may have reached the core side, which then
+    // carries it out once the initialization has ended.
+    host.release_core(61, 1);
+    wait_init(blocked);
+    ahb_access(0, qcfg_address(held), 0, value, error);
+    if (error) begin
+      fail($sformatf("QCFG[%0d] read after an AHB reset ends with ERROR (%s)", held, part));
+    end else if (value === (enable_value & 32'h8003_FFFF)) begin
+      reference.register_write(qcfg_address(held), enable_value);
+      for (int i = 0; i < reference.queue[held].lines; i++)
+        clear_version[reference.queue_line(held, i)] = reference.last_version(reference.queue_line(held, i));
+      wait_init(held);
+      active[held] = 1;
+      active_list.push_back(held);
+    end else if (value !== old_value) begin
+      fail($sformatf("QCFG[%0d] reads %h after an abandoned write of %h over %h (%s)", held, value, enable_value, old_value, part));
+    end
+    $display("AHB reset in wait states %s: QCFG[%0d] reads %h afterwards", part, held, value);
+  endtask
+
   // AHB reset alone, with a bridge access under way and one in the first cycle after
   task automatic test_reset_ahb();
     bit [31:0] value;
@@ -977,6 +1071,9 @@ module visalia_tb;
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b1)
       fail("STATUS CORE_READY is 0 after an AHB reset alone");
+    drain();
+    ahb_reset_in_wait_states(20, 21, 300, 0);
+    ahb_reset_in_wait_states(22, 23, 320, 1);
     drain();
     final_reads();
     check_drops();
