@@ -2321,10 +2321,208 @@ module visalia_tb;
     host.response_delay_max = 3;
   endtask
 
+  // bank cycles shared by writes, reads, replays and CompAcks
+
+  // Ports marked here keep a post to their queue offered in every cycle.
+  bit [3:0] stream_port;
+  bit [7:0] stream_qid[4];
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 4; p++)
+      if (stream_port[p])
+        while (port[p].waiting() < 2)
+          post_one(p, int'(stream_qid[p]));
+
+  // posts taken at the ports in the next 'cycles' cycles
+  task automatic count_posts(int cycles, output int taken);
+    int first;
+    @(posedge core_clk);
+    first = posts_taken;
+    repeat (cycles) @(posedge core_clk);
+    taken = posts_taken - first;
+  endtask
+
+  // Longest wait of a read, or of a parked read's replay, in a bank that is
+  // offered a write in every cycle: from the read's RXREQ flit, or from the
+  // last SnpResp of the entry it is parked on, to its CompData.
+  localparam int READ_WAIT_BOUND = 64;
+
+  function automatic void check_wait(host_request request, string what, int from_cycle, string beside);
+    if (request == null || !request.sent)
+      fail($sformatf("%s never went out on RXREQ", what));
+    else if (!request.answered)
+      fail($sformatf("%s got no CompData in %0d cycles while %s, the bound is %0d cycles",
+                     what, cycle - from_cycle, beside, READ_WAIT_BOUND));
+    else if (request.answer_cycle - from_cycle > READ_WAIT_BOUND)
+      fail($sformatf("%s waited %0d cycles for its CompData while %s, the bound is %0d cycles",
+                     what, request.answer_cycle - from_cycle, beside, READ_WAIT_BOUND));
+    else
+      $display("%s answered in %0d cycles while %s", what, request.answer_cycle - from_cycle, beside);
+  endfunction
+
+  // While no read waits, four ports posting into one bank keep one post per cycle.
+  task automatic check_post_rate(int cycles, string when);
+    int taken;
+    count_posts(cycles, taken);
+    if (taken != cycles)
+      fail($sformatf("%0d posts taken in %0d cycles %s, expected one per cycle", taken, cycles, when));
+  endtask
+
+  // Ports 0 to ports-1 post in every cycle into one-line queues of bank 3
+  // (queues 10 to 13 on lines 0x003, 0x007, 0x00B and 0x00F). In stream
+  // cycle 100 a ReadOnce of line 0x013 in bank 3 arrives, and in cycle 101
+  // one of line 0x010 in bank 0.
+  task automatic reads_beside_writes(int ports);
+    host_request bank3;
+    host_request bank0;
+    int start_cycle;
+    string beside = ports == 1 ? "port 0 alone posted into bank 3 in every cycle"
+                               : $sformatf("%0d ports posted into bank 3 in every cycle", ports);
+    for (int p = 0; p < ports; p++)
+      stream_qid[p] = 8'(10 + p);
+    @(negedge core_clk);
+    start_cycle = cycle;
+    stream_port = 4'((1 << ports) - 1);
+    core_cycles(20);
+    if (ports == 4)
+      check_post_rate(70, "before the reads");
+    while (cycle < start_cycle + 100)
+      @(negedge core_clk);
+    bank3 = host.read(20, 'h013, REQ_READ_ONCE, 0, 0);
+    @(negedge core_clk);
+    bank0 = host.read(21, 'h010, REQ_READ_ONCE, 0, 0);
+    while (!(bank3 != null && bank3.answered && bank0 != null && bank0.answered) && cycle < start_cycle + 1100)
+      @(negedge core_clk);
+    check_wait(bank3, "ReadOnce of line 0x013 in bank 3", bank3 == null ? cycle : bank3.sent_cycle, beside);
+    check_wait(bank0, "ReadOnce of line 0x010 in bank 0", bank0 == null ? cycle : bank0.sent_cycle, beside);
+    if (ports == 4 && bank3 != null && bank3.answered) begin
+      core_cycles(40);
+      check_post_rate(400, "after the reads were answered");
+    end
+    stream_port = 0;
+    wait_posts();
+    wait_answered(bank3, "ReadOnce of line 0x013 after the posts stopped", 4000);
+    drain();
+  endtask
+
+  // A ReadOnce of line 0x013 parks on the pending entry of a write that
+  // waits for core 5's SnpResp. The SnpResp comes while four ports post into
+  // bank 3 in every cycle, and the replay must be served within the bound.
+  task automatic replay_beside_writes();
+    int g = 'h013;
+    int snpresp_cycle;
+    int tries = 0;
+    host_request parked;
+    make_sharer(5, g, 1);
+    post_one(1, 1);
+    wait_held_snoop(5, g);
+    parked = host.read(22, g, REQ_READ_ONCE, 0, 0);
+    core_cycles(40);
+    if (parked == null || parked.answered)
+      fail("ReadOnce of line 0x013 was answered while its line awaits core 5's SnpResp");
+
+    for (int p = 0; p < 4; p++)
+      stream_qid[p] = 8'(10 + p);
+    stream_port = 4'b1111;
+    core_cycles(100);
+    void'(host.release_line(5, g));
+    while (host.snpresp_pending[5][g] != 0 && tries < 100) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    snpresp_cycle = cycle;
+    while (parked != null && !parked.answered && cycle - snpresp_cycle < 1000)
+      @(negedge core_clk);
+    check_wait(parked, "ReadOnce of line 0x013 parked on its pending entry", snpresp_cycle,
+               "4 ports posted into bank 3 in every cycle");
+    if (parked != null && parked.answered) begin
+      if (parked.version_high != reference.last_version(g))
+        fail($sformatf("the parked read of line 0x013 returned version %0d, expected the written line, version %0d",
+                       parked.version_high, reference.last_version(g)));
+      core_cycles(40);
+      check_post_rate(400, "after the replay was answered");
+    end
+    stream_port = 0;
+    wait_posts();
+    host.hold_snpresp[5] = 0;
+    wait_answered(parked, "the parked read of line 0x013 after the posts stopped", 4000);
+    drain();
+  endtask
+
+  task automatic reads_beside_write_stream();
+    enable_queue(0, 'h010, 1);
+    enable_queue(1, 'h013, 1);
+    for (int p = 0; p < 4; p++)
+      enable_queue(10 + p, 3 + 4 * p, 1);
+    reads_beside_writes(4);
+    replay_beside_writes();
+    reads_beside_writes(1);
+    disable_queue(0);
+    disable_queue(1);
+    for (int p = 0; p < 4; p++)
+      disable_queue(10 + p);
+  endtask
+
+  // Twelve reads wait at the link in every cycle, all to the sixteen bank 0
+  // lines of a 64-line queue that was written full. They alternate ReadShared
+  // and ReadOnce, seven in ten carry ExpCompAck, and each CompAck leaves one
+  // or two cycles after its CompData. Counted from READ_RATE_START cycles
+  // after the first read, the bank must send one CompData per cycle.
+  localparam int READ_RATE_START = 40;
+  localparam int READ_RATE_CYCLES = 2000;
+
+  task automatic read_rate_with_compacks();
+    int q = 220;
+    int base = 512;
+    int lines[16];
+    int issued = 0;
+    int candidate = 0;
+    int first = 0;
+    int answered;
+    enable_queue(q, base, 64);
+    for (int i = 0; i < 256; i++)
+      post_one(i % 4, q);
+    wait_posts();
+    drain();
+    for (int k = 0; k < 16; k++)
+      lines[k] = base + 4 * k;
+
+    host.request_delay_max = 0;
+    host.delivery_delay_max = 0;
+    host.response_delay_max = 1;
+    for (int t = 0; t <= READ_RATE_START + READ_RATE_CYCLES; t++) begin
+      @(posedge core_clk);
+      if (t == READ_RATE_START)
+        first = host.dat_flits;
+      for (int tries = 0; tries < 1024 && host.request_queue.size() < 12; tries++) begin
+        int core = candidate % CORES;
+        int g = lines[(candidate / CORES + candidate) % 16];
+        candidate++;
+        if (host.can_issue(core, g)) begin
+          void'(host.read(core, g, issued % 2 ? REQ_READ_ONCE : REQ_READ_SHARED, issued % 10 < 7, 0));
+          issued++;
+        end
+      end
+    end
+    answered = host.dat_flits - first;
+    if (answered != READ_RATE_CYCLES)
+      fail($sformatf("%0d CompData in %0d cycles from reads kept queued to bank 0, half ReadShared, seven in ten with ExpCompAck and CompAck one or two cycles after CompData, expected %0d",
+                     answered, READ_RATE_CYCLES, READ_RATE_CYCLES));
+    else
+      $display("%0d CompData in %0d cycles from reads of bank 0 with CompAcks", answered, READ_RATE_CYCLES);
+    drain();
+    host.request_delay_max = 3;
+    host.delivery_delay_max = 5;
+    host.response_delay_max = 3;
+    disable_queue(q);
+  endtask
+
   // tracker, pending table, parked reads and acknowledge queue of every bank
   task automatic test_tables();
     start();
     reg_write(REG_WINBASE, 32'h0000_0B1C);
+    reads_beside_write_stream();
+    read_rate_with_compacks();
     enable_line_queues(0, 160, 0);
     for (int b = 0; b < 4; b++) begin
       tracker_sweep(b, 0);
