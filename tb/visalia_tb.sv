@@ -2712,10 +2712,89 @@ module visalia_tb;
     drain(4000);
   endtask
 
+  // Every line of a queue must hold its last image, read at once.
+  task automatic check_queue_lines(int q, string when);
+    for (int i = 0; i < reference.queue[q].lines; i++) begin
+      int g = reference.queue_line(q, i);
+      host_request request;
+      read_and_wait(i % CORES, g, REQ_READ_ONCE, 0, 0, 1, request);
+      if (request != null && request.answered && request.version_high != reference.last_version(g))
+        fail($sformatf("line %0d of queue %0d is version %0d %s, expected version %0d",
+                       g, q, request.version_high, when, reference.last_version(g)));
+    end
+  endtask
+
+  // Port 0 alone offers a post to queue 1 (16 lines) in every cycle, with
+  // the other ports, the bridge and the link quiet. Counted from
+  // LONE_PORT_START cycles after the stream starts, it must have a post taken
+  // in every cycle.
+  localparam int LONE_PORT_START = 8;
+  localparam int LONE_PORT_CYCLES = 2000;
+
+  task automatic lone_port_rate();
+    int taken;
+    enable_queue(1, 600, 16);
+    stream_qid[0] = 1;
+    @(negedge core_clk);
+    stream_port = 4'b0001;
+    core_cycles(LONE_PORT_START);
+    count_posts(LONE_PORT_CYCLES, taken);
+    stream_port = 0;
+    if (taken != LONE_PORT_CYCLES)
+      fail($sformatf("port 0 alone had %0d posts to queue 1 taken in %0d cycles, expected %0d (one per cycle after %0d cycles of start-up)",
+                     taken, LONE_PORT_CYCLES, LONE_PORT_CYCLES, LONE_PORT_START));
+    else
+      $display("port 0 alone: %0d posts in %0d cycles", taken, LONE_PORT_CYCLES);
+    wait_posts();
+    drain();
+    check_qstat(1, 0);
+    check_queue_lines(1, "after port 0 posted alone");
+    disable_queue(1);
+  endtask
+
+  // Writes that wait for core 62's SnpResps take every pending entry of
+  // bank 2, so port 0's stream into queue 230 stops when its entries for
+  // bank 2 and those fenced behind them fill the bank queues, and its next
+  // post is refused until the SnpResps return. The 64 posts fill the ring
+  // once, so each slot shows a post out of port order or taken twice.
+  task automatic lone_port_refused();
+    int q = 230;
+    int holder = 62;
+    int lines[$];
+    int taken_before;
+    int stopped_at;
+    enable_queue(q, 600, 16);
+    for (int i = 0; i < 32; i++)
+      lines.push_back(256 + 4 * i + 2);
+    share_lines(holder, lines, 1);
+    foreach (lines[i])
+      post_one(i % 4, lines[i] - 256);
+    core_cycles(200);
+
+    taken_before = port[0].taken;
+    for (int i = 0; i < 64; i++)
+      post_one(0, q);
+    core_cycles(100);
+    stopped_at = port[0].taken - taken_before;
+    core_cycles(100);
+    if (port[0].taken - taken_before != stopped_at || stopped_at >= 64)
+      fail($sformatf("port 0's stream went on while bank 2 had no pending credit (%0d then %0d posts), so no refusal was forced",
+                     stopped_at, port[0].taken - taken_before));
+    else
+      $display("port 0's stream stopped after %0d posts while bank 2 had no pending credit", stopped_at);
+    host.release_spread(holder, 2);
+    wait_posts();
+    drain(4000);
+    check_qstat(q, 0);
+    check_queue_lines(q, "after a refused post");
+    disable_queue(q);
+  endtask
+
   // post arbitration, queue state and the bank queues' order fence
   task automatic test_posts();
     start();
     reg_write(REG_WINBASE, 32'h0000_0C0D);
+    lone_port_rate();
     post_fairness();
     post_fairness_beside_clears();
 
@@ -2746,6 +2825,7 @@ module visalia_tb;
     enable_line_queues(256, 128, 0);
     for (int s = 0; s < 4; s++)
       fence_stall(s);
+    lone_port_refused();
     drain();
     final_reads();
     check_drops();
