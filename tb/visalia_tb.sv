@@ -2342,22 +2342,24 @@ module visalia_tb;
     taken = posts_taken - first;
   endtask
 
-  // Longest wait of a read, or of a parked read's replay, in a bank that is
-  // offered a write in every cycle: from the read's RXREQ flit, or from the
-  // last SnpResp of the entry it is parked on, to its CompData.
-  localparam int READ_WAIT_BOUND = 64;
+  // A read or replay waits at most this many cycles behind writes, on top
+  // of its latency in an idle bank.
+  function automatic int read_wait_cycles();
+    return 47;
+  endfunction
 
-  function automatic void check_wait(host_request request, string what, int from_cycle, string beside);
+  function automatic void check_wait(host_request request, string what, int from_cycle, int quiet, string beside);
+    int limit = quiet + read_wait_cycles();
     if (request == null || !request.sent)
       fail($sformatf("%s never went out on RXREQ", what));
     else if (!request.answered)
-      fail($sformatf("%s got no CompData in %0d cycles while %s, the bound is %0d cycles",
-                     what, cycle - from_cycle, beside, READ_WAIT_BOUND));
-    else if (request.answer_cycle - from_cycle > READ_WAIT_BOUND)
-      fail($sformatf("%s waited %0d cycles for its CompData while %s, the bound is %0d cycles",
-                     what, request.answer_cycle - from_cycle, beside, READ_WAIT_BOUND));
+      fail($sformatf("%s got no CompData in %0d cycles while %s, the bound is %0d cycles (%0d in an idle bank and %0d behind writes)",
+                     what, cycle - from_cycle, beside, limit, quiet, read_wait_cycles()));
+    else if (request.answer_cycle - from_cycle > limit)
+      fail($sformatf("%s waited %0d cycles for its CompData while %s, the bound is %0d cycles (%0d in an idle bank and %0d behind writes)",
+                     what, request.answer_cycle - from_cycle, beside, limit, quiet, read_wait_cycles()));
     else
-      $display("%s answered in %0d cycles while %s", what, request.answer_cycle - from_cycle, beside);
+      $display("%s answered in %0d cycles while %s (%0d in an idle bank)", what, request.answer_cycle - from_cycle, beside, quiet);
   endfunction
 
   // While no read waits, four ports posting into one bank keep one post per cycle.
@@ -2371,13 +2373,22 @@ module visalia_tb;
   // Ports 0 to ports-1 post in every cycle into one-line queues of bank 3
   // (queues 10 to 13 on lines 0x003, 0x007, 0x00B and 0x00F). In stream
   // cycle 100 a ReadOnce of line 0x013 in bank 3 arrives, and in cycle 101
-  // one of line 0x010 in bank 0.
+  // one of line 0x010 in bank 0. Each read's latency is first taken with
+  // no posts.
   task automatic reads_beside_writes(int ports);
     host_request bank3;
     host_request bank0;
+    int quiet3;
+    int quiet0;
     int start_cycle;
     string beside = ports == 1 ? "port 0 alone posted into bank 3 in every cycle"
                                : $sformatf("%0d ports posted into bank 3 in every cycle", ports);
+    read_and_wait(20, 'h013, REQ_READ_ONCE, 0, 0, 1, bank3);
+    read_and_wait(21, 'h010, REQ_READ_ONCE, 0, 0, 1, bank0);
+    quiet3 = bank3 == null ? 0 : bank3.answer_cycle - bank3.sent_cycle;
+    quiet0 = bank0 == null ? 0 : bank0.answer_cycle - bank0.sent_cycle;
+    drain();
+
     for (int p = 0; p < ports; p++)
       stream_qid[p] = 8'(10 + p);
     @(negedge core_clk);
@@ -2393,8 +2404,8 @@ module visalia_tb;
     bank0 = host.read(21, 'h010, REQ_READ_ONCE, 0, 0);
     while (!(bank3 != null && bank3.answered && bank0 != null && bank0.answered) && cycle < start_cycle + 1100)
       @(negedge core_clk);
-    check_wait(bank3, "ReadOnce of line 0x013 in bank 3", bank3 == null ? cycle : bank3.sent_cycle, beside);
-    check_wait(bank0, "ReadOnce of line 0x010 in bank 0", bank0 == null ? cycle : bank0.sent_cycle, beside);
+    check_wait(bank3, "ReadOnce of line 0x013 in bank 3", bank3 == null ? cycle : bank3.sent_cycle, quiet3, beside);
+    check_wait(bank0, "ReadOnce of line 0x010 in bank 0", bank0 == null ? cycle : bank0.sent_cycle, quiet0, beside);
     if (ports == 4 && bank3 != null && bank3.answered) begin
       core_cycles(40);
       check_post_rate(400, "after the reads were answered");
@@ -2406,9 +2417,10 @@ module visalia_tb;
   endtask
 
   // A ReadOnce of line 0x013 parks on the pending entry of a write that
-  // waits for core 5's SnpResp. The SnpResp comes while four ports post into
-  // bank 3 in every cycle, and the replay must be served within the bound.
-  task automatic replay_beside_writes();
+  // waits for core 5's SnpResp. With 'stream' the SnpResp comes while four
+  // ports post into bank 3 in every cycle. Gives the cycles from the SnpResp
+  // at the pins to the replay's CompData, or -1.
+  task automatic park_and_replay(bit stream, int quiet, output int latency);
     int g = 'h013;
     int snpresp_cycle;
     int tries = 0;
@@ -2421,10 +2433,12 @@ module visalia_tb;
     if (parked == null || parked.answered)
       fail("ReadOnce of line 0x013 was answered while its line awaits core 5's SnpResp");
 
-    for (int p = 0; p < 4; p++)
-      stream_qid[p] = 8'(10 + p);
-    stream_port = 4'b1111;
-    core_cycles(100);
+    if (stream) begin
+      for (int p = 0; p < 4; p++)
+        stream_qid[p] = 8'(10 + p);
+      stream_port = 4'b1111;
+      core_cycles(100);
+    end
     void'(host.release_line(5, g));
     while (host.snpresp_pending[5][g] != 0 && tries < 100) begin
       @(posedge core_clk);
@@ -2433,29 +2447,35 @@ module visalia_tb;
     snpresp_cycle = cycle;
     while (parked != null && !parked.answered && cycle - snpresp_cycle < 1000)
       @(negedge core_clk);
-    check_wait(parked, "ReadOnce of line 0x013 parked on its pending entry", snpresp_cycle,
-               "4 ports posted into bank 3 in every cycle");
-    if (parked != null && parked.answered) begin
-      if (parked.version_high != reference.last_version(g))
-        fail($sformatf("the parked read of line 0x013 returned version %0d, expected the written line, version %0d",
-                       parked.version_high, reference.last_version(g)));
-      core_cycles(40);
-      check_post_rate(400, "after the replay was answered");
+    latency = parked != null && parked.answered ? parked.answer_cycle - snpresp_cycle : -1;
+    if (parked != null && parked.answered && parked.version_high != reference.last_version(g))
+      fail($sformatf("the parked read of line 0x013 returned version %0d, expected the written line, version %0d",
+                     parked.version_high, reference.last_version(g)));
+    if (stream) begin
+      check_wait(parked, "ReadOnce of line 0x013 parked on its pending entry", snpresp_cycle, quiet,
+                 "4 ports posted into bank 3 in every cycle");
+      if (latency >= 0) begin
+        core_cycles(40);
+        check_post_rate(400, "after the replay was answered");
+      end
     end
     stream_port = 0;
     wait_posts();
     host.hold_snpresp[5] = 0;
-    wait_answered(parked, "the parked read of line 0x013 after the posts stopped", 4000);
+    wait_answered(parked, "the parked read of line 0x013", 4000);
     drain();
   endtask
 
   task automatic reads_beside_write_stream();
+    int quiet;
+    int latency;
     enable_queue(0, 'h010, 1);
     enable_queue(1, 'h013, 1);
     for (int p = 0; p < 4; p++)
       enable_queue(10 + p, 3 + 4 * p, 1);
     reads_beside_writes(4);
-    replay_beside_writes();
+    park_and_replay(0, 0, quiet);
+    park_and_replay(1, quiet, latency);
     reads_beside_writes(1);
     disable_queue(0);
     disable_queue(1);
