@@ -184,6 +184,8 @@ release-1.2             2026-12-22  post_engine  sign-off      +11.7            
 release-1.2             2026-12-22  visalia_cq   sign-off      +52.8             0              +5.4    0         0       2,678.2     PASS with --release, C0
 bank-read-bounds        2026-12-23  home_bank    placement     +73.7             0              --      --        --      2,875.6     before: RTL of release 1.2
 bank-read-bounds        2026-12-23  home_bank    placement     +79.6             0              --      --        --      2,867.2     CompAcks beside reads, write-credit hold
+post-three-entry        2026-12-23  post_engine  placement     +73.0             0              --      --        --      2,479.1     not adopted: a third skid entry, 56.2%
+post-lone-port          2026-12-23  post_engine  placement     +77.8             0              --      --        --      2,281.3     lone port every cycle, retry register, 52.6%
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -233,4 +235,5 @@ and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
 After release 1.2: *Bank: CompAcks beside reads, and a bound on a
-read's wait behind writes* (bank-read-bounds).
+read's wait behind writes* (bank-read-bounds) and *Post engine: a lone
+port in every cycle* (post-three-entry, post-lone-port).
