@@ -250,6 +250,14 @@ module visalia_tb;
       host.link_reset();
       host.core_reset();
       reference.core_reset();
+
+      // The reset disables every queue, so random traffic stops here and not
+      // at the release. At A0 and B0 no read may follow the release before
+      // its queue has been enabled again and has finished its line clears.
+      active_list.delete();
+      foreach (active[q])
+        active[q] = 0;
+
       chi_rxreq_flitv = 0;
       chi_rxrsp_flitv = 0;
       chi_txsnp_lcrdv = 0;
@@ -885,9 +893,6 @@ module visalia_tb;
     reg_write(qcfg_address(41), 32'h8000_0000 | 32'd210, 1);
     while (!core_rst_n || cycle < core_reset_at + 20)
       @(negedge core_clk);
-    active_list.delete();
-    foreach (active[q])
-      active[q] = 0;
     posting = 0;
     read_permille = 0;
     host.hold_snpresp[63] = 0;
@@ -1488,9 +1493,6 @@ module visalia_tb;
     read_permille = 300;
     core_cycles(200);
     pulse_core_reset(8);
-    active_list.delete();
-    foreach (active[q])
-      active[q] = 0;
     posting = 0;
     read_permille = 0;
     reg_write(REG_WINBASE, 32'h0000_0099, 1);
@@ -1529,9 +1531,6 @@ module visalia_tb;
     enable_queue(0, 100, 2);
     make_sharer(5, 100, 0);
     pulse_core_reset(12);
-    active_list.delete();
-    foreach (active[q])
-      active[q] = 0;
     wait_core_ready();
     reg_write(REG_WINBASE, 32'h0000_0321);
     host.hold_snpresp[5] = 1;
@@ -2003,9 +2002,6 @@ module visalia_tb;
     wait_held_snoop(1, g);
 
     pulse_core_reset(12);
-    active_list.delete();
-    foreach (active[i])
-      active[i] = 0;
     wait_core_ready();
     reg_write(REG_WINBASE, 32'h0000_0321);
     if (host.hold[1][g] == 0 || host.hold_version[1][g] >= reference.last_version(g))
