@@ -1402,6 +1402,26 @@ module visalia_tb;
     if (host.snoops_to_line[18] - snoops != 2)
       fail($sformatf("four posts to a line with two sharers sent %0d snoops", host.snoops_to_line[18] - snoops));
 
+    // Line 19 has sharers 57 and 58, one core of each pair under the scan's
+    // node of cores 56 to 59. Core 58 owes its CompAck, so its snoop waits
+    // after core 57's has gone and the scan must not finish in between.
+    make_sharer(57, 19, 0);
+    host.hold_compack[58] = 1;
+    request = host.read(58, 19, REQ_READ_SHARED, 1);
+    while (request != null && !request.delivered)
+      @(negedge core_clk);
+    snoops = host.snoops_to_line[19];
+    for (int i = 0; i < 4; i++)
+      post_one(2, 2);
+    wait_posts();
+    core_cycles(60);
+    host.release_core(58, 0);
+    drain();
+    if (host.snoops_to_line[19] - snoops != 2 || host.hold[57][19] != 0 || host.hold[58][19] != 0)
+      fail($sformatf("four posts to line 19 with sharers 57 and 58 sent %0d snoops, the cores hold it as %0d and %0d",
+                     host.snoops_to_line[19] - snoops, host.hold[57][19], host.hold[58][19]));
+    wait_line(57, 19);
+
     // 4: a stream of reads to bank 3 does not starve bank 0
     host.request_delay_max = 0;
     for (int i = 0; i < 150; i++)
