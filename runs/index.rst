@@ -186,6 +186,7 @@ bank-read-bounds        2026-12-23  home_bank    placement     +73.7            
 bank-read-bounds        2026-12-23  home_bank    placement     +79.6             0              --      --        --      2,867.2     CompAcks beside reads, write-credit hold
 post-three-entry        2026-12-23  post_engine  placement     +73.0             0              --      --        --      2,479.1     not adopted: a third skid entry, 56.2%
 post-lone-port          2026-12-23  post_engine  placement     +77.8             0              --      --        --      2,281.3     lone port every cycle, retry register, 52.6%
+bench-reset-release     2026-12-23  visalia_cq   RTL bench     --                --             --      --        --      --          review run in four states; scan case
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -235,5 +236,7 @@ and after the B0 repair rounds (update / final), on OpenROAD's
 extraction of the last round, and hold is at FF.
 
 After release 1.2: *Bank: CompAcks beside reads, and a bound on a
-read's wait behind writes* (bank-read-bounds) and *Post engine: a lone
-port in every cycle* (post-three-entry, post-lone-port).
+read's wait behind writes* (bank-read-bounds), *Post engine: a lone
+port in every cycle* (post-three-entry, post-lone-port) and *Bench:
+reads at a core reset's release, and the snoop scan's pair node*
+(bench-reset-release).
