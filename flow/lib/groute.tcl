@@ -18,6 +18,9 @@ repair_timing -setup
 hold_snapshot groute before
 unset_dont_use $hold_cells
 hold_guard_at_macros $macro_hold_uncertainty
+if {[info exists port_hold_uncertainty]} {
+    hold_guard_at_ports $port_hold_uncertainty
+}
 repair_timing -hold -max_buffer_percent $hold_buffer_percent \
     -setup_margin $hold_setup_margin -hold_margin $hold_margin
 hold_snapshot groute after

@@ -75,6 +75,9 @@ read_constraints_after_tree
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 hold_guard_at_macros $macro_hold_uncertainty
+if {[info exists port_hold_uncertainty]} {
+    hold_guard_at_ports $port_hold_uncertainty
+}
 hold_snapshot route before
 repair_on_routes $hold_buffer_percent $bottom_layer $top_layer
 hold_snapshot route after

@@ -149,6 +149,48 @@ proc hold_guard_at_macros {uncertainty} {
     set_clock_uncertainty -hold $uncertainty $pins
 }
 
+# Port registers
+# A port register is a flop whose data or scan input an input port reaches through buffers,
+# inverters and delay cells alone.
+proc port_registers {} {
+    set registers [dict create]
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$term getName] in {core_clk scan_en}} continue
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    set out [$inst getFirstOutput]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] in {D SI}} {
+                    dict set registers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# The later stepping's hold uncertainty at the port registers, for repair only
+# Their hold counts from the mean arrival, so the B0 ECO could mend it only with cells ahead
+# of the flop, where setup has little room left.
+proc hold_guard_at_ports {uncertainty} {
+    set pins {}
+    foreach inst [port_registers] {
+        lappend pins [sta::db_to_sta_pin [$inst findITerm CLK]]
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "hold guard: [llength $pins] port registers at $uncertainty ps"
+}
+
 # Hold cells that setup pays for
 # Hold repair on the tree stage's estimates put up to three delay cells ahead of TXDAT register
 # inputs of the top that keep 56 ps of hold at FF on the routes, while the response chain

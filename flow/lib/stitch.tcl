@@ -159,6 +159,40 @@ foreach term $bare {
 }
 puts "ports: [llength $bare] buffered where they meet logic"
 
+# Port buffers kept as placed
+# Hold repair otherwise turns a port buffer into a delay cell that drives the whole wire to its
+# flop, or pads the pin's own net ahead of it. Both cost two to three times more setup at SS
+# than a pad at the flop gives hold at FF.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match *_port_buffer [$inst getName]]} continue
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "ports: $kept port buffers and their pin nets kept from repair"
+}
+
+# Port registers in a faster flavor
+# The LVT flop needs about 10 ps less setup at SS and about 3 ps more hold at FF, which is
+# worth more than a pad's trade on the port paths. Later repair may still size them again.
+if {[info exists port_register_flavor]} {
+    set swapped 0
+    foreach inst [port_registers] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor] || $flavor eq $port_register_flavor} continue
+        $inst swapMaster [[ord::get_db] findMaster $stem$port_register_flavor]
+        incr swapped
+    }
+    puts "ports: $swapped port registers to flavor $port_register_flavor"
+}
+
 # Legal again with the new buffers
 global_connect
 estimate_parasitics -placement
