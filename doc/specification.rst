@@ -750,6 +750,9 @@ The A0 floorplan is made with that ECO in mind:
   are hardest to add later,
 * hold at the macros' pins is repaired at A0 with B0's 10 ps of
   uncertainty,
+* so is hold at the bank's port registers, whose input paths have too
+  little setup left for the ECO to pad them, and the bank's port
+  buffers are LVT cells that repair leaves in place,
 * the top's over-bank drivers are sized for 100 ps at A0,
 * the SLVT share is held under 18% at A0.
 

@@ -43,15 +43,21 @@ set place_density 0.60
 set scan_exclude {*sync_2ff* *reset_sync* *sync.stage1* *sync.stage2*}
 
 # Scan chains and port buffers
-set port_buffer BUFx2_ASAP7_75t_R
+# The write data pins have 20 to 35 ps of setup at SS. LVT buys about 9 ps of it in the port
+# buffer and 10 ps in the flop for about 3 ps of hold at FF each, where a pad gives back only
+# one ps of hold for two of setup.
+set port_buffer BUFx2_ASAP7_75t_L
+set keep_port_buffers 1
+set port_register_flavor L
 
 # Clock tree and repair
-# Port registers must stay within 30 ps of the mean arrival. Hold at the macros' pins is
-# repaired with the later stepping's 10 ps of uncertainty, because buffers are hardest to add
-# there later. Elsewhere the constraints' 5 ps holds, since a margin on the port paths would
-# come out of their setup.
+# Port registers must stay within 30 ps of the mean arrival. Hold at the macros' pins and at
+# the port registers is repaired with the later stepping's 10 ps of uncertainty, because
+# buffers are hardest to add there later. On the write data pins the B0 ECO found no setup
+# left for pads (RSZ-0064 on about 55 ends). Elsewhere the constraints' 5 ps holds.
 set clock_max_skew 40
 set macro_hold_uncertainty 10
+set port_hold_uncertainty 10
 
 # The kit's delay cells are barred with the other xp cells, but they pad hold in a quarter of
 # the area of buffers, so hold repair alone may use them (RVT and LVT).
@@ -65,10 +71,11 @@ set hold_buffer_percent 30
 set hold_setup_margin 20
 set hold_margin 5
 
-# A last hold pad is one HB1xp67, which adds about 13 ps at FF and up to 40 ps at SS behind a
-# slow edge, so it goes only where setup has that and 10 ps more.
-set hold_pad_cell HB1xp67_ASAP7_75t_R
-set hold_pad_setup_cost 50
+# A last hold pad is one LVT HB1xp67, which adds about 9 ps at FF and costs about 20 ps at SS,
+# so it goes only where setup has that and 10 ps more. The write data pins keep 20 to 35 ps of
+# setup, which the RVT cell's 46 ps would overrun.
+set hold_pad_cell HB1xp67_ASAP7_75t_L
+set hold_pad_setup_cost 30
 
 # Routing and fill
 set route_time_limit 3600
