@@ -187,6 +187,9 @@ bank-read-bounds        2026-12-23  home_bank    placement     +79.6            
 post-three-entry        2026-12-23  post_engine  placement     +73.0             0              --      --        --      2,479.1     not adopted: a third skid entry, 56.2%
 post-lone-port          2026-12-23  post_engine  placement     +77.8             0              --      --        --      2,281.3     lone port every cycle, retry register, 52.6%
 bench-reset-release     2026-12-23  visalia_cq   RTL bench     --                --             --      --        --      --          review run in four states; scan case
+bank-port-hold          2026-12-23  home_bank    route         +8.1              0              +0.5    --        --      3,037.6     before: sign-off hold at FF -2.3 ps, A0
+bank-port-hold          2026-12-23  home_bank    sign-off      +2.6              0              +10.9   --        0       3,066.6     port registers with B0's hold, A0
+bank-port-hold          2026-12-23  home_bank    sign-off      +8.7              0              +7.5    --        0       3,076.8     B0, 141 cells changed
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -237,6 +240,7 @@ extraction of the last round, and hold is at FF.
 
 After release 1.2: *Bank: CompAcks beside reads, and a bound on a
 read's wait behind writes* (bank-read-bounds), *Post engine: a lone
-port in every cycle* (post-three-entry, post-lone-port) and *Bench:
+port in every cycle* (post-three-entry, post-lone-port), *Bench:
 reads at a core reset's release, and the snoop scan's pair node*
-(bench-reset-release).
+(bench-reset-release) and *Bank: port registers repaired with B0's
+hold uncertainty* (bank-port-hold).

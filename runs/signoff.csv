@@ -7,10 +7,10 @@ home_bank,core_area_um2,18351
 home_bank,die_area_um2,19000
 home_bank,excepted_endpoints,4
 home_bank,exceptions,3
-home_bank,hold_slack_ns,0.004728
+home_bank,hold_slack_ns,0.01086
 home_bank,period_ns,1.111
 home_bank,power_mw,51.3507
-home_bank,setup_slack_ns,0.012467
+home_bank,setup_slack_ns,0.002648
 home_bank,synth_cells,16401
 home_bank,timed_endpoints,19174
 home_bank,wire_length_um,180303
@@ -20,13 +20,13 @@ home_bank_b0,bench_read_permille,1000
 home_bank_b0,cell_area_um2,3066.87
 home_bank_b0,core_area_um2,18351
 home_bank_b0,die_area_um2,19000
-home_bank_b0,eco_cells_pct,0.718613
+home_bank_b0,eco_cells_pct,0.662252
 home_bank_b0,excepted_endpoints,4
 home_bank_b0,exceptions,3
-home_bank_b0,hold_slack_ns,0.003667
+home_bank_b0,hold_slack_ns,0.007489
 home_bank_b0,period_ns,1.111
 home_bank_b0,power_mw,51.3524
-home_bank_b0,setup_slack_ns,0.004232
+home_bank_b0,setup_slack_ns,0.008661
 home_bank_b0,synth_cells,16401
 home_bank_b0,timed_endpoints,19174
 home_bank_b0,wire_length_um,180456
