@@ -81,8 +81,12 @@ B0 sign-off, setup SS / hold FF        not run               +8.7 / +7.5 ps
 
 The B0 run failed only its record, on the smaller change share. The
 share was recorded again with ``--record --only frozen,goals``, and the
-slack figures of both steppings with ``--record --only slack``. The B0
-run was not repeated after that. A rebuild with the committed scripts
+slack figures of both steppings with ``--record --only slack``. A
+second full B0 run then passed::
+
+   SIGNOFF PASS home_bank_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A rebuild with the committed scripts
 gave A0 and B0 DEFs identical to the signed-off ones.
 
 The worst A0 setup end at sign-off is ``wr_data[25]``, whose path holds

@@ -188,8 +188,8 @@ post-three-entry        2026-12-23  post_engine  placement     +73.0            
 post-lone-port          2026-12-23  post_engine  placement     +77.8             0              --      --        --      2,281.3     lone port every cycle, retry register, 52.6%
 bench-reset-release     2026-12-23  visalia_cq   RTL bench     --                --             --      --        --      --          review run in four states; scan case
 bank-port-hold          2026-12-23  home_bank    route         +8.1              0              +0.5    --        --      3,037.6     before: sign-off hold at FF -2.3 ps, A0
-bank-port-hold          2026-12-23  home_bank    sign-off      +2.6              0              +10.9   --        0       3,066.6     port registers with B0's hold, A0
-bank-port-hold          2026-12-23  home_bank    sign-off      +8.7              0              +7.5    --        0       3,076.8     B0, 141 cells changed
+bank-port-hold          2026-12-23  home_bank    sign-off      +2.6              0              +10.9   --        0       3,066.6     PASS, A0, port registers with B0's hold
+bank-port-hold          2026-12-23  home_bank    sign-off      +8.7              0              +7.5    --        0       3,076.8     PASS, B0, 141 cells changed
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
