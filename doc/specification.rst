@@ -1130,14 +1130,19 @@ added to reach the estimate, and no function was cut.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 769aeb8 ("Top: the TXDAT flit register has
-no reset"). The first full pass called for two changes, each for a
-timing report: the post engine's skid registers load whenever the port
-is ready, so that a port's valid reaches flops alone (it missed setup
-into the skid clock gates by 18.5 ps), and the TXDAT flit register lost
-its reset, whose gate put hold padding on the response chain (-63 to
--89 ps of setup). From here on a change of function goes through the
-ECO rules of the specification.
+The RTL is frozen at commit 9d2439c. The first full pass called for two
+changes, each for a timing report: the post engine's skid registers load
+whenever the port is ready, so that a port's valid reaches flops alone
+(it missed setup into the skid clock gates by 18.5 ps), and the TXDAT
+flit register lost its reset, whose gate put hold padding on the
+response chain (-63 to -89 ps of setup). After release 1.2 four faults
+at the top's ports were mended in the RTL of A0 and B0 and in the C0
+change alike: the write-credit hold for a read that waits behind writes,
+a lone post port taken in every cycle, CompAcks beside reads in B1, and
+``hresetn`` forcing HREADYOUT and HRESP. Every level was then laid out
+again from the RTL, and B0 and C0 were built from the new databases by
+their ECO scripts. A further change of function goes through the ECO
+rules of the specification.
 
 The outlines below give the required utilization once routed. Die and
 core are in um and um2, and the utilization is that of the final
