@@ -85,7 +85,8 @@ if {![llength $scan_flops]} {
 puts "c0 scan: [llength $scan_flops] new flip-flops take their scan twins"
 
 # B0 chains, walked back from each scan output
-# A hop is the SI of a scan flop with the net that feeds it, and the driver of that net.
+# A hop is the SI of a scan flop with the net that feeds it, and the driver of that net. Repair
+# can put an inverter pair on a hop, so inverters are walked through like buffers.
 set chains {}
 set index 0
 while {[set term [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
@@ -107,7 +108,7 @@ while {[set term [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
             lappend hops [list $inst $feed $from [inst_center $inst]]
             incr flops
             set net $feed
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             error "c0 scan: chain $index passes $master [$inst getName]"

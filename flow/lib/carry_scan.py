@@ -5,8 +5,9 @@ Usage: carry_scan.py ROUTED.v NEW.v OUT.v
 
 Every flip-flop of NEW.v that stands in ROUTED.v as a scan flop takes the routed master and the
 routed chain: its SI is joined to the output of the flop (or the scan input) that feeds it in
-ROUTED.v, through buffers and hold cells, and its SE to scan_en. Each scan_out port takes the
-last flop of its chain. New flops stay off the chains. The result is a netlist that the layout's
+ROUTED.v, through buffers, hold cells and inverters, and its SE to scan_en. A link through an
+odd number of inverters gets one inverter in the new netlist. Each scan_out port takes the last
+flop of its chain. New flops stay off the chains. The result is a netlist that the layout's
 netlist update can take without rebuilding the chains.
 """
 
@@ -17,6 +18,8 @@ INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "GCLK", "CON", "SN"}
 PASS_THROUGH = ("BUF", "HB")
+INVERTING = ("INV",)
+LINK_INVERTER = "INVx1_ASAP7_75t_R"
 KEEP_NAMES = ("DFF", "SDF", "ICG", "fake")
 GATE_PREFIX = "c0_"
 
@@ -52,19 +55,26 @@ def drivers(instances):
 
 
 def origin(net, instances, driven):
-    """Follow a net back through buffers and hold cells to a flop output or a port."""
+    """Follow a net back through buffers, hold cells and inverters to a flop output or a port.
+
+    Repair can move a scan input onto an equal net behind an inverter pair, so inverters are
+    passed too and counted; the last field tells whether the link inverts.
+    """
     seen = 0
+    inverted = False
     while net in driven:
         name, pin = driven[net]
         master = instances[name]["master"]
-        if master.startswith(PASS_THROUGH):
+        if master.startswith(PASS_THROUGH + INVERTING):
+            if master.startswith(INVERTING):
+                inverted = not inverted
             net = instances[name]["pins"]["A"]
             seen += 1
             if seen > 64:
                 raise SystemExit(f"carry_scan: buffer loop at {net}")
             continue
-        return ("cell", name, pin, master)
-    return ("port", net)
+        return ("cell", name, pin, master, inverted)
+    return ("port", net, inverted)
 
 
 def main():
@@ -95,15 +105,23 @@ def main():
             renamed += 1
     new_driven = drivers(new)
 
+    link_inverters = []
+
     def new_net(source):
         if source[0] == "port":
-            return source[1]
-        _, name, pin, master = source
-        if name not in new:
-            raise SystemExit(f"carry_scan: chain source {name} ({master}) is not in the new netlist")
-        if not master.startswith("SDF"):
-            raise SystemExit(f"carry_scan: chain source {name} is a {master}, not a scan flop")
-        return new[name]["pins"]["QN"]
+            net = source[1]
+        else:
+            _, name, pin, master, _ = source
+            if name not in new:
+                raise SystemExit(f"carry_scan: chain source {name} ({master}) is not in the new netlist")
+            if not master.startswith("SDF"):
+                raise SystemExit(f"carry_scan: chain source {name} is a {master}, not a scan flop")
+            net = new[name]["pins"]["QN"]
+        if not source[-1]:
+            return net
+        inverted = f"c0_scan_link_{len(link_inverters)}"
+        link_inverters.append((net, inverted))
+        return inverted
 
     edits = []
     carried = 0
@@ -117,7 +135,7 @@ def main():
             raise SystemExit(f"carry_scan: {name} is a {target['master']} in the new netlist")
         scan_in = new_net(origin(inst["pins"]["SI"], routed, routed_driven))
         enable = origin(inst["pins"]["SE"], routed, routed_driven)
-        if enable != ("port", "scan_en"):
+        if enable != ("port", "scan_en", False):
             raise SystemExit(f"carry_scan: SE of {name} comes from {enable}, not scan_en")
         pins = dict(target["pins"])
         pins["SE"] = "scan_en"
@@ -130,7 +148,10 @@ def main():
     for net, (name, pin) in list(routed_driven.items()):
         if not re.fullmatch(r"scan_out\[\d+\]", net):
             continue
-        source = origin(routed[name]["pins"]["A"], routed, routed_driven) if routed[name]["master"].startswith(PASS_THROUGH) else ("cell", name, pin, routed[name]["master"])
+        if routed[name]["master"].startswith(PASS_THROUGH + INVERTING):
+            source = origin(net, routed, routed_driven)
+        else:
+            source = ("cell", name, pin, routed[name]["master"], False)
         if net not in new_driven:
             raise SystemExit(f"carry_scan: {net} has no driver in the new netlist")
         buffer_name, _ = new_driven[net]
@@ -156,19 +177,33 @@ def main():
         inst["name"] = escape(GATE_PREFIX + name)
         renamed_gates += 1
 
+    # Inverters of inverting links, declared and placed ahead of the first cell
+    inverters = "".join(f"  wire {net};\n" for _, net in link_inverters)
+    inverters += "".join(f"  {LINK_INVERTER} {net}_cell (\n    .A({escape(source)}),\n    .Y({net})\n  );\n"
+                         for source, net in link_inverters)
+
     out = []
     last = 0
+    first = min(inst["span"][0] for inst in new.values())
     for (start, end), master, name, pins in sorted(edits):
+        if last <= first <= start:
+            out.append(new_text[last:first])
+            out.append(inverters)
+            last = first
         out.append(new_text[last:start])
         body = ",\n".join(f"    .{pin}({escape(net)})" for pin, net in pins.items())
         out.append(f"  {master} {new[name]['name'].strip()} (\n{body}\n  );")
         last = end
+    if last <= first:
+        out.append(new_text[last:first])
+        out.append(inverters)
+        last = first
     out.append(new_text[last:])
     with open(sys.argv[3], "w") as handle:
         handle.write("// Written by flow/lib/carry_scan.py from the synthesized netlist and the routed scan chains\n")
         handle.write("".join(out))
     print(f"carry_scan: {carried} scan flops and {outputs} scan outputs carried, {renamed} flops renamed to their routed names;"
-          f" {len(new_flops)} new flops off the chains; {renamed_gates} gates renamed")
+          f" {len(new_flops)} new flops off the chains; {renamed_gates} gates renamed; {len(link_inverters)} inverting links")
 
 
 if __name__ == "__main__":
