@@ -9,3 +9,8 @@ proc take_netlist {sdc netlist repair} {
     }
     update_layout -sdc $sdc -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$options $netlist
 }
+
+# Sizes every cell that is not dont_touch for timing on the present placement, with no buffers
+proc size_cells_only {} {
+    size_placement -skip_buffering
+}
