@@ -22,3 +22,8 @@ set update_slew_steps {300 150}
 # scan_en of the new flops: one leaf buffer for each run of this many along their chain order
 set scan_leaf_buffer BUFx12f_ASAP7_75t_R
 set scan_leaf_loads 40
+
+# The new cells are sized for timing around the slew repair (c0_update.tcl). On the bank the
+# new logic is split around the parked-read SRAM column, and with the synthesized drives the
+# first repair round met -332.5 ps and 1,301 slew misses.
+set update_sizing 1

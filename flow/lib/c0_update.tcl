@@ -98,6 +98,59 @@ foreach inst [$block getInsts] {
 # Scan of the new flip-flops, at the drive that the level gives them
 source $::env(FLOW_DIR)/lib/c0_scan.tcl
 
+# New cells sized for timing
+# A new cell counts as added at any size, so where the level sets update_sizing the new cells
+# are sized on the placement with every B0 cell held, before and after the slew repair. The
+# update keeps the synthesized drives, and where the new logic lands in scattered free sites
+# its x1 gates drive long wires.
+if {![info exists update_sizing]} {
+    set update_sizing 0
+}
+proc size_new_cells {} {
+    if {!$::update_sizing} {
+        return
+    }
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::b0_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    estimate_parasitics -placement
+    size_cells_only
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    detailed_placement
+}
+if {$update_sizing} {
+    detailed_placement
+    size_new_cells
+}
+
+# Gates beside the new flops they feed
+# Legalizing the wider scan twins pushes new flops up to 17 um from their next-state gates,
+# which are x1 cells from the RTL with no larger size, and each such net then needed a buffer.
+# A new gate whose output feeds one new flop alone is moved onto that flop and legalized.
+set beside 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $b0_cells $name] || [regexp {^(SDF|DFF|ICG)} $master]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set flop [[lindex $loads 0] getInst]
+    if {[dict exists $b0_cells [$flop getName]] || ![string match SDF* [[$flop getMaster] getName]]
+            || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    $inst setLocation {*}[$flop getLocation]
+    incr beside
+}
+puts "c0 update: $beside gates moved beside the new flops they feed"
+detailed_placement
+
 # Slew of the new nets, the worst first
 # A net over the limit slows every net behind it, and one repair buffers all nets over the
 # limit at once, so the worst are repaired first under looser limits.
@@ -112,6 +165,7 @@ if {[info exists update_slew_steps]} {
 }
 
 detailed_placement
+size_new_cells
 global_route -end_incremental
 check_placement -verbose
 
@@ -121,6 +175,7 @@ detailed_route -output_drc $reports/update_drc.rpt \
 
 # Changes against B0
 set added 0
+set new_cells {}
 set resized 0
 set worst_move 0.0
 set worst_name ""
@@ -131,6 +186,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set present $name 1
     if {![dict exists $b0_cells $name]} {
+        lappend new_cells $name
         incr added
         continue
     }
@@ -153,5 +209,10 @@ foreach name [dict keys $b0_cells] {
 }
 puts [format "c0 update: %d cells added, %d resized, %d removed against B0; largest move of a B0 cell %.3f um (%s)" \
     $added $resized $removed $worst_move $worst_name]
+
+# The repair rounds may resize these without counting them again.
+set out [open $pnr_dir/update_cells.txt w]
+puts $out [join $new_cells \n]
+close $out
 
 save_stage update
