@@ -60,7 +60,8 @@ $(call c0_dir,$(1))/final.odb: $(call c0_dir,$(1))/update.odb flow/lib/eco.tcl f
 	@echo "$(1): C0 repair"
 	@start=$$$$(date +%s); \
 	export FLOW_DIR=$$(CURDIR)/flow PNR_DIR=$$(abspath $$(@D)) LEVEL=$(1) \
-	A0_DATABASE=$$(abspath $$(@D))/update.odb SDC=$$(CURDIR)/$(call b0_sdc,$(1),func) BUILD_DIR=$$(abspath $(BUILD)); \
+	A0_DATABASE=$$(abspath $$(@D))/update.odb SDC=$$(CURDIR)/$(call b0_sdc,$(1),func) BUILD_DIR=$$(abspath $(BUILD)) \
+	ECO_NEW_CELLS=$$(abspath $$(@D))/update_cells.txt; \
 	$$(call pnr_run,flow/lib/eco.tcl,$$(@D)/logs/eco.log) \
 	|| { tail -n 40 $$(@D)/logs/eco.log; rm -f $$@; exit 1; }; \
 	$$(call pnr_run,flow/lib/c0_close.tcl,$$(@D)/logs/close.log) \

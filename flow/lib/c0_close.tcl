@@ -14,6 +14,19 @@ set reports $pnr_dir/reports
 # miss the margin there take faster flavors of the cells they pass.
 set close_margin 2
 read_db $pnr_dir/final.odb
+
+# The netlist update's cells count as added already, so they take the swaps first. A path
+# through none of them is timed as B0 handed it off, so it is left as it is unless it fails
+# (B0's write-data port paths stand at +1 ps here, and closing them to the margin swapped 40
+# of B0's hold cells and port buffers).
+set free_cells [dict create]
+if {[info exists ::env(ECO_NEW_CELLS)]} {
+    set list [open $::env(ECO_NEW_CELLS)]
+    foreach name [split [string trim [read $list]] \n] {
+        dict set free_cells $name 1
+    }
+    close $list
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints_after_tree
 
@@ -50,7 +63,10 @@ for {set pass 1} {$pass <= 10} {incr pass} {
             if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
             lappend cells [[$iterm getInst] getName]
         }
-        lappend ends [list [get_full_name [$path endpoint]] $cells]
+        set free [lmap name $cells {expr {[dict exists $free_cells $name] ? $name : [continue]}}]
+        set counted [lmap name $cells {expr {[dict exists $free_cells $name] ? [continue] : $name}}]
+        if {[dict size $free_cells] && ![llength $free] && [$path slack] >= 0} continue
+        lappend ends [list [get_full_name [$path endpoint]] [concat $free $counted]]
     }
     if {![llength $ends]} break
     set gained 0

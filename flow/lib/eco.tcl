@@ -77,6 +77,20 @@ foreach inst [$block getInsts] {
         incr base
     }
 }
+# Cells that the update of a functional ECO added
+# They count as added against the frozen database already, so resizing them costs nothing.
+# They are sized for setup first and take threshold swaps before other cells.
+set free_cells [dict create]
+if {[info exists ::env(ECO_NEW_CELLS)]} {
+    set list [open $::env(ECO_NEW_CELLS)]
+    foreach name [split [string trim [read $list]] \n] {
+        dict set free_cells $name 1
+    }
+    close $list
+    source [file join [file dirname $::env(PNR_HOOKS)] c0_hooks.tcl]
+    puts "eco: [dict size $free_cells] cells of the netlist update may be resized without counting"
+}
+
 set change_percent 5.0
 set change_limit [expr {int(floor($base * $change_percent / 100.0))}]
 puts "eco: $base standard cells at A0, at most $change_limit added or resized"
@@ -176,7 +190,7 @@ proc eco_changes {} {
         dict set present $name 1
         if {![dict exists $::a0_cells $name]} {
             lappend added $name
-        } elseif {[lindex [dict get $::a0_cells $name] 0] ne [$master getName]} {
+        } elseif {[lindex [dict get $::a0_cells $name] 0] ne [$master getName] && ![dict exists $::free_cells $name]} {
             lappend resized $name
         }
     }
@@ -255,7 +269,9 @@ proc swap_thresholds {margin hold_margin} {
                 if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
                 lappend cells [[$iterm getInst] getName]
             }
-            lappend ends [list [get_full_name [$path endpoint]] $cells]
+            set free [lmap name $cells {expr {[dict exists $::free_cells $name] ? $name : [continue]}}]
+            set counted [lmap name $cells {expr {[dict exists $::free_cells $name] ? [continue] : $name}}]
+            lappend ends [list [get_full_name [$path endpoint]] [concat $free $counted]]
         }
         if {![llength $ends]} break
         set gained 0
@@ -297,7 +313,7 @@ proc largest_move {} {
     set worst_name ""
     dict for {name entry} $::a0_cells {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [dict exists $::free_cells $name]} continue
         lassign $entry - x y
         lassign [$inst getOrigin] new_x new_y
         set move [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($::dbu)}]
@@ -316,7 +332,14 @@ proc place_changes {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     lassign [eco_changes] added resized
-    foreach name $resized {
+    set free_sized {}
+    dict for {name -} $::free_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [lindex [dict get $::a0_cells $name] 0] ne [[$inst getMaster] getName]} {
+            lappend free_sized $name
+        }
+    }
+    foreach name [concat $resized $free_sized] {
         set inst [$block findInst $name]
         set old [$db findMaster [lindex [dict get $::a0_cells $name] 0]]
         if {[$old getWidth] != [[$inst getMaster] getWidth] && $name ni $::sized_in_place} {
@@ -324,7 +347,7 @@ proc place_changes {} {
         }
     }
     detailed_placement -max_displacement $::move_bound
-    foreach name [concat $added $resized] {
+    foreach name [concat $added $resized $free_sized] {
         [$block findInst $name] setPlacementStatus LOCKED
     }
     lassign [largest_move] move name
@@ -919,6 +942,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     account hold
 
     # Setup
+    # The update's cells are sized first, with every other cell held. Their flops keep their
+    # size too, because a larger flop loads the net of its clock gate, which repair may not touch.
+    if {[dict size $free_cells]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {([[$inst getMaster] isSequential] || ![dict exists $free_cells [$inst getName]]) && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
+        size_cells_only
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
+        # Sizing times on placement estimates, so the round's extraction is read again.
+        read_spef $pnr_dir/eco_round.spef
+        read_constraints_after_tree
+    }
     set swaps [swap_thresholds $eco_setup_margin $eco_hold_margin]
     puts "eco round $round: $swaps threshold swaps"
     account setup
