@@ -80,19 +80,19 @@ post_engine_b0,wire_length_um,76411.2
 post_engine_c0,bench_post_permille,1000
 post_engine_c0,bench_read_latency_cycles,7
 post_engine_c0,bench_read_permille,1000
-post_engine_c0,cell_area_um2,2412.98
+post_engine_c0,cell_area_um2,2509.76
 post_engine_c0,core_area_um2,5493.92
 post_engine_c0,die_area_um2,5826.6
-post_engine_c0,eco_cells_pct,0.493774
+post_engine_c0,eco_cells_pct,0.515243
 post_engine_c0,excepted_endpoints,4
 post_engine_c0,exceptions,3
-post_engine_c0,hold_slack_ns,0.003151
+post_engine_c0,hold_slack_ns,0.003309
 post_engine_c0,period_ns,1.111
-post_engine_c0,power_mw,12.9948
-post_engine_c0,setup_slack_ns,0.011745
-post_engine_c0,synth_cells,9635
-post_engine_c0,timed_endpoints,16906
-post_engine_c0,wire_length_um,76441.3
+post_engine_c0,power_mw,12.9802
+post_engine_c0,setup_slack_ns,0.007416
+post_engine_c0,synth_cells,10042
+post_engine_c0,timed_endpoints,17480
+post_engine_c0,wire_length_um,78479.9
 visalia_cq,bench_post_permille,1000
 visalia_cq,bench_read_latency_cycles,7
 visalia_cq,bench_read_permille,1000
