@@ -102,7 +102,19 @@ source $::env(FLOW_DIR)/lib/c0_scan.tcl
 # A new cell counts as added at any size, so where the level sets update_sizing the new cells
 # are sized on the placement with every B0 cell held, before and after the slew repair. The
 # update keeps the synthesized drives, and where the new logic lands in scattered free sites
-# its x1 gates drive long wires.
+# its x1 gates drive long wires. The sizing may take SLVT cells, which repair is otherwise
+# barred from: only the update's own cells change, under a twentieth of the level's cells,
+# against the SLVT cap of a quarter.
+proc slvt_lib_cells {} {
+    set cells {}
+    foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+        set name [get_name $cell]
+        if {[string match *xp* $name] || [string match *x1p* $name] || [string match ICG* $name]
+                || [string match DFF?Qx4* $name]} continue
+        lappend cells $cell
+    }
+    return $cells
+}
 if {![info exists update_sizing]} {
     set update_sizing 0
 }
@@ -110,6 +122,8 @@ proc size_new_cells {} {
     if {!$::update_sizing} {
         return
     }
+    set slvt [slvt_lib_cells]
+    unset_dont_use $slvt
     set held {}
     foreach inst [$::block getInsts] {
         if {[dict exists $::b0_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -122,6 +136,7 @@ proc size_new_cells {} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
+    set_dont_use $slvt
     detailed_placement
 }
 if {$update_sizing} {

@@ -944,7 +944,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Setup
     # The update's cells are sized first, with every other cell held. Their flops keep their
     # size too, because a larger flop loads the net of its clock gate, which repair may not touch.
+    # As in the update, this sizing may take SLVT cells (slvt_lib_cells of c0_update.tcl).
     if {[dict size $free_cells]} {
+        set slvt {}
+        foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+            set name [get_name $cell]
+            if {![string match *xp* $name] && ![string match *x1p* $name] && ![string match ICG* $name]
+                    && ![string match DFF?Qx4* $name]} {
+                lappend slvt $cell
+            }
+        }
+        unset_dont_use $slvt
         set held {}
         foreach inst [$block getInsts] {
             if {([[$inst getMaster] isSequential] || ![dict exists $free_cells [$inst getName]]) && ![$inst isDoNotTouch]} {
@@ -956,6 +966,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         foreach inst $held {
             $inst setDoNotTouch 0
         }
+        set_dont_use $slvt
         # Sizing times on placement estimates, so the round's extraction is read again.
         read_spef $pnr_dir/eco_round.spef
         read_constraints_after_tree
@@ -998,6 +1009,37 @@ foreach inst [$block getInsts] {
 set slvt_percent [expr {100.0 * $slvt / $cells}]
 if {$slvt_percent > $slvt_cap_percent} {
     error [format "eco: SLVT at %.1f%% of cells, over the cap of %.0f%%" $slvt_percent $slvt_cap_percent]
+}
+
+# Open nets from the frozen database
+# The rebuilt B0 bank came with router opens at some write-data port buffers, which a C0 run
+# keeps wherever its repair does not touch the net. In a C0 run each signal net that the router
+# reports open is routed again.
+if {[dict size $free_cells]} {
+    detailed_route -check_only -output_drc $reports/eco_opens.rpt
+    set open_nets {}
+    set report [open $reports/eco_opens.rpt]
+    foreach {- name} [regexp -all -inline {violation type: Open\s+srcs: net:(\S+)} [read $report]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $name ni $open_nets} {
+            lappend open_nets $name
+        }
+    }
+    close $report
+    if {[llength $open_nets]} {
+        global_route -start_incremental
+        foreach name $open_nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/eco_drc.rpt \
+            -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -droute_time_limit $route_time_limit -verbose 1
+    }
+    puts "eco: [llength $open_nets] open nets routed again: [join $open_nets {, }]"
 }
 
 # Fill, supplies and the routed design
@@ -1058,6 +1100,13 @@ stage_reports final
 # ECO report
 set after [eco_figures]
 lassign [eco_changes] added resized
+# The closing swaps of a C0 run count the cells added or resized here as free, like the
+# update's, since they are counted once already.
+if {[dict size $free_cells]} {
+    set out [open $pnr_dir/eco_cells.txt w]
+    puts $out [join [concat $added $resized] \n]
+    close $out
+}
 dict set after cells_added [llength $added]
 dict set after cells_resized [llength $resized]
 lassign [largest_move] move moved_name
