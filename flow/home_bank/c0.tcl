@@ -1,7 +1,10 @@
 # home_bank C0 ECO settings
 
-# The clock gates of the new stale-flag registers take this size
-set new_clock_gate ICGx5_ASAP7_75t_R
+# The clock gates of the new stale-flag registers take this size. On the rebuilt B0 bank each
+# gate's 16 flags spread over up to 34 x 29 um, and behind ICGx5 the worst group's clock pins
+# read 67.3 ps at TT against sign-off's 60 ps; ICGx8DC drives 46 fF in 86 ps at SS, where
+# ICGx5 takes 139 ps.
+set new_clock_gate ICGx8DC_ASAP7_75t_R
 
 # The update leaves repair to the B0 repair rounds. Its own repair times the new flags on the
 # clocks of their gates before c0_update.tcl places those gates (one leaf, 280 ps of clock
