@@ -190,6 +190,12 @@ bench-reset-release     2026-12-23  visalia_cq   RTL bench     --               
 bank-port-hold          2026-12-23  home_bank    route         +8.1              0              +0.5    --        --      3,037.6     before: sign-off hold at FF -2.3 ps, A0
 bank-port-hold          2026-12-23  home_bank    sign-off      +2.6              0              +10.9   --        0       3,066.6     PASS, A0, port registers with B0's hold
 bank-port-hold          2026-12-23  home_bank    sign-off      +8.7              0              +7.5    --        0       3,076.8     PASS, B0, 141 cells changed
+c0-rebuilt-first        2026-12-23  home_bank    C0 ECO        -332.5 / -46.9    -- / -830      +4.6    --        --      --          scripts of the old layout; about 7%
+c0-rebuilt-sized        2026-12-23  home_bank    C0 ECO        -108.7 / +5.1     --             +5.5    --        --      --          update sizes its cells; 24 clock pins over
+c0-rebuilt-beside       2026-12-23  home_bank    C0 ECO        -129.3 / +5.1     --             +4.8    --        1       --          gates beside flops; 5.08%, sign-off FAIL
+c0-rebuilt-slvt         2026-12-23  home_bank    C0 ECO        -40.6 / +5.1      --             +5.1    --        0       --          SLVT in the sizing; 5.003%
+c0-rebuilt-icg          2026-12-23  home_bank    C0 ECO        -45.5 / +5.3      --             +5.2    --        0       --          ICGx8DC, counted cells first; 4.95%
+c0-rebuilt-post         2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS, chains carried through inverters
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -242,5 +248,6 @@ After release 1.2: *Bank: CompAcks beside reads, and a bound on a
 read's wait behind writes* (bank-read-bounds), *Post engine: a lone
 port in every cycle* (post-three-entry, post-lone-port), *Bench:
 reads at a core reset's release, and the snoop scan's pair node*
-(bench-reset-release) and *Bank: port registers repaired with B0's
-hold uncertainty* (bank-port-hold).
+(bench-reset-release), *Bank: port registers repaired with B0's hold
+uncertainty* (bank-port-hold) and *C0: the bank's functional ECO on the
+rebuilt B0 layout* (c0-rebuilt-first to c0-rebuilt-post).

@@ -33,19 +33,19 @@ home_bank_b0,wire_length_um,180456
 home_bank_c0,bench_post_permille,1000
 home_bank_c0,bench_read_latency_cycles,7
 home_bank_c0,bench_read_permille,1000
-home_bank_c0,cell_area_um2,3252.81
+home_bank_c0,cell_area_um2,3258.32
 home_bank_c0,core_area_um2,18351
 home_bank_c0,die_area_um2,19000
-home_bank_c0,eco_cells_pct,4.98974
+home_bank_c0,eco_cells_pct,4.94642
 home_bank_c0,excepted_endpoints,4
 home_bank_c0,exceptions,3
-home_bank_c0,hold_slack_ns,0.006307
+home_bank_c0,hold_slack_ns,0.005332
 home_bank_c0,period_ns,1.111
-home_bank_c0,power_mw,51.4183
-home_bank_c0,setup_slack_ns,0.006207
-home_bank_c0,synth_cells,17396
-home_bank_c0,timed_endpoints,20302
-home_bank_c0,wire_length_um,193055
+home_bank_c0,power_mw,51.4414
+home_bank_c0,setup_slack_ns,0.00619
+home_bank_c0,synth_cells,17265
+home_bank_c0,timed_endpoints,20326
+home_bank_c0,wire_length_um,199249
 post_engine,bench_post_permille,1000
 post_engine,bench_read_latency_cycles,7
 post_engine,bench_read_permille,1000
