@@ -17,12 +17,12 @@ keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_stale_lines.*", "b2_recovery*", "b2_snoop_line*", "stale_clear_*"]
 reason = "C0 is a functional ECO on the routed B0 bank: its pins and outline stay as the top was built around them, and so does the clock tree, except the leaves that feed the new registers of the fix and the clock gates of its stale flags"
 
-# C0 adds, removes or resizes at most 5% of B0's 21,369 standard cells, the fix and its scan
+# C0 adds, removes or resizes at most 5% of B0's 21,428 standard cells, the fix and its scan
 # included. The count is taken from the components of the routed B0 final.def, without fill,
 # tap cells and the nine SRAM macros, and must be taken again whenever B0 is rebuilt.
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized) / 21369"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / 21428"
 max = 5.0
 
 # The B0 constraints carry over: 10 ps of hold uncertainty and the 100 ps transition limit.

@@ -16,11 +16,11 @@ start = "$build/post_engine/pnr/final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 is an ECO on the routed A0 post engine: it may only size cells and add buffers, and the clock tree, pins and outline that the top was built around stay as they are"
 
-# B0 adds or resizes at most 5% of A0's 13,903 standard cells (the routed A0 final.def, fill and
+# B0 adds or resizes at most 5% of A0's 14,232 standard cells (the routed A0 final.def, fill and
 # taps left out)
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_resized) / 13903"
+value = "100.0 * (cells_added + cells_resized) / 14232"
 max = 5.0
 
 # The B0 constraints add the 10 ps hold uncertainty and the 100 ps transition limit.

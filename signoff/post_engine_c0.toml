@@ -16,12 +16,12 @@ start = "$build/post_engine/b0/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 reason = "C0 is a functional ECO on the routed B0 post engine: only the reset values of its credit counters change, and its pins, outline and clock tree stay as the top was built around them"
 
-# C0 adds, removes or resizes at most 5% of B0's 13,974 standard cells, the fix
+# C0 adds, removes or resizes at most 5% of B0's 14,303 standard cells, the fix
 # included. The count is taken from the components of the routed B0 final.def, without fill,
 # tap cells and the two SRAM macros.
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized) / 13974"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / 14303"
 max = 5.0
 
 # The B0 constraints carry over: 10 ps of hold uncertainty and the 100 ps transition limit.
