@@ -2640,6 +2640,7 @@ module visalia_tb;
 
   // Posts to a queue that initializes wait until its INIT bit clears.
   task automatic init_hold(int q, int base, int p);
+    int other = q ^ 1;
     host_request request;
     bit [31:0] value;
     enable_queue(q, base, 2);
@@ -2656,6 +2657,17 @@ module visalia_tb;
     reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
     if (value[12] !== 1'b1 || value[9:0] !== 0)
       fail($sformatf("QSTAT[%0d] reads %h while a core still holds line %0d", q, value, base + 1));
+
+    // another queue's registers read meanwhile show no INIT and let no post in
+    reg_read(REG_QUEUE_BASE + 16'(8 * other + 4), value);
+    if (value[12] !== 1'b0)
+      fail($sformatf("QSTAT[%0d] reads %h while only queue %0d initializes", other, value, q));
+    reg_read(qcfg_address(other), value);
+    core_cycles(40);
+    reg_read(REG_QUEUE_BASE + 16'(8 * q + 4), value);
+    if (value[12] !== 1'b1 || value[9:0] !== 0)
+      fail($sformatf("QSTAT[%0d] reads %h after a read of queue %0d, while a core still holds line %0d",
+                     q, value, other, base + 1));
     read_and_wait(8, base, REQ_READ_ONCE, 0, 0, 1, request);
     if (request != null && request.answered && request.version_high != clear_version[base])
       fail($sformatf("a post to queue %0d landed before its initialization ended", q));
@@ -2760,69 +2772,83 @@ module visalia_tb;
     end
   endtask
 
-  // Port 0 alone offers a post to queue 1 (16 lines) in every cycle, with
-  // the other ports, the bridge and the link quiet. Counted from
-  // LONE_PORT_START cycles after the stream starts, it must have a post taken
-  // in every cycle.
+  // Port p alone offers a post to queue q in every cycle, with the other
+  // ports, the bridge and the link quiet. Counted from LONE_PORT_START cycles
+  // after the stream starts, it must have a post taken in every cycle. The
+  // queue's lines are then read against the model.
   localparam int LONE_PORT_START = 8;
-  localparam int LONE_PORT_CYCLES = 2000;
 
-  task automatic lone_port_rate();
+  task automatic lone_stream(int p, int q, int cycles, string when);
     int taken;
-    enable_queue(1, 600, 16);
-    stream_qid[0] = 1;
+    stream_qid[p] = 8'(q);
     @(negedge core_clk);
-    stream_port = 4'b0001;
+    stream_port = 4'(1 << p);
     core_cycles(LONE_PORT_START);
-    count_posts(LONE_PORT_CYCLES, taken);
+    count_posts(cycles, taken);
     stream_port = 0;
-    if (taken != LONE_PORT_CYCLES)
-      fail($sformatf("port 0 alone had %0d posts to queue 1 taken in %0d cycles, expected %0d (one per cycle after %0d cycles of start-up)",
-                     taken, LONE_PORT_CYCLES, LONE_PORT_CYCLES, LONE_PORT_START));
+    if (taken != cycles)
+      fail($sformatf("port %0d alone had %0d posts to queue %0d taken in %0d cycles %s, expected %0d (one per cycle after %0d cycles of start-up)",
+                     p, taken, q, cycles, when, cycles, LONE_PORT_START));
     else
-      $display("port 0 alone: %0d posts in %0d cycles", taken, LONE_PORT_CYCLES);
+      $display("port %0d alone %s: %0d posts in %0d cycles", p, when, taken, cycles);
     wait_posts();
     drain();
-    check_qstat(1, 0);
-    check_queue_lines(1, "after port 0 posted alone");
-    disable_queue(1);
+    check_qstat(q, 0);
+    check_queue_lines(q, $sformatf("after port %0d posted alone %s", p, when));
+  endtask
+
+  task automatic lone_port_rate(int p, int q, int cycles);
+    enable_queue(q, 600, 16);
+    lone_stream(p, q, cycles, "into an idle engine");
+    disable_queue(q);
   endtask
 
   // Writes that wait for core 62's SnpResps take every pending entry of
-  // bank 2, so port 0's stream into queue 230 stops when its entries for
-  // bank 2 and those fenced behind them fill the bank queues, and its next
-  // post is refused until the SnpResps return. The 64 posts fill the ring
-  // once, so each slot shows a post out of port order or taken twice.
-  task automatic lone_port_refused();
-    int q = 230;
+  // bank 2, so port p's stream into queue q (32 lines) stops when its entries
+  // for bank 2 and those fenced behind them fill the bank queues. Core 62
+  // then answers for one line, so bank 2 has one credit and takes the
+  // stream's writes one at a time, each after the credit's round trip. In
+  // between, posts to bank 2 are refused, grants behind them are void and the
+  // retry register fills. The 128 posts fill the ring once, so a post taken
+  // out of port order, lost or taken twice shows in the lines. With every
+  // credit back, the port must again be taken in every cycle.
+  task automatic lone_port_refused(int p, int q);
     int holder = 62;
     int lines[$];
     int taken_before;
     int stopped_at;
-    enable_queue(q, 600, 16);
-    for (int i = 0; i < 32; i++)
+    int one_credit_start;
+    enable_queue(q, 600, 32);
+    for (int i = 0; i < PENDING_ENTRIES; i++)
       lines.push_back(256 + 4 * i + 2);
     share_lines(holder, lines, 1);
     foreach (lines[i])
       post_one(i % 4, lines[i] - 256);
     core_cycles(200);
 
-    taken_before = port[0].taken;
-    for (int i = 0; i < 64; i++)
-      post_one(0, q);
+    taken_before = port[p].taken;
+    for (int i = 0; i < 128; i++)
+      post_one(p, q);
     core_cycles(100);
-    stopped_at = port[0].taken - taken_before;
+    stopped_at = port[p].taken - taken_before;
     core_cycles(100);
-    if (port[0].taken - taken_before != stopped_at || stopped_at >= 64)
-      fail($sformatf("port 0's stream went on while bank 2 had no pending credit (%0d then %0d posts), so no refusal was forced",
-                     stopped_at, port[0].taken - taken_before));
+    if (port[p].taken - taken_before != stopped_at || stopped_at >= 128)
+      fail($sformatf("port %0d's stream went on while bank 2 had no pending credit (%0d then %0d posts), so no refusal was forced",
+                     p, stopped_at, port[p].taken - taken_before));
     else
-      $display("port 0's stream stopped after %0d posts while bank 2 had no pending credit", stopped_at);
+      $display("port %0d's stream stopped after %0d posts while bank 2 had no pending credit", p, stopped_at);
+
+    if (!host.release_line(holder, lines[0]))
+      fail($sformatf("no held SnpResp for line %0d", lines[0]));
+    one_credit_start = cycle;
+    wait_posts(8000);
+    $display("port %0d: the other %0d posts taken in %0d cycles while bank 2 had one pending credit",
+             p, port[p].taken - taken_before - stopped_at, cycle - one_credit_start);
     host.release_spread(holder, 2);
-    wait_posts();
     drain(4000);
     check_qstat(q, 0);
-    check_queue_lines(q, "after a refused post");
+    check_queue_lines(q, $sformatf("after port %0d's posts were refused", p));
+    lone_stream(p, q, 300, "after its refused posts");
     disable_queue(q);
   endtask
 
@@ -2830,7 +2856,9 @@ module visalia_tb;
   task automatic test_posts();
     start();
     reg_write(REG_WINBASE, 32'h0000_0C0D);
-    lone_port_rate();
+    lone_port_rate(0, 1, 2000);
+    for (int p = 1; p < 4; p++)
+      lone_port_rate(p, 1 + p, 500);
     post_fairness();
     post_fairness_beside_clears();
 
@@ -2861,7 +2889,8 @@ module visalia_tb;
     enable_line_queues(256, 128, 0);
     for (int s = 0; s < 4; s++)
       fence_stall(s);
-    lone_port_refused();
+    for (int p = 0; p < 4; p++)
+      lone_port_refused(p, 230 + p);
     drain();
     final_reads();
     check_drops();
