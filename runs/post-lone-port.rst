@@ -81,3 +81,44 @@ of cells to the placed engine (2,170.8 to 2,406.6 um2). The same growth
 on the retry version gives 56.9% routed, and the same ratio 57.2%,
 against the floorplan check's ceiling of 57%. The routed utilization is
 therefore the open risk of this change.
+
+Bench cases for the survivors
+-----------------------------
+
+After the change the post engine's mutants check left survivors 9, 91
+and 106 in ``post_queue_state`` beside the listed 8 and 103. Survivor
+106 is not a renumbered old one. It holds ``init_qid`` to the bridge's
+qid in every cycle but the one that starts an initialization, so a
+bridge access to another queue during an initialization lets posts in
+early and shows INIT on the other queue, so it is not equivalent. The
+C0 survivor 106 of release 1.0 was caught by a read of another queue
+during an initialization, which only the C0 bench had, and that read
+catches this one too. We did not compare the two draws' texts, so that
+they are the same mutant is likely but not shown. None of the A0
+records lists it.
+
+``+test=posts`` now has each port alone taken in every cycle (2,000
+cycles on port 0 and 500 on each other port), and the refusal case on
+every port. There bank 2 starts with no pending credit and then gets
+one, so it takes the stream's writes one at a time and the stream's
+posts to it are refused again and again. The 128 posts fill a 32-line
+ring once and every line is read against the model. With every credit
+back the port must again be taken in every cycle for 300 cycles. The
+other-queue read during an initialization moved from the C0 hunks to
+the A0 bench.
+
+=========================  ===================  ===================
+``test=posts``             before               after
+=========================  ===================  ===================
+core cycles                42,483               53,510
+mutants (all, control)     28 of 30, 17 of 20   29 of 30, 19 of 20
+survivors                  8, 9, 91, 103, 106   8, 103
+=========================  ===================  ===================
+
+Survivor 9 failed on port 1's refused ring (line 606 read as version 0,
+expected 247), survivor 91 on port 1's rate (375 posts in 500 cycles)
+and survivor 106 on the other-queue read (QSTAT[254] reads 00001000
+while only queue 255 initializes). The counts of void grants and retry
+fills in the new cases were not taken, since the bench sees only the
+ports. The interface's bound of two posts in three cycles while the
+retry register is held is not checked, for the same reason.
