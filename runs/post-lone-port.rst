@@ -122,3 +122,9 @@ while only queue 255 initializes). The counts of void grants and retry
 fills in the new cases were not taken, since the bench sees only the
 ports. The interface's bound of two posts in three cycles while the
 retry register is held is not checked, for the same reason.
+
+At C0 (``make ci-function-c0-post_engine CI_JOBS=3``) the mutants check
+caught 29 of 30 and 19 of 20 in control logic, 9, 91 and 106 in
+``test=posts,stepping=c0``, with survivors 8 and 103 left. The C0 posts
+run took 53,987 cycles. The C0 check before these cases was not run
+again here.
