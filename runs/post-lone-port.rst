@@ -128,3 +128,7 @@ caught 29 of 30 and 19 of 20 in control logic, 9, 91 and 106 in
 ``test=posts,stepping=c0``, with survivors 8 and 103 left. The C0 posts
 run took 53,987 cycles. The C0 check before these cases was not run
 again here.
+The top's function checks (``make ci-function-visalia_cq CI_JOBS=3``)
+passed lock, design, bench, coverage and mutants, with the listed
+survivors 24 and 101 of the top. The top's C0 function checks had not
+finished when this record was written.
