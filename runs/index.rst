@@ -196,6 +196,15 @@ c0-rebuilt-beside       2026-12-23  home_bank    C0 ECO        -129.3 / +5.1    
 c0-rebuilt-slvt         2026-12-23  home_bank    C0 ECO        -40.6 / +5.1      --             +5.1    --        0       --          SLVT in the sizing; 5.003%
 c0-rebuilt-icg          2026-12-23  home_bank    C0 ECO        -45.5 / +5.3      --             +5.2    --        0       --          ICGx8DC, counted cells first; 4.95%
 c0-rebuilt-post         2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS, chains carried through inverters
+clean-signoff-7         2026-12-23  home_bank    sign-off      +2.6              0              +10.9   0         0       3,071.5     PASS, A0, mended RTL
+clean-signoff-7         2026-12-23  post_engine  sign-off      +20.1             0              +3.4    0         0       2,504.5     PASS, A0
+clean-signoff-7         2026-12-23  visalia_cq   sign-off      +37.4             0              +7.6    0         0       2,631.0     PASS, A0
+clean-signoff-7         2026-12-23  home_bank    sign-off      +8.7              0              +7.5    0         0       3,081.8     PASS, B0
+clean-signoff-7         2026-12-23  post_engine  sign-off      +7.0              0              +3.1    0         0       2,509.2     PASS, B0
+clean-signoff-7         2026-12-23  visalia_cq   sign-off      +58.9             0              +2.6    0         0       2,634.7     FAIL, B0: 3 pins over 100 ps
+clean-signoff-7         2026-12-23  home_bank    sign-off      +7.0              0              +6.1    0         0       3,283.5     PASS, C0 (4.67%)
+clean-signoff-7         2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS, C0
+clean-signoff-7         2026-12-23  visalia_cq   sign-off      +58.9             0              +2.6    0         0       2,634.7     FAIL, C0: as B0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -250,4 +259,5 @@ port in every cycle* (post-three-entry, post-lone-port), *Bench:
 reads at a core reset's release, and the snoop scan's pair node*
 (bench-reset-release), *Bank: port registers repaired with B0's hold
 uncertainty* (bank-port-hold) and *C0: the bank's functional ECO on the
-rebuilt B0 layout* (c0-rebuilt-first to c0-rebuilt-post).
+rebuilt B0 layout* (c0-rebuilt-first to c0-rebuilt-post), and *Clean
+sign-off of the three steppings on the mended RTL* (clean-signoff-7).
