@@ -854,7 +854,11 @@ Straight tracks over the banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over a bank the top has only the M6 tracks of its bands, a third of
-the bank's M6, and each band carries 88 to 126 crossings on 163 tracks.
+the bank's M6, and each band carries 88 to 104 crossings on 165 tracks.
+The bus repeaters stand in the band nearest their bank pins, most of
+them in the two middle bands, so the placement deals the response
+chain's bits of each stage out to the bands in quotas that bring every
+band over the bank they cross to one level with the bus crossings.
 The router braids them: at A0 a crossing changes track up to 19 times
 on short M7 jogs, so that every track of a band is taken somewhere along
 the bank, and a net that the ECO routed again with more spacing came

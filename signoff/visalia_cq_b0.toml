@@ -18,11 +18,11 @@ start = "$build/visalia_cq/pnr/final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 is an ECO on the routed A0 top: it may only size cells and add buffers, and the clock tree, pins and outline stay as A0 built them"
 
-# B0 adds or resizes at most 5% of A0's 16,599 standard cells (the routed A0 final.def, fill and
+# B0 adds or resizes at most 5% of A0's 16,456 standard cells (the routed A0 final.def, fill and
 # taps left out)
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_resized) / 16599"
+value = "100.0 * (cells_added + cells_resized) / 16456"
 max = 5.0
 
 # The B0 constraints add the 10 ps hold uncertainty and the 100 ps transition limit.

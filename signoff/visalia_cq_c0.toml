@@ -19,11 +19,11 @@ start = "$build/visalia_cq/pnr/final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the C0 fix lies inside the partitions and the top keeps its B0 layout, which may differ from A0's only by sizes and buffers, with the clock tree, pins and outline as A0 built them"
 
-# The B0 ECO added or resized 2.92% of A0's 16,599 standard cells (the routed A0 final.def,
+# The B0 ECO added or resized 1.72% of A0's 16,456 standard cells (the routed A0 final.def,
 # fill and taps left out), and C0 changes none.
 [[goal]]
 figure = "eco_cells_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized) / 16599"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / 16456"
 max = 5.0
 
 # The B0 constraints carry over: 10 ps of hold uncertainty and the 100 ps transition limit.

@@ -25,7 +25,8 @@ foreach group [$block getGroups] {
 # M6 and up to 47 um of jog to the next mux), kept as it is and fixed. A BUFx6f there left
 # 171 ps of slew at SS, a BUFx12f 146 ps. Repair could otherwise only cut the crossing with
 # buffers over the bank, which legalization then moved into the north strip. The repeaters
-# are dealt out to the six M6 bands in the order of their pins, an equal share to each, and
+# are dealt out to the six M6 bands in the order of their pins, in shares that bring every
+# band to the same number of crossings with the bus crossings below, and
 # stand in their band's rows, so the mux drives the jog to the band and the repeater drives
 # the straight crossing. The bank brings its return pins out in two clusters (y 3 to 40 um
 # and 90 to 139 um). Crossings that started at their pins filled four bands and were routed
@@ -110,6 +111,164 @@ proc hold_in_channel {inst wanted right left {release 1}} {
     error "no room in the channel for [$inst getName]"
 }
 
+# Band rows: the channel rows inside each band, one row clear of its low edge and two of its
+# high edge
+set first_bank ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "home_bank"} {
+        set first_bank $inst
+        break
+    }
+}
+set bank_bottom [[$first_bank getBBox] yMin]
+set bank_height [[$first_bank getBBox] dy]
+set band_rows {}
+foreach band $bands {
+    lassign $band low high
+    set first [expr {int(ceil(($bank_bottom + $low - $row_bottom) / double($row_height))) + 1}]
+    set last [expr {int(floor(($bank_bottom + $high - $row_bottom) / double($row_height))) - 2}]
+    lappend band_rows [list $first $last]
+}
+
+proc nearest_band_row {y} {
+    global band_rows row_bottom row_height
+    set row [expr {int(($y - $row_bottom) / $row_height)}]
+    set best ""
+    foreach span $band_rows {
+        lassign $span first last
+        set candidate [expr {min(max($row, $first), $last)}]
+        if {$best eq "" || abs($candidate - $row) < abs($best - $row)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+proc band_of_row {row} {
+    global band_rows
+    set index 0
+    foreach span $band_rows {
+        lassign $span first last
+        if {$row >= $first && $row <= $last} {
+            return $index
+        }
+        incr index
+    }
+    error "row $row lies in no band"
+}
+
+# Bank of a pin: a bank's own pin, or a merge stage's cell in the channel west of that bank,
+# and -1 for anything in the west column
+proc pin_bank {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "home_bank"} {
+        return [regsub {^.*?([0-9]+)$} [$inst getName] {\1}]
+    }
+    if {[regexp {^u_merge([0-9]+)\.} [$inst getName] -> index]} {
+        return $index
+    }
+    return -1
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Bus crossings in each band
+# The bus section below puts each repeater of a bus net that passes a bank's west side into the
+# band row nearest the net's pin, and most of those pins lie in the middle of the bank, so the
+# bus crossings fill the two middle bands. They are counted here, for each bank and band, so
+# that the response chain can fill the other bands first. A net crosses the banks between its
+# pins (a port counts as the west column's). A net that the chain's muxes drive, or that
+# reaches a bank's north pins, is no bus crossing over a band.
+set chain_muxes [dict create]
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "home_bank"} continue
+    foreach iterm [$bank getITerms] {
+        if {![regexp {^ret_(data|core|txnid|dbid|shared)} [[$iterm getMTerm] getName]]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                dict set chain_muxes [[$load getInst] getName] 1
+            }
+        }
+    }
+}
+set bus_load [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] in {core_clk hclk}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $chain_muxes [[$driver getInst] getName]]} continue
+    set far -1
+    set near [expr {[llength [$net getBTerms]] ? -1 : $banks}]
+    set pin_y ""
+    set skip 0
+    foreach iterm [$net getITerms] {
+        set far [expr {max($far, [pin_bank $iterm])}]
+        set near [expr {min($near, [pin_bank $iterm])}]
+        if {[[[$iterm getInst] getMaster] getName] ne "home_bank"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(ret_(data|core|txnid|dbid|shared)|wr_|snp_)} $pin]} {
+            set skip 1
+        } elseif {$pin_y eq ""} {
+            set pin_y [lindex [pin_center $iterm] 1]
+        }
+    }
+    if {$skip || $far < 1} continue
+    if {$pin_y eq ""} {
+        set pin_y [expr {$bank_bottom + $bank_height / 2}]
+    }
+    set band [band_of_row [nearest_band_row $pin_y]]
+    for {set crossed [expr {max($near, 0)}]} {$crossed < $far} {incr crossed} {
+        dict incr bus_load "$crossed $band"
+    }
+}
+
+# Band quotas of a stage's chain crossings over a bank: the bands are filled to one level with
+# the bus crossings that they carry already, and the rounding goes to the bands with the
+# largest remainders.
+proc chain_quotas {bits over} {
+    global bands bus_load
+    set count [llength $bands]
+    set loads {}
+    for {set band 0} {$band < $count} {incr band} {
+        lappend loads [expr {[dict exists $bus_load "$over $band"] ? [dict get $bus_load "$over $band"] : 0}]
+    }
+    set low 0.0
+    set high [expr {double($bits + [tcl::mathfunc::max {*}$loads])}]
+    for {set step 0} {$step < 60} {incr step} {
+        set level [expr {($low + $high) / 2}]
+        set sum 0.0
+        foreach load $loads {
+            set sum [expr {$sum + max(0.0, $level - $load)}]
+        }
+        if {$sum < $bits} {
+            set low $level
+        } else {
+            set high $level
+        }
+    }
+    set quotas {}
+    set rests {}
+    set given 0
+    set band 0
+    foreach load $loads {
+        set exact [expr {max(0.0, $high - $load)}]
+        lappend quotas [expr {int(floor($exact))}]
+        lappend rests [list $band [expr {$exact - floor($exact)}]]
+        incr given [expr {int(floor($exact))}]
+        incr band
+    }
+    foreach rest [lsort -real -decreasing -index 1 $rests] {
+        if {$given >= $bits} break
+        set band [lindex $rest 0]
+        lset quotas $band [expr {[lindex $quotas $band] + 1}]
+        incr given
+    }
+    return $quotas
+}
+
 set repeater_cell BUFx12f_ASAP7_75t_R
 
 set held_cells {}
@@ -143,19 +302,24 @@ foreach bank [$block getInsts] {
         lappend bits [list $y $mux]
     }
     set bits [lsort -integer -index 0 $bits]
-    set share [expr {int(ceil([llength $bits] / double([llength $bands])))}]
+    set quotas [chain_quotas [llength $bits] [expr {$index - 1}]]
+    set band 0
+    set slot 0
     foreach bit $bits {
         set mux [lindex $bit 1]
-        set band [expr {$placed / $share}]
-        set slot [expr {$placed % $share}]
+        while {$slot >= [lindex $quotas $band]} {
+            incr band
+            set slot 0
+        }
         lassign [lindex $bands $band] low high
-        set members [expr {min($share, [llength $bits] - $band * $share)}]
-        set band_rows [expr {($high - $low) / $row_height}]
-        set y [expr {[[$bank getBBox] yMin] + $low + ($slot + 0.5) * $band_rows / $members * $row_height}]
+        set members [lindex $quotas $band]
+        set rows_in_band [expr {($high - $low) / $row_height}]
+        set y [expr {[[$bank getBBox] yMin] + $low + ($slot + 0.5) * $rows_in_band / $members * $row_height}]
         set band_row [expr {int(($y - $row_bottom) / $row_height)}]
         set pin_row [expr {([lindex $bit 0] - $row_bottom) / $row_height}]
         hold_in_channel $mux $pin_row $channel_right $channel_left
         incr placed
+        incr slot
 
         set chain [[$mux findITerm Y] getNet]
         set next "NULL"
@@ -179,7 +343,7 @@ foreach bank [$block getInsts] {
         lappend chain_crossings [list [expr {$index - 1}] $band_row $next]
         incr repeaters
     }
-    puts "merge stage $index: $placed muxes over [llength $bands] bands of [$bank getName], $repeaters chain repeaters"
+    puts "merge stage $index: $placed muxes over [llength $bands] bands of [$bank getName], $repeaters chain repeaters, band quotas $quotas"
 }
 
 # Chain receivers
@@ -221,30 +385,6 @@ puts "response chain: $receivers receivers"
 # these nets were cut over the banks, and legalization moved the buffers up to 180 um into the
 # channels and the strip, or strung twenty small buffers along the write bus.
 set bus_repeater_cell BUFx16f_ASAP7_75t_R
-set bank_bottom [[[dict get $bank_insts 0] getBBox] yMin]
-set bank_height [[[dict get $bank_insts 0] getBBox] dy]
-set band_rows {}
-foreach band $bands {
-    lassign $band low high
-    set first [expr {int(ceil(($bank_bottom + $low - $row_bottom) / double($row_height))) + 1}]
-    set last [expr {int(floor(($bank_bottom + $high - $row_bottom) / double($row_height))) - 2}]
-    lappend band_rows [list $first $last]
-}
-
-proc nearest_band_row {y} {
-    global band_rows row_bottom row_height
-    set row [expr {int(($y - $row_bottom) / $row_height)}]
-    set best ""
-    foreach span $band_rows {
-        lassign $span first last
-        set candidate [expr {min(max($row, $first), $last)}]
-        if {$best eq "" || abs($candidate - $row) < abs($best - $row)} {
-            set best $candidate
-        }
-    }
-    return $best
-}
-
 # North strip rows, lowest first, and the cells already in them
 set strip_bottom [expr {[[[dict get $bank_insts 0] getBBox] yMax] + round($macro_halo * $dbu)}]
 set strip_left [lindex [dict get $channels 0] 0]
@@ -300,24 +440,6 @@ proc hold_in_strip {inst x} {
         }
     }
     error "no room in the north strip for [$inst getName] near x [expr {$x / double($dbu)}] um"
-}
-
-# Bank of a pin: a bank's own pin, or a merge stage's cell in the channel west of that bank,
-# and -1 for anything in the west column
-proc pin_bank {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "home_bank"} {
-        return [regsub {^.*?([0-9]+)$} [$inst getName] {\1}]
-    }
-    if {[regexp {^u_merge([0-9]+)\.} [$inst getName] -> index]} {
-        return $index
-    }
-    return -1
-}
-
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # The clock nets are still plain signals here and get their trees later.
