@@ -207,6 +207,15 @@ clean-signoff-7         2026-12-23  post_engine  sign-off      +7.4             
 clean-signoff-7         2026-12-23  visalia_cq   sign-off      +58.9             0              +2.6    0         0       2,634.7     FAIL, C0: as B0
 top-band-balance        2026-12-23  visalia_cq   route         +85.3 / +26.9     0 / 0          +9.7    0         --      2,610.9     chain quotas fill the bands evenly; routed +37.2
 top-band-balance        2026-12-23  visalia_cq   B0 ECO        +40.0             --             +4.4    --        0       --          283 cells changed (1.72%), worst slew 95.9 ps
+clean-signoff-8         2026-12-23  home_bank    sign-off      +2.6              0              +10.9   0         0       3,071.5     PASS, A0
+clean-signoff-8         2026-12-23  post_engine  sign-off      +20.1             0              +3.4    0         0       2,504.5     PASS, A0
+clean-signoff-8         2026-12-23  visalia_cq   sign-off      +39.0             0              +9.6    0         0       2,611.8     PASS, A0, bands filled evenly
+clean-signoff-8         2026-12-23  home_bank    sign-off      +8.7              0              +7.5    0         0       3,081.8     PASS, B0
+clean-signoff-8         2026-12-23  post_engine  sign-off      +7.0              0              +3.1    0         0       2,509.2     PASS, B0
+clean-signoff-8         2026-12-23  visalia_cq   sign-off      +39.0             0              +4.6    0         0       2,614.3     PASS, B0, worst slew 95.5 ps
+clean-signoff-8         2026-12-23  home_bank    sign-off      +7.0              0              +6.1    0         0       3,283.5     PASS, C0 (4.67%)
+clean-signoff-8         2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS, C0
+clean-signoff-8         2026-12-23  visalia_cq   sign-off      +39.0             0              +4.6    0         0       2,614.3     PASS, C0, every own check passes
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -263,5 +272,6 @@ reads at a core reset's release, and the snoop scan's pair node*
 uncertainty* (bank-port-hold) and *C0: the bank's functional ECO on the
 rebuilt B0 layout* (c0-rebuilt-first to c0-rebuilt-post), *Clean
 sign-off of the three steppings on the mended RTL* (clean-signoff-7),
-and *Top placement: the bands over the banks filled evenly*
-(top-band-balance).
+*Top placement: the bands over the banks filled evenly*
+(top-band-balance) and *Clean sign-off of the three steppings with the
+bands filled evenly* (clean-signoff-8).

@@ -96,50 +96,50 @@ post_engine_c0,wire_length_um,78479.9
 visalia_cq,bench_post_permille,1000
 visalia_cq,bench_read_latency_cycles,7
 visalia_cq,bench_read_permille,1000
-visalia_cq,cell_area_um2,2630.98
+visalia_cq,cell_area_um2,2611.85
 visalia_cq,core_area_um2,101855
 visalia_cq,die_area_um2,103462
 visalia_cq,excepted_endpoints,488
 visalia_cq,exceptions,10
-visalia_cq,hold_slack_ns,0.007625
+visalia_cq,hold_slack_ns,0.009554
 visalia_cq,max_delays_ns,13.611
 visalia_cq,period_ns,1.111
-visalia_cq,power_mw,220.693
-visalia_cq,setup_slack_ns,0.037399
+visalia_cq,power_mw,220.74
+visalia_cq,setup_slack_ns,0.039008
 visalia_cq,synth_cells,7113
 visalia_cq,timed_endpoints,11624
-visalia_cq,wire_length_um,501008
+visalia_cq,wire_length_um,501396
 visalia_cq_b0,bench_post_permille,1000
 visalia_cq_b0,bench_read_latency_cycles,7
 visalia_cq_b0,bench_read_permille,1000
-visalia_cq_b0,cell_area_um2,2634.68
+visalia_cq_b0,cell_area_um2,2614.34
 visalia_cq_b0,core_area_um2,101855
 visalia_cq_b0,die_area_um2,103462
-visalia_cq_b0,eco_cells_pct,2.92186
+visalia_cq_b0,eco_cells_pct,1.71974
 visalia_cq_b0,excepted_endpoints,488
 visalia_cq_b0,exceptions,10
-visalia_cq_b0,hold_slack_ns,0.002625
+visalia_cq_b0,hold_slack_ns,0.004554
 visalia_cq_b0,max_delays_ns,13.611
 visalia_cq_b0,period_ns,1.111
-visalia_cq_b0,power_mw,220.738
-visalia_cq_b0,setup_slack_ns,0.058929
+visalia_cq_b0,power_mw,220.772
+visalia_cq_b0,setup_slack_ns,0.039013
 visalia_cq_b0,synth_cells,7113
 visalia_cq_b0,timed_endpoints,11624
-visalia_cq_b0,wire_length_um,499677
+visalia_cq_b0,wire_length_um,500781
 visalia_cq_c0,bench_post_permille,1000
 visalia_cq_c0,bench_read_latency_cycles,7
 visalia_cq_c0,bench_read_permille,1000
-visalia_cq_c0,cell_area_um2,2634.68
+visalia_cq_c0,cell_area_um2,2614.34
 visalia_cq_c0,core_area_um2,101855
 visalia_cq_c0,die_area_um2,103462
-visalia_cq_c0,eco_cells_pct,2.92186
+visalia_cq_c0,eco_cells_pct,1.71974
 visalia_cq_c0,excepted_endpoints,488
 visalia_cq_c0,exceptions,10
-visalia_cq_c0,hold_slack_ns,0.002625
+visalia_cq_c0,hold_slack_ns,0.004554
 visalia_cq_c0,max_delays_ns,13.611
 visalia_cq_c0,period_ns,1.111
-visalia_cq_c0,power_mw,221.165
-visalia_cq_c0,setup_slack_ns,0.058929
+visalia_cq_c0,power_mw,221.2
+visalia_cq_c0,setup_slack_ns,0.039013
 visalia_cq_c0,synth_cells,7113
 visalia_cq_c0,timed_endpoints,11624
-visalia_cq_c0,wire_length_um,499677
+visalia_cq_c0,wire_length_um,500781

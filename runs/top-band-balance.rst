@@ -110,10 +110,17 @@ The divisor of the change share in ``signoff/visalia_cq_b0.toml`` and
 ``signoff/visalia_cq_c0.toml`` is now 16,456, the standard cells of the
 new routed A0 top.
 
-Trial sign-off runs of the working build (without ``--record``, which
-fails only the record check) gave, for the B0 top, electrical PASS with
-the worst pin ``u_merge1.repeater511/A`` at 95.5 ps at SS (92.7 ps at
-TT and 93.0 ps at FF). That pin is a chain repeater's input, at the end
-of the jog that the mux drives from its pin row to the repeater's band
-row. The clean run ``clean-signoff-8`` gives the verdicts of every
-configuration.
+Trial sign-off runs in the working build, without ``--record``: the B0
+and C0 tops' runs had passed electrical and slack when they were
+stopped by mistake before their DRC ended. The B0 top's worst pin was
+``u_merge1.repeater511/A`` at 95.5 ps at SS (92.7 ps at TT and 93.0 ps
+at FF), a chain repeater's input at the end of the jog that the mux
+drives from its pin row to the repeater's band row. The A0 top's run
+failed only levels, since the partitions' runs had been copied from
+another build folder whose GDS files are not byte for byte these, and
+record, which needs ``--record``; its first try had read a GDS left
+from before the change and failed LVS.
+
+The clean run ``clean-signoff-8`` (``runs/clean-signoff-8.rst``) then
+gave SIGNOFF PASS on all nine configurations, the B0 and C0 tops'
+worst transition at 95.5 ps.
