@@ -216,6 +216,15 @@ clean-signoff-8         2026-12-23  visalia_cq   sign-off      +39.0            
 clean-signoff-8         2026-12-23  home_bank    sign-off      +7.0              0              +6.1    0         0       3,283.5     PASS, C0 (4.67%)
 clean-signoff-8         2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS, C0
 clean-signoff-8         2026-12-23  visalia_cq   sign-off      +39.0             0              +4.6    0         0       2,614.3     PASS, C0, every own check passes
+release-1.3             2026-12-23  home_bank    sign-off      +2.6              0              +10.9   0         0       3,071.5     PASS with --release, A0
+release-1.3             2026-12-23  post_engine  sign-off      +20.1             0              +3.4    0         0       2,504.5     PASS with --release, A0
+release-1.3             2026-12-23  visalia_cq   sign-off      +39.0             0              +9.6    0         0       2,611.8     PASS with --release, A0
+release-1.3             2026-12-23  home_bank    sign-off      +8.7              0              +7.5    0         0       3,081.8     PASS with --release, B0
+release-1.3             2026-12-23  post_engine  sign-off      +7.0              0              +3.1    0         0       2,509.2     PASS with --release, B0
+release-1.3             2026-12-23  visalia_cq   sign-off      +39.0             0              +4.6    0         0       2,614.3     PASS with --release, B0
+release-1.3             2026-12-23  home_bank    sign-off      +7.0              0              +6.1    0         0       3,283.5     PASS with --release, C0
+release-1.3             2026-12-23  post_engine  sign-off      +7.4              0              +3.3    0         0       2,509.8     PASS with --release, C0
+release-1.3             2026-12-23  visalia_cq   sign-off      +39.0             0              +4.6    0         0       2,614.3     PASS with --release, C0
 ======================  ==========  ===========  ============  ================  =============  ======  ========  ======  ==========  ============================================
 
 Records: *Top placement: merge stages kept apart* (top-baseline,
@@ -273,5 +282,5 @@ uncertainty* (bank-port-hold) and *C0: the bank's functional ECO on the
 rebuilt B0 layout* (c0-rebuilt-first to c0-rebuilt-post), *Clean
 sign-off of the three steppings on the mended RTL* (clean-signoff-7),
 *Top placement: the bands over the banks filled evenly*
-(top-band-balance) and *Clean sign-off of the three steppings with the
-bands filled evenly* (clean-signoff-8).
+(top-band-balance), *Clean sign-off of the three steppings with the
+bands filled evenly* (clean-signoff-8) and *Release 1.3* (release-1.3).
