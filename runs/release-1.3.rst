@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the commit that adds this record. Its design, flow,
+Release 1.3 is commit 048aaf9, which adds this record. Its design, flow,
 constraints, C0 patch and sign-off configurations are those of commit
 ef9540d, which run ``clean-signoff-8`` rebuilt from a fresh clone and
 signed off on all nine configurations (A0, B0 and C0 of every level)
